@@ -1,0 +1,20 @@
+// One 64x256 single-port SRAM macro.
+module cde_sram (
+  input  logic         clk,
+  input  logic         enable,        // ce_in
+  input  logic         write,         // we_in, with enable
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data      // holds until the next read
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
