@@ -1,0 +1,169 @@
+PRIMULA-CDE interface
+=====================
+
+This note gives what is seen at the ports and registers of ``primula_cde``,
+fully enough to verify from. The function behind it is in
+:doc:`specification`.
+
+Ports
+-----
+
+=====================  ====  =========  ==============================================
+port                   dir   clock      function
+=====================  ====  =========  ==============================================
+``core_clk``           in               1.0 GHz core clock
+``core_rst_n``         in    async      core reset, active low
+``apb_clk``            in               250 MHz APB clock, asynchronous to ``core_clk``
+``apb_rst_n``          in    async      APB reset, active low
+``tap_data[255:0]``    in    core_clk   eight bins a beat, bin ``b`` in bits ``32b+31:32b``
+``tap_valid``          in    core_clk   beat valid
+``tap_sof``            in    core_clk   first beat of a frame, with ``tap_valid``
+``tap_req``            out   core_clk   asks the equalizer to drive the tap
+``freeze``             in    core_clk   holds averaging while high (three-edge latency)
+``apb_paddr[11:0]``    in    apb_clk    byte address, bits 1:0 ignored
+``apb_psel``           in    apb_clk
+``apb_penable``        in    apb_clk
+``apb_pwrite``         in    apb_clk
+``apb_pwdata[31:0]``   in    apb_clk
+``apb_pstrb[3:0]``     in    apb_clk    byte enables of a write
+``apb_pprot[2:0]``     in    apb_clk    not used
+``apb_prdata[31:0]``   out   apb_clk
+``apb_pready``         out   apb_clk
+``apb_pslverr``        out   apb_clk
+``irq``                out   apb_clk    run done, level, cleared by ``IRQ``
+``scan_mode``          in    static     test mode, 0 in operation
+``scan_en``            in    core_clk   scan shift enable, 0 in operation
+``scan_in[15:0]``      in    core_clk   scan chain inputs
+``scan_out[15:0]``     out   core_clk   scan chain outputs
+=====================  ====  =========  ==============================================
+
+Equalizer tap
+~~~~~~~~~~~~~
+
+``tap_req`` rises when a run enters its capture phase and falls after the
+edge at which the ``N``-th frame is kept. It is low at every other time,
+including throughout a core reset. The equalizer starts driving at a frame
+boundary while ``tap_req`` is high, and completes every frame it has begun.
+Tap inputs are ignored outside the capture phase.
+
+``freeze`` may change at any edge. A hold begins at the third edge after
+``freeze`` is first sampled high and ends at the third edge after it is
+first sampled low (see the specification, section Freeze).
+
+APB
+---
+
+The slave is APB4 with 32-bit data. Every access inserts wait states while
+the request crosses into the ``core_clk`` domain and back, typically 3 to 5
+``apb_clk`` cycles. ``IRQ`` is served in the ``apb_clk`` domain and ends
+with one wait state. Accesses are performed one at a time in bus order.
+
+``apb_pslverr`` is asserted, and a write has no effect, when:
+
+- the address is not in the register map (including a lane at or above
+  ``NUM_LANES``)
+- a write to ``WINDOW``, ``FRAMES``, ``SHIFT`` or an ``OFFSET`` register, or
+  a write of ``CTRL.START``, arrives while ``STATUS.BUSY`` is set
+- the core is in reset (an access to ``IRQ`` is still served)
+
+A write to a read-only register is ignored and ends without an error. A
+read of ``CTRL`` returns zero. Byte lanes whose ``apb_pstrb`` bit is low
+are not written.
+
+Registers
+---------
+
+=======  ============  ====  ================================================
+offset   register      type  fields
+=======  ============  ====  ================================================
+0x000    ``ID``        RO    31:8 ``0x434445``, 7:4 version (1), 3:0 ``NUM_LANES``
+0x004    ``CTRL``      WO    0 ``START``: write 1 to start a run
+0x008    ``STATUS``    RO    0 ``BUSY``, 1 ``DONE``, 2 ``REFUSED``, 5:4 phase
+0x00C    ``IRQ``       W1C   0 ``PENDING``: the value of ``irq``, write 1 to clear
+0x010    ``WINDOW``    RW    9:0 ``START`` (s), 23:16 ``LENGTH`` (W)
+0x014    ``FRAMES``    RW    15:0 ``COUNT`` (N), where 0x8000 is 32,768
+0x018    ``SHIFT``     RW    4:0 ``AMOUNT`` (sh)
+0x020    ``OFFSET0``   RW    9:0 offset of lane 0, in bins
+0x024    ``OFFSET1``   RW    lane 1
+0x028    ``OFFSET2``   RW    lane 2
+0x02C    ``OFFSET3``   RW    lane 3 (only with four lanes)
+0x030    ``KEPT``      RO    15:0 frames kept in this run
+0x034    ``OFFERED``   RO    31:0 frames begun during the capture phase
+=======  ============  ====  ================================================
+
+Every register resets to zero, except ``ID``. ``FRAMES`` bit 16 and above,
+and every other bit not listed, read as zero and ignore writes. The phase
+field reads 0 (idle), 1 (capture), 2 (drain) or 3 (fit).
+
+Results
+~~~~~~~
+
+Lane ``l`` has four 48-bit sums at ``0x100 + 0x40*l``. Each sum takes two
+words: the low word holds bits 31:0, and the high word holds bits 47:32,
+sign-extended to 32 bits.
+
+=======  ==============  ===============================
+offset   sum             term for window index ``k``
+=======  ==============  ===============================
++0x00    ``SUM_PHASE``   unwrapped phase ``u_k``
++0x08    ``SUM_SLOPE``   ``k * u_k``
++0x10    ``SUM_MAG``     determinant magnitude ``mag_k << e_k``
++0x18    ``SUM_TRACE``   ``Re(T)^2 + Im(T)^2``
+=======  ==============  ===============================
+
+The sums are cleared when the fit starts and are final while ``DONE`` is
+set. They reset to zero.
+
+Interrupt
+---------
+
+``irq`` is a register in the ``apb_clk`` domain. It is set on the rising
+edge of the synchronized ``DONE`` flag, so one run gives exactly one rising
+edge. It is cleared by writing 1 to ``IRQ.PENDING``, which works during a
+core reset, by an APB reset, and when the bridge sees the core enter reset.
+A ``DONE`` flag that is already high when the APB reset ends does not set
+``irq`` again.
+
+Where requests meet
+-------------------
+
+======================================  ==========================================================
+case                                    outcome
+======================================  ==========================================================
+start while busy                        ``apb_pslverr``, the run goes on unchanged
+configuration write while busy          ``apb_pslverr``, the register keeps its value
+start refused by the checks             no error on the bus, ``STATUS.REFUSED`` set, no run
+start during a hold                     accepted, the capture phase begins when the hold ends
+freeze during an APB access             the access completes, registers are not held
+freeze in any run phase                 the phase holds, results are unchanged
+``IRQ`` clear and done at one edge      set wins, ``irq`` stays high
+two tap frames and one empty SRAM       the frame rule in the specification decides
+core reset during an access             the access ends with ``apb_pslverr``
+core reset during a run                 the run is aborted, ``tap_req`` falls, registers reset
+APB reset during an access              the access is lost, and may or may not have been performed
+APB reset during a run                  the run goes on, ``irq`` is cleared
+first access after a core reset         ends with ``apb_pslverr`` until the bridge sees the core out of reset, then is performed
+first access after an APB reset         is performed once the previous handshake has ended
+======================================  ==========================================================
+
+A request that reached the core before a reset of either domain may have
+been performed. The core acts only on a rising edge of the synchronized
+request, and its edge register resets to one, so a request that is still
+high when the core leaves reset is never performed. The bridge starts an
+access only while its synchronized acknowledge is low and the core is out of
+reset, and its acknowledge synchronizer resets to one, so that after an APB
+reset it waits for the acknowledge of an earlier request to fall.
+
+Core reset is released 16 ``core_clk`` cycles after ``core_rst_n`` rises
+and its synchronizer settles, so every core reset lasts long enough for the
+bridge to see it and end a pending access with ``apb_pslverr``.
+
+Resets and first accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- While ``core_rst_n`` is low and for about 20 ``core_clk`` cycles after,
+  the core is in reset, ``tap_req`` is low and the tap is ignored.
+- While ``apb_rst_n`` is low, ``apb_pready`` is low and no transfer is
+  accepted. From the first ``apb_clk`` edge after it rises, an access is
+  accepted and completes once the handshake of any earlier request has
+  ended.

@@ -1,0 +1,349 @@
+PRIMULA-CDE specification
+=========================
+
+PRIMULA-CDE estimates chromatic dispersion and differential group delay (DGD)
+during link acquisition, before the frequency-domain equalizer has a
+dispersion value. It captures FFT bins from the equalizer's tap, correlates
+each lead bin with partner bins about one symbol rate higher in
+``NUM_LANES`` correlation lanes, averages the 2x2 Jones products over up to
+32,768 frames in SRAM, and then runs a shared fit unit. The fit leaves four
+48-bit sums per lane, from which firmware takes the dispersion (phase slope)
+and the DGD (trace-to-determinant ratio), using the lane with the strongest
+determinant. There is one block per receive channel.
+
+The block is hardened as one flat ASAP7 macro, ``primula_cde``, clocked at
+1.0 GHz by ``core_clk``. An APB4 slave on the asynchronous ``apb_clk``
+(250 MHz) programs runs and returns results. The ports and registers are
+specified in :doc:`interface`, and the physical plan in :doc:`floorplan`.
+
+``NUM_LANES`` is 3. The RTL accepts 2 to 4. Each lane owns two accumulator
+SRAMs, and two more SRAMs capture frames, so three lanes use eight
+fakeram7_64x256 macros.
+
+Conventions
+-----------
+
+- Every number is two's complement unless it is called unsigned.
+- ``>>>`` is an arithmetic right shift, which rounds toward minus infinity.
+- An *edge* is a rising edge of ``core_clk``. Edges are numbered by the
+  edge at which the port registers sample the tap inputs and ``freeze``.
+- A *hold edge* is an edge at which the freeze hold is in force (see
+  `Freeze`_). Every other edge is an *active edge*. "n active edges after
+  t" counts active edges only.
+- ``W`` is the window length, ``s`` the window start, ``off[l]`` the offset
+  of lane ``l``, ``N`` the frame count and ``sh`` the fit shift, all taken
+  from the registers when a run starts.
+
+Data format
+-----------
+
+A tap beat carries eight FFT bins. Bin ``b`` of a beat is
+``tap_data[32b+31:32b]``:
+
+=========  ==========================
+bits       field
+=========  ==========================
+7:0        X polarization, in phase
+15:8       X polarization, quadrature
+23:16      Y polarization, in phase
+31:24      Y polarization, quadrature
+=========  ==========================
+
+Each field is an 8-bit signed integer. Beat ``j`` of a frame (``j`` from 0
+to 127) carries FFT bins ``8j`` to ``8j+7``, so a 1,024-point frame is 128
+beats. ``tap_sof`` is asserted with beat 0. A beat is transferred at an edge
+where ``tap_valid`` is high, and ``tap_sof`` counts only with
+``tap_valid``. Beats may be separated by idle cycles. All bin arithmetic is
+modulo 1,024.
+
+Run overview
+------------
+
+A run is started by writing ``CTRL.START``. It passes four phases:
+
+1. *Capture.* ``tap_req`` is high. Frames are captured and accumulated
+   until ``N`` frames have been kept.
+2. *Drain.* The last kept frame is fetched and accumulated.
+3. *Fit.* The fit unit reads every lane's accumulators and forms the sums.
+4. *Done.* ``STATUS.DONE`` is set, the sums are readable and the
+   ``apb_clk`` domain raises ``irq``.
+
+The window covers the lead bins ``(s + k) mod 1024`` for window index
+``k = 0 .. W-1``. Lane ``l`` pairs lead bin ``k`` with the partner bin
+``(s + k + off[l]) mod 1024``.
+
+Start checks
+~~~~~~~~~~~~
+
+The capture SRAM holds a lead region of 17 words and a partner region of
+47 words. At a start the following values are derived:
+
+- ``lead_beat = s >> 3`` and ``lead_count = ((s & 7) + W + 7) >> 3``
+- ``pmin`` and ``pmax``, the least and greatest ``off[l]`` taken as
+  unsigned numbers from 0 to 1,023
+- ``partner_bin = (s + pmin) mod 1024``, ``partner_beat = partner_bin >> 3``
+- ``partner_count = ((partner_bin & 7) + (pmax - pmin) + W + 7) >> 3``
+
+The start is refused, ``STATUS.REFUSED`` is set and nothing else changes,
+when any of these holds:
+
+- ``W`` is 0 or greater than 128
+- ``N`` is 0 or greater than 32,768
+- ``partner_count`` is greater than 47
+- the lead beats ``(lead_beat + i) mod 128, i < lead_count`` and the
+  partner beats ``(partner_beat + i) mod 128, i < partner_count`` share a
+  beat
+
+Offsets that straddle bin 0 (for example 1,020 and 4) give a large
+``pmax - pmin`` and are refused.
+
+Capture
+-------
+
+Every tap input is registered at its pin. The port registers and the frame
+tracker behind them run at every edge, including hold edges, so beat
+counting never slips.
+
+Frame tracking
+~~~~~~~~~~~~~~
+
+A *frame* begins with a beat that has ``tap_sof`` and lasts for 128 beats.
+Beats after the 128th and before the next ``tap_sof`` belong to no frame. A
+``tap_sof`` that arrives before the 128th beat ends the current frame early
+(an *early start of frame*) and begins a new one.
+
+While the run is in the capture phase, every frame that begins counts in
+``OFFERED``. A frame is *taken* when all of these hold after the edge at
+which its ``tap_sof`` was sampled:
+
+- the run is in the capture phase
+- the previous frame was not taken (at a run start, the previous frame
+  counts as not taken)
+- ``KEPT`` plus the number of taken frames not yet decided is less than
+  ``N``
+- a capture SRAM is empty
+
+The capture writes into SRAM ``next_sram`` when it is empty, else into the
+other one, and then sets ``next_sram`` to the other SRAM. ``next_sram`` is 0
+after reset and at a run start. With frames arriving back to back, every
+second frame is taken and the SRAMs alternate.
+
+Writes and the keep rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beat ``j`` of a taken frame is *wanted* when it lies in the lead region or
+the partner region:
+
+- lead: ``(j - lead_beat) mod 128 < lead_count``, written to address
+  ``(j - lead_beat) mod 128``
+- partner: ``(j - partner_beat) mod 128 < partner_count``, written to
+  address ``17 + ((j - partner_beat) mod 128)``
+
+A beat sampled at the port at edge ``m`` is loaded into the second capture
+stage at edge ``m+1`` and written into the SRAM at edge ``m+2``. Both
+registers are held at hold edges. A taken frame is *discarded* when any of
+these occurs:
+
+- for a wanted beat, edge ``m+1`` or edge ``m+2`` is a hold edge
+- an early start of frame ends it
+
+Otherwise it is *kept*. The decision falls at edge ``m+3`` of its beat 127,
+or at edge ``m+1`` of the early ``tap_sof``. At that edge a kept frame sets
+the SRAM's full flag and increments ``KEPT``, and a discarded frame frees
+its SRAM. When ``KEPT`` reaches ``N``, the capture phase ends and
+``tap_req`` falls after that edge.
+
+Fetch
+-----
+
+The fetch unit reads a full capture SRAM and delivers, for each window
+index ``k``, the lead bin and each lane's partner bin in the same cycle. It
+reads one word a cycle at most, and buffers two words for the lead stream
+and for each lane's partner stream.
+
+Fetch timing is fixed in active edges, because the keep rule depends on
+when an SRAM becomes empty:
+
+- A fetch starts at the first active edge ``t0`` at which the fetch is idle
+  and a capture SRAM is full. If both are full, the one kept first goes
+  first. A full flag set at edge ``e`` is seen from the first active edge
+  after ``e``.
+- The SRAM's full flag is cleared at active edge ``t0 + W + 16``.
+- The fetch is busy through active edge ``t0 + W + 24`` and can start
+  again at the next active edge. The gap keeps at least three idle cycles
+  between the last accumulator write of one window and the first read of
+  the next, so that a bank is never read and written in one cycle.
+
+The lead bin is registered once at the fetch unit and again in each lane,
+so all lanes see it in the same cycle.
+
+Correlation lanes
+-----------------
+
+For window index ``k``, lane ``l`` forms the 2x2 matrix of the lead Jones
+vector ``L = (LX, LY)`` times the conjugate of its partner vector
+``P = (PX, PY)``:
+
+``M[r][c] = L[r] * conj(P[c])``, where for complex ``a`` and ``b``
+``Re(a * conj(b)) = ar*br + ai*bi`` and ``Im(a * conj(b)) = ai*br - ar*bi``.
+
+Each component is a 17-bit exact sum of two signed 8x8 products. The
+accumulator word holds eight 32-bit components:
+
+==========  ===========
+bits        component
+==========  ===========
+31:0        Re M[X][X]
+63:32       Im M[X][X]
+95:64       Re M[X][Y]
+127:96      Im M[X][Y]
+159:128     Re M[Y][X]
+191:160     Im M[Y][X]
+223:192     Re M[Y][Y]
+255:224     Im M[Y][Y]
+==========  ===========
+
+Window index ``k`` is kept in bank ``k & 1`` at address ``k >> 1``. The
+first kept frame of a run writes the product, and every later frame adds
+it, modulo 2^32. With 8-bit inputs a component changes by at most 32,768
+a frame, so 32,768 frames cannot overflow.
+
+The product is reduced in one carry-save tree per component and registered
+in carry-save form, with both vectors at the full 32-bit width. The sign
+extension is folded into the tree modulo 2^32, because sign-extending a
+17-bit sum and carry pair vector by vector gives a wrong sum (*Integer
+Arithmetic Algorithms*, sections "Baugh-Wooley Multiplication" and
+"Carry-Save Representation"). The bank word is read, added in a 3:2 layer and a 32-bit prefix
+adder, and written back three cycles after the read.
+
+Fit
+---
+
+After the drain, the fit unit processes lane 0, then lane 1 and so on, and
+within a lane the window indices ``k = 0 .. W-1`` in order. Every width
+below is exact, and the reference model follows the same steps.
+
+1. *Shift and saturate.* Each 32-bit component ``A`` becomes
+   ``clamp(A >>> sh, -131072, 131071)``, an 18-bit value. The four complex
+   entries are ``a = M[X][X]``, ``b = M[X][Y]``, ``c = M[Y][X]`` and
+   ``d = M[Y][Y]``.
+2. *Determinant and trace.* ``D = a*d - b*c`` as a complex number with
+   38-bit real and imaginary parts, and ``T = a + d`` with 19-bit parts.
+   Both are exact.
+3. *Normalization.* ``e`` is the least value from 0 to 20 for which both
+   ``Re(D) >>> e`` and ``Im(D) >>> e`` lie in -131,072 to 131,071. Then
+   ``x = Re(D) >>> e`` and ``y = Im(D) >>> e``.
+4. *CORDIC.* Angles are 16-bit binary angles, 65,536 to a full turn, with
+   wrapping arithmetic. If ``x < 0`` then ``x0 = -x``, ``y0 = -y`` and
+   ``z0 = 32768``, else ``x0 = x``, ``y0 = y`` and ``z0 = 0``. The values
+   ``x`` and ``y`` are held at 22 bits. For ``i = 0 .. 15``:
+
+   - if ``y_i >= 0``: ``x_{i+1} = x_i + (y_i >>> i)``,
+     ``y_{i+1} = y_i - (x_i >>> i)``, ``z_{i+1} = z_i + A_i``
+   - else: ``x_{i+1} = x_i - (y_i >>> i)``,
+     ``y_{i+1} = y_i + (x_i >>> i)``, ``z_{i+1} = z_i - A_i``
+
+   with ``A_i = round(atan(2^-i) * 32768 / pi)``:
+   8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+   The phase ``p`` is ``z_16`` as a signed 16-bit number and the magnitude
+   is ``mag = x_16 >> 3``, a 16-bit unsigned number. ``x_16`` stays below
+   2^19, so ``mag`` cannot overflow. The magnitude keeps the CORDIC gain
+   (about 1.6468) and the factor 1/8, which firmware divides out.
+5. *Unwrap.* ``u_0 = p_0``. For ``k >= 1``,
+   ``delta = (p_k - p_{k-1})`` wrapped to a signed 16-bit number and
+   ``u_k = u_{k-1} + delta``, held at 24 bits.
+6. *Sums.* For each lane, four 48-bit sums start at zero and add, for every
+   ``k``:
+
+   ==============  ==========================  ===========
+   sum             term                        bound
+   ==============  ==========================  ===========
+   ``SUM_PHASE``   ``u_k``                     2^29
+   ``SUM_SLOPE``   ``k * u_k``                 2^36
+   ``SUM_MAG``     ``mag_k << e_k``            2^43
+   ``SUM_TRACE``   ``Re(T)^2 + Im(T)^2``       2^44
+   ==============  ==========================  ===========
+
+   None can overflow 48 bits.
+
+The magnitude in natural units is ``mag << e`` times ``8 / 1.6468``. With
+the phase in binary angles, firmware fits the slope of ``u`` against ``k``
+from ``SUM_PHASE``, ``SUM_SLOPE`` and ``W``.
+
+A 2x2 determinant of zero gives ``x = y = 0``. The CORDIC then adds every
+``A_i`` and gives a phase of 18,182 and a magnitude of 0. The model and the
+RTL agree on this value.
+
+Freeze
+------
+
+``freeze`` comes from the DSP's acquisition sequencer and pauses averaging
+while the sampling-clock loop retunes. It is synchronous to ``core_clk`` and
+passes three register stages: the port register, one regional copy per
+unit, and local copies per register group. Every local copy has the same
+depth, so every unit holds at the same edge.
+
+If ``f(n)`` is the value of ``freeze`` sampled at edge ``n``, edge ``e`` is
+a hold edge exactly when ``f(e-3)`` is 1. At a hold edge no register
+changes, except the tap port registers, the frame tracker with its keep
+decision, ``KEPT``, ``OFFERED``, the register file and the APB handshake.
+In particular no pipeline stage, lane, fetch or fit register, no sequencer
+state and no SRAM changes, and no SRAM is enabled. The local copy gates
+the clock-gate enables, the register enables and each SRAM's ``ce_in``.
+
+An SRAM read issued before a hold is consumed after it, because ``rd_out``
+keeps its value until the next read. Averaging therefore resumes with no
+bin pair lost or counted twice. A frame whose capture overlaps a hold is
+discarded by the keep rule and does not count. Results never depend on
+freeze, except through which frames are kept.
+
+Control
+-------
+
+The sequencer has the states idle, capture, drain and fit. A start that
+passes the checks sets ``STATUS.BUSY``, clears ``STATUS.DONE``, ``KEPT`` and
+``OFFERED``, and the sequencer enters the capture phase at the first active
+edge after that. A start written during a hold is accepted at once, and
+the run begins when the hold ends.
+
+The drain ends when no capture SRAM is full, the fetch is idle and the
+lanes have written their last word. The fit then starts, clears the sums,
+and when the last lane is done sets ``STATUS.DONE`` and clears
+``STATUS.BUSY``. ``STATUS.DONE`` stays set until the next start or a core
+reset.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``apb_clk`` are asynchronous. The only crossings are the
+APB request and acknowledge with their held address, data and response,
+the done flag into ``irq``, and the core's reset status into the
+``apb_clk`` domain. Each crosses through a two-flop synchronizer.
+
+Each reset is asserted asynchronously at its port, synchronized in its own
+domain by two flops, and acts synchronously inside. Only those two flops
+have an asynchronous reset. The core reset is released 16 ``core_clk``
+cycles after its synchronizer, so that even a short pulse on
+``core_rst_n`` is seen by the ``apb_clk`` domain.
+
+A reset of one domain alone leaves the other running:
+
+- A core reset aborts any run, clears every core register to its reset
+  value, drops ``tap_req``, clears the freeze stages and forces every
+  clock-gate enable on while it lasts, so that the synchronous reset
+  reaches every gated register. SRAM contents are not cleared.
+- An APB reset clears the bridge and ``irq``. A run in progress goes on.
+
+``scan_mode`` is a static test input. When it is high, ``cde_clock_mux``
+clocks the ``apb_clk`` domain from ``core_clk``, so that all 16 scan chains
+shift on ``core_clk``. ``scan_en`` drives the test enable of every clock
+gate.
+
+Reference model
+---------------
+
+``model/primula_cde_model.py`` implements this specification. It takes the
+run's registers, the tap stream and the freeze samples edge by edge, applies
+the capture rules, the keep rule and the fetch timing edge by edge, and
+returns the kept frames, ``KEPT``, ``OFFERED`` and the twelve sums bit for
+bit.
