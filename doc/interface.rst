@@ -68,7 +68,14 @@ with one wait state. Accesses are performed one at a time in bus order.
 
 A write to a read-only register is ignored and ends without an error. A
 read of ``CTRL`` returns zero. Byte lanes whose ``apb_pstrb`` bit is low
-are not written.
+are not written. A start needs ``apb_pstrb[0]`` and bit 0 set, and any
+other write to ``CTRL`` is ignored without an error, even while busy. A
+configuration write while busy ends with ``apb_pslverr`` whatever its
+strobes. Clearing ``IRQ.PENDING`` also needs ``apb_pstrb[0]``.
+
+``STATUS.REFUSED`` is cleared by the next accepted start. Between an
+accepted start and the capture phase, ``STATUS`` reads ``BUSY`` with phase
+0, and ``KEPT`` and ``OFFERED`` read zero.
 
 Registers
 ---------
@@ -137,6 +144,7 @@ start during a hold                     accepted, the capture phase begins when 
 freeze during an APB access             the access completes, registers are not held
 freeze in any run phase                 the phase holds, results are unchanged
 ``IRQ`` clear and done at one edge      set wins, ``irq`` stays high
+done seen with a core reset             ``irq`` is not set, and stays clear while the core is in reset
 two tap frames and one empty SRAM       the frame rule in the specification decides
 core reset during an access             the access ends with ``apb_pslverr``
 core reset during a run                 the run is aborted, ``tap_req`` falls, registers reset
@@ -161,8 +169,9 @@ bridge to see it and end a pending access with ``apb_pslverr``.
 Resets and first accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- While ``core_rst_n`` is low and for about 20 ``core_clk`` cycles after,
-  the core is in reset, ``tap_req`` is low and the tap is ignored.
+- The core enters reset within three ``core_clk`` edges of ``core_rst_n``
+  falling, and stays in reset while it is low and for about 20 cycles after
+  it rises. In reset ``tap_req`` is low and the tap is ignored.
 - While ``apb_rst_n`` is low, ``apb_pready`` is low and no transfer is
   accepted. From the first ``apb_clk`` edge after it rises, an access is
   accepted and completes once the handshake of any earlier request has

@@ -112,6 +112,12 @@ Beats after the 128th and before the next ``tap_sof`` belong to no frame. A
 ``tap_sof`` that arrives before the 128th beat ends the current frame early
 (an *early start of frame*) and begins a new one.
 
+For the tap, the capture phase begins at the edge after which ``tap_req``
+is high, and ends at the edge at which ``KEPT`` reaches ``N``. ``KEPT``,
+``OFFERED`` and ``next_sram`` are cleared at the first of these edges. A
+``tap_sof`` sampled at either edge is neither counted nor taken, because
+the rules look at the state after the edge that sampled it.
+
 While the run is in the capture phase, every frame that begins counts in
 ``OFFERED``. A frame is *taken* when all of these hold after the edge at
 which its ``tap_sof`` was sampled:
@@ -147,7 +153,9 @@ these occurs:
 - for a wanted beat, edge ``m+1`` or edge ``m+2`` is a hold edge
 - an early start of frame ends it
 
-Otherwise it is *kept*. The decision falls at edge ``m+3`` of its beat 127,
+Otherwise it is *kept*. Two taken frames can be undecided at once, when
+a frame of one beat follows a taken frame and is followed by another
+frame before the first decision falls. The decision falls at edge ``m+3`` of its beat 127,
 or at edge ``m+1`` of the early ``tap_sof``. At that edge a kept frame sets
 the SRAM's full flag and increments ``KEPT``, and a discarded frame frees
 its SRAM. When ``KEPT`` reaches ``N``, the capture phase ends and
@@ -329,7 +337,8 @@ cycles after its synchronizer, so that even a short pulse on
 A reset of one domain alone leaves the other running:
 
 - A core reset aborts any run, clears every core register to its reset
-  value, drops ``tap_req``, clears the freeze stages and forces every
+  value, drops ``tap_req``, clears the regional and local freeze copies
+  (the port register samples ``freeze`` at every edge) and forces every
   clock-gate enable on while it lasts, so that the synchronous reset
   reaches every gated register. SRAM contents are not cleared.
 - An APB reset clears the bridge and ``irq``. A run in progress goes on.

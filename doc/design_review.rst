@@ -1,0 +1,153 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported faults that they could show.
+A second reading of the plan and the requirements added three cases
+(R2-1 to R2-3), found by reading alone. Each row names the failing case,
+its severity, the fix, and the test or run that covers it. Bench runs are
+named by their plusargs (see :doc:`verification`).
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A one-cycle freeze two edges before beat 0 lost beat 1 in a held
+       port register while the keep rule kept the frame, and a freeze
+       sampled only at beat 127 discarded a frame that no hold touched.
+     - high
+     - Port registers and frame tracker run freely. A frame is discarded
+       only when a wanted beat's load or write edge is a hold edge, and
+       the model applies the rule edge by edge.
+     - bench run ``test=freeze_sweep``, freeze pulses from e0-3 to e0+130
+   * - DR-02
+     - A hold from e0+143 to e0+511 left the fetch reading SRAM A while
+       a later frame was written into A.
+     - high
+     - A full flag per capture SRAM. Capture only into an empty SRAM, and
+       a discarded frame frees its SRAM.
+     - bench run ``test=long_hold``
+   * - DR-03
+     - ``irq`` set from the synchronized done level could be cleared and
+       set again for one run.
+     - medium
+     - ``irq`` is set on the rising edge of the synchronized done flag.
+     - bench run ``test=irq``, one rise per run with the clear at every
+       handshake phase
+   * - DR-04
+     - Sum and carry vectors of a 17-bit carry-save product, each
+       sign-extended, add -131,072 to the accumulator.
+     - medium
+     - Both vectors are carried at 32 bits with the sign extension folded
+       into the tree.
+     - bench run ``test=extremes``, -128 in every operand component
+   * - DR-05
+     - The throughput figure moved with the freeze seed, about 290 cycles
+       instead of 256.
+     - low
+     - The workload measures ``frame_interval_cycles`` on a stretch with
+       no freeze and prints the frames offered and kept.
+     - bench run ``test=workload`` and the goal on
+       ``bench_frame_interval_cycles``
+   * - DR-06
+     - A 1 ns core reset during a start write left the request high, and
+       it was performed again after the reset.
+     - high
+     - The core acts only on a rising edge of the synchronized request,
+       with the edge register reset to one. The bridge starts only with
+       the acknowledge low and the core out of reset.
+     - bench run ``test=resets``, a core reset during a start write and
+       an APB reset after a request, each followed by an access in the
+       first cycle after it
+   * - DR-07
+     - A core reset inside a hold did not reach registers behind held
+       clock gates, and ``tap_req`` stayed high.
+     - medium
+     - Reset clears the freeze stages and forces every clock-gate enable
+       on while it lasts.
+     - bench run ``test=resets``, a core reset inside a long hold
+   * - DR-08
+     - ``irq`` could not be cleared during a core reset.
+     - medium
+     - The ``IRQ`` register is decoded in the bridge, and ``irq`` clears
+       when the bridge sees the core enter reset.
+     - bench run ``test=resets``, the clear written during a core reset
+   * - DR-09
+     - Scan shift on ``apb_clk`` contradicted the requirement of 16 chains
+       on ``core_clk``.
+     - low
+     - A static ``scan_mode`` and ``cde_clock_mux`` clock the ``apb_clk``
+       domain from ``core_clk`` in test. The ``shift`` mode creates only
+       ``core_clk``.
+     - scan shift simulation through all 16 chains, and sign-off in the
+       ``shift`` mode (first full pass, not yet run)
+   * - DR-10
+     - The columns of the floorplan did not fit the core, and the
+       utilization was 55.3%.
+     - high
+     - A core recomputed from the first synthesis and the SRAM LEF, fixed
+       at RTL freeze.
+     - floorplan check in CI
+   * - DR-11
+     - 2,112 SRAM inputs need 50 ps of hold against about 42 ps of flop
+       clock-to-output at FF.
+     - medium
+     - SRAM clock pins about 30 ps ahead of their flops on the register
+       tree, and hold buffers budgeted.
+     - hold slack at FF in sign-off, and the hold buffer count in the run
+       record (first full pass, not yet run)
+   * - DR-12
+     - With every offset a multiple of 8, every stream needs a new word
+       in the same cycle, which the fetch estimate could not hold.
+     - medium
+     - Fetch estimated at 3,500 cells plus 700 per lane, with two-word
+       buffers per stream.
+     - bench run ``test=offsets``, all offsets multiples of 8, and the
+       cell count by unit at the first synthesis
+   * - DR-13
+     - 800 ps of logic in a fit stage left no room for the clock, OCV and
+       uncertainty.
+     - medium
+     - At most 700 ps of logic in every stage.
+     - placed and routed setup slack at SS (placement now, routing in the
+       first full pass)
+   * - DR-14
+     - Unbuffered ports break the sign-off electrical rule.
+     - low
+     - One buffer per port. The input path closes at 800 ps and
+       ``tap_req`` at 209 ps of 350.
+     - sign-off electrical check and port budgets at SS (first full pass,
+       not yet run)
+   * - R2-1
+     - After a hold, two kept frames can be fetched back to back, and the
+       first read of the next window hit the bank that a write of the
+       previous window needed in the same cycle.
+     - high
+     - The fetch stays busy for eight active edges after the full flag
+       clears, which leaves more than three idle cycles between the
+       windows.
+     - bench run ``test=back_to_back``
+   * - R2-2
+     - A 2 ns core reset during an access was never sampled by the
+       bridge, which waited for an acknowledge that could not come.
+     - high
+     - The core reset is released 16 ``core_clk`` cycles late, so the
+       bridge always sees it and ends the access with ``apb_pslverr``.
+     - bench run ``test=resets``, a 2 ns core reset during an access
+   * - R2-3
+     - A one-cycle hold at the second-stage load of the first wanted beat
+       lost that beat, while the keep rule kept the frame.
+     - medium
+     - A frame is discarded when the second-stage load or the SRAM write
+       of any wanted beat falls on a hold edge.
+     - bench run ``test=freeze_sweep``

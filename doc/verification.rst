@@ -1,0 +1,196 @@
+PRIMULA-CDE verification
+========================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/primula_cde_tb.sv``, against the reference model,
+``model/primula_cde_model.py``. Both were written from :doc:`specification`
+and :doc:`interface` alone, by another author than the RTL's. The model
+turns each test case into the expected values, and the testbench drives
+``primula_cde`` as the equalizer, the acquisition sequencer and an APB
+master would, and compares every result with the model bit for bit.
+
+Reference model
+---------------
+
+The model follows the specification step by step. The capture is simulated
+edge by edge from frame 0's first beat: frame tracking, the take rule, the
+wanted beats and their addresses, the keep rule with its hold edges (edge
+``e`` is a hold edge when freeze was sampled high at ``e-3``), and the fetch
+timing in active edges (full flag cleared at ``t0+W+16``, fetch busy through
+``t0+W+24``). The kept frames are then accumulated modulo 2^32 and the fit
+forms the twelve sums with the stated widths, rounding, CORDIC table and
+unwrap. The model also plays the equalizer, which starts a frame only while
+``tap_req`` is high, so it predicts ``OFFERED`` and the edge at which
+``tap_req`` falls.
+
+The self-test checks the fit and the capture rules on cases with a known
+answer::
+
+    python3 model/primula_cde_model.py --self-test
+
+It fits a dispersion phase ramp of several turns across the window, both
+from synthetic accumulators and from 64 frames of random symbols with a
+quadratic phase, and requires the unwrapped slope within 0.002 of a half
+turn per bin. It also checks the CORDIC against ``atan2`` and the gain, the
+zero determinant (phase 18,182), the largest determinant (exponent 19),
+``-128`` in every component, shifts of 0 to 31, the result word layout,
+each start check, the freeze offsets that discard a frame, and the long hold
+of DR-02. ``--inject-fault`` conjugates the ramps, so that every slope
+check fails and the command exits with 1.
+
+Test cases
+----------
+
+``model/generate_cases.py`` writes one hex file per run into
+``tests/cases/``, plus ``signal_tables.hex``. Each file holds one record
+of 512 words per session: the registers of the run, how the tap stream is
+made, the freeze intervals, the register reads at fixed edges (probes) with
+their expected values, and the expected ``KEPT``, ``OFFERED``, last keep
+decision and 24 result words. The generator rejects a session in which a
+probe could see a change, in which a hold edge falls on the last keep
+decision, or in which a frame would start within a few edges of it, because
+the outcome would then depend on more than the specification states.
+
+Tap data are not stored. Bin ``n`` of frame ``f`` is
+``table[n] ^ (x & mask)``, where ``x`` is an xorshift32 generator seeded
+with ``seed ^ (f * 0x9E3779B9)`` and stepped once per bin. The model and
+the testbench implement the same generator. The four tables are zero, all
+``-128``, a dispersion-like ramp and a mix of ``127`` and ``-128``.
+
+After a change to the model or the cases::
+
+    python3 model/generate_cases.py
+
+Testbench
+---------
+
+``core_clk`` runs at ``+period_ns`` (1.0 ns by default) and ``apb_clk`` at
+4 ns, started 1.37 ns late so that no edges coincide. Both resets are
+asserted at time zero. Every run follows the same pattern:
+
+- The registers are written and ``CTRL.START`` is set over APB.
+- Once ``tap_req`` is seen high, frame 0 starts 16 edges later. Frames follow
+  back to back (or with the case's gaps and idle beats), each started only
+  while ``tap_req`` is high and always completed. ``freeze`` follows the
+  case, edge by edge from frame 0's first beat, including pulses during the
+  drain and the fit.
+- ``tap_req`` is compared at every edge: high until the last keep decision,
+  low after it, and low whenever no run is in capture.
+- Probes read ``KEPT``, ``OFFERED``, ``STATUS`` or result words at the
+  case's edges.
+- After ``irq`` rises, ``STATUS``, ``KEPT``, ``OFFERED`` and all 24 result
+  words are read and compared, ``IRQ`` is read and cleared, and the run must
+  have given exactly one rising edge of ``irq``.
+
+Every APB access has its response checked (``apb_pslverr``, and the read
+data where it is defined), and an access that is not answered within 64
+cycles fails. A watchdog ends a run after 400 us of simulated time. The
+last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+The bench takes no parameter override, reaches nothing inside the design
+and writes no file. It reads ``tests/cases/`` from the project root.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``.
+
+=================  ==================================================================  ===================
+run                covers                                                              finding or case
+=================  ==================================================================  ===================
+``workload``       one run of 48 kept frames from 102 offered (W = 128), freeze        DR-05
+                   toggled at random through capture, drain and fit, then 4,096
+                   cycles without freeze for the throughput figure
+``windows``        W = 1 and W = 128 over 17 lead words, a wrapped lead window, a      DR-12
+                   partner region that wraps past beat 127, the lowest and highest
+                   offsets for W = 128, a partner span of exactly 47 words, all
+                   offsets and the start multiples of 8, idle beats and gaps with
+                   ``tap_sof`` while ``tap_valid`` is low, shifts of 20 and 31, and
+                   tap beats outside the capture phase
+``operands``       ``-128`` in every operand component over 8 and 37 frames, with     DR-04
+                   and without saturation, ``127`` against ``-128``, ``-128``
+                   against zero, full-scale random data with shifts of 0, 1 and 3,
+                   and all-zero data
+``registers``      reset values, unmapped addresses (lane 3 among them), field         refused starts
+                   widths, byte strobes, writes to read-only registers, writes to
+                   ``CTRL`` that do not start, every refusal reason with ``DONE``
+                   and the results left alone, configuration writes and starts
+                   while busy in capture, drain and fit, the phase sequence,
+                   results of the previous run readable during capture, an ``IRQ``
+                   write without its strobe, and early starts of frame in either
+                   SRAM and after an untaken frame
+``freeze_sweep``   one-edge freeze pulses at every offset from e0-3 to e0+130          DR-01, case 3
+                   around 134 taken frames, so that the 19 discarding offsets and
+                   the 115 harmless ones are all compared with the model
+``freeze_phases``  a start during a hold (``KEPT`` and ``OFFERED`` read zero), a       DR-02, case 1,
+                   hold from e0+143 to e0+511 followed by clean frames, holds at       case 3
+                   edges 90 to 249 and 340 to 399 that make two windows (W = 127,
+                   offsets near 512) fetch back to back, holds inside fetch and
+                   accumulation, a single hold on the second-stage load of the
+                   first partner beat, holds across capture and fit
+``irq``            one ``irq`` rise per run with ``IRQ`` written at each of 15         DR-03, DR-08
+                   apb_clk cycles around the set and with a train of clears across
+                   it, and a core reset at each of 8 cycles around the set
+``core_reset``     a 1 ns core reset at each of four cycles of a start write, a 2 ns   DR-06, DR-07,
+                   core reset while the bridge waits for the acknowledge (must end     DR-08, case 2
+                   with ``apb_pslverr``), a core reset on an idle bus with an access
+                   in the next apb_clk cycle, a core reset inside a long hold with
+                   every register read before the hold ends, a core reset in a run
+                   during an APB read, ``irq`` cleared by the core reset and by a
+                   write during it, each followed by a run that matches the model
+``apb_reset``      an APB reset from the setup edge to four cycles into a write,       DR-06
+                   each followed by a write or read in the first cycle after it,
+                   an APB reset in the middle of a run whose results must still
+                   match, and an APB reset while ``irq`` is high
+=================  ==================================================================  ===================
+
+Where the outcome is free, the bench accepts either and prints which one
+it saw. A start write cut by a core reset after its first cycle, a write
+cut by an APB reset, and a done flag that meets a core reset may each go
+either way.
+
+Throughput
+----------
+
+The workload reads ``KEPT`` at two edges 4,096 cycles apart inside the
+stretch without freeze, and prints the cycles per kept frame as
+``FIGURE frame_interval_cycles N`` together with the frames offered and kept.
+With frames back to back every second frame is taken, so the goal of 256 is
+met exactly when the fetch of one frame ends before the next frame but one
+begins.
+
+Running
+-------
+
+With Verilator, from the project root::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module primula_cde_tb \
+        -Mdir build/tb/verilator tb/primula_cde_tb.sv rtl/*.sv model/fakeram7_64x256.sv \
+        model/ICGx1_ASAP7_75t_R.sv
+    build/tb/verilator/Vprimula_cde_tb +test=workload +period_ns=1.0
+
+``model/ICGx1_ASAP7_75t_R.sv`` is a behavioural model of the clock-gate cell
+for our own runs. The sign-off command brings its own model of the cell, so
+the design description does not list ours. The four-state simulator in
+``tools/`` runs the same files.
+
+Results
+-------
+
+On the RTL as it stands, all nine runs pass in Verilator in about 5 s
+together, and the workload prints ``FIGURE frame_interval_cycles 256``. They
+also pass in the four-state simulator, and at core_clk periods of 0.7, 1.3
+and 2.0 ns. The sign-off mutant check catches 26 of 30 mutants over all
+modules and 19 of 20 in control logic. The survivors are a Booth digit and
+a carry-save bit that no test reaches, the first stage of the core reset
+synchronizer (which moves the release by one cycle that the ports cannot
+see) and a reset value that the fetch overwrites before use.
+
+Open points
+-----------
+
+- The specification does not say whether the capture phase ends at a hold
+  edge on which ``KEPT`` reaches ``N``. The generator keeps that edge active.
+- :doc:`interface` asks for ``apb_pready`` low while ``apb_rst_n`` is low,
+  but the reset acts through a two-flop synchronizer. The bench checks
+  ``apb_pready`` and ``irq`` from the third ``apb_clk`` edge of the reset on.
