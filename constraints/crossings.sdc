@@ -1,0 +1,67 @@
+# PRIMULA-CDE, clock-domain crossings between core_clk and apb_clk (func only; sourced by func.sdc).
+# In shift both domains run on core_clk and these paths are plain single-cycle paths.
+#
+# No clock groups and no blanket exception: each crossing below is bounded by set_max_delay
+# -ignore_clock_latency from the registers that launch it, and only its hold check is dropped.
+# Bounds: 1000 ps, one core_clk period, for every crossing.
+#  - Synchronised bits (request, acknowledge, done, reset status): a bound of one core_clk period
+#    keeps each bit's skew against the data it qualifies below one period of either clock, so the
+#    two-flop synchroniser adds its nominal two destination cycles and no more.
+#  - Held words (address, write data, write flag, read data, error): they are stable from before the
+#    request (or acknowledge) launches until the other side has answered, and the receiver reads
+#    them at the earliest two destination edges after the qualifying bit reaches its first
+#    synchroniser stage. One core_clk period (a quarter of apb_clk's) leaves at least one full
+#    destination period of margin in both directions.
+
+# Registers by their flat netlist names (unit.sub.reg$tag), as the layout and signoff read them.
+# gatesyn reads this file with the units kept as modules, where the same register is unit/sub/reg.
+# A pattern that finds nothing is an error, so that no exception can lose its -from or -to and
+# widen into a blanket one.
+proc cde_cells {args} {
+  set found {}
+  foreach pattern $args {
+    set hits [get_cells -quiet $pattern]
+    if {![llength $hits]} { set hits [get_cells -quiet [string map {. /} $pattern]] }
+    if {![llength $hits]} { error "crossings.sdc: no register is named $pattern" }
+    set found [concat $found $hits]
+  }
+  return $found
+}
+
+# ---------------------------------------------------------------- apb_clk -> core_clk
+# Request of the APB four-phase handshake (cde_apb's req_q, a level held until the acknowledge)
+# into the first stage of cde_ctrl's synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_apb.req_q$*}] -to [cde_cells {u_ctrl.u_request_sync.stage1_q$*}]
+# The synchroniser resamples the level, so there is no hold relation across the two clocks.
+set_false_path -hold -from [cde_cells {u_apb.req_q$*}] -to [cde_cells {u_ctrl.u_request_sync.stage1_q$*}]
+
+# Address, write flag, write data and strobes, held by the bridge while the request is high, into
+# the access registers that cde_ctrl loads on the synchronised request edge.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_apb.req_address*} {u_apb.req_write*} {u_apb.req_strobe*}] -to [cde_cells {u_ctrl.access_*}]
+# Held words change only while the core does not load them: no hold relation across the clocks.
+set_false_path -hold -from [cde_cells {u_apb.req_address*} {u_apb.req_write*} {u_apb.req_strobe*}] -to [cde_cells {u_ctrl.access_*}]
+
+# ---------------------------------------------------------------- core_clk -> apb_clk
+# Acknowledge of the handshake (cde_ctrl's ack_q, a level held until the request falls) into the
+# first stage of cde_apb's synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_ctrl.ack_q$*}] -to [cde_cells {u_apb.u_ack_sync.stage1_q$*}]
+# The synchroniser resamples the level, so there is no hold relation across the two clocks.
+set_false_path -hold -from [cde_cells {u_ctrl.ack_q$*}] -to [cde_cells {u_apb.u_ack_sync.stage1_q$*}]
+
+# Read data and error, held by the core while the acknowledge is high, into the registers that
+# cde_apb loads when the synchronised acknowledge finishes the request.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_ctrl.ack_read_data*} {u_ctrl.error_q$*}] -to [cde_cells {u_apb.prdata_q*} {u_apb.pslverr_q$*}]
+# Held words change only while the bridge does not load them: no hold relation across the clocks.
+set_false_path -hold -from [cde_cells {u_ctrl.ack_read_data*} {u_ctrl.error_q$*}] -to [cde_cells {u_apb.prdata_q*} {u_apb.pslverr_q$*}]
+
+# Done flag (STATUS.DONE, a level) into the first stage of cde_apb's synchroniser, whose rising
+# edge sets irq.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_ctrl.done_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
+# The synchroniser resamples the level, so there is no hold relation across the two clocks.
+set_false_path -hold -from [cde_cells {u_ctrl.done_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
+
+# The core's reset status (u_core_reset's rst_q, released 16 core_clk cycles late) into the first
+# stage of cde_apb's synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_core_reset.rst_q$*}] -to [cde_cells {u_apb.u_core_reset_sync.stage1_q$*}]
+# The synchroniser resamples the level, so there is no hold relation across the two clocks.
+set_false_path -hold -from [cde_cells {u_core_reset.rst_q$*}] -to [cde_cells {u_apb.u_core_reset_sync.stage1_q$*}]
