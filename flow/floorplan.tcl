@@ -1,0 +1,259 @@
+source [file dirname [info script]]/common.tcl
+
+set_thread_count $thread_count
+read_lefs
+foreach file [liberty_files SS] {
+  read_liberty $file
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design primula_cde
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set sram_width [microns [[$db findMaster $sram_master] getWidth]]
+set sram_height [microns [[$db findMaster $sram_master] getHeight]]
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# AREA TO PLACE
+# Flops are counted at the size of their scan twins, since the swap follows at once.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set scan_area 0.0
+foreach inst [scan_candidates] {
+  set master [$inst getMaster]
+  regexp $scan_flop_pattern [$master getName] -> drive flavor
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+  set scan_area [expr {$scan_area + [microns [$master getHeight]] * ([microns [$twin getWidth]] - [microns [$master getWidth]])}]
+}
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
+
+# CORE OUTLINE
+# Taps depend on the outline, so the outline is found in a few rounds.
+proc tap_estimate {width height} {
+  global row_height tap_distance tap_area
+  return [expr {round($height / $row_height) * (ceil($width / $tap_distance) + 2) * $tap_area}]
+}
+
+if {$core_width_fixed ne {}} {
+  set core_width $core_width_fixed
+  set core_height $core_height_fixed
+} else {
+  set tap_total 0.0
+  for {set round 0} {$round < 4} {incr round} {
+    set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_total) / $core_utilization}]
+    set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+    set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+    set tap_total [tap_estimate $core_width $core_height]
+  }
+}
+set tap_total [tap_estimate $core_width $core_height]
+set core_llx $die_margin
+set core_lly $die_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_urx + $die_margin}] [expr {$core_ury + $die_margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set start_utilization [expr {($cell_area + $scan_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
+odb::dbDoubleProperty_create $block flow_start_utilization $start_utilization
+puts [format "Core %.3f x %.3f um, %d instances, cells %.1f um2 (%.1f more with scan), SRAMs %.1f um2, start utilization %.1f%%" \
+  $core_width $core_height [llength [$block getInsts]] $cell_area $scan_area $macro_area [expr {100 * $start_utilization}]]
+
+# SRAM STACKS
+# Stacks are found from the hierarchy in the instance names: capture or lane N.
+set stacks [dict create]
+foreach inst [sram_instances] {
+  set name [$inst getName]
+  if {[string match -nocase *capture* $name]} {
+    set role capture
+  } elseif {[regexp -nocase {lanes?[_\\\[]*([0-9]+)} $name -> lane]} {
+    set role lane$lane
+  } else {
+    error "SRAM $name belongs to no capture or lane stack"
+  }
+  dict lappend stacks $role $name
+}
+set order {}
+foreach role $stack_order {
+  if {[dict exists $stacks $role]} {
+    lappend order $role
+  }
+}
+if {[llength $order] != [dict size $stacks]} {
+  error "stack_order names only [join $order {, }] of [join [dict keys $stacks] {, }]"
+}
+dict for {role names} $stacks {
+  if {[llength $names] != 2} {
+    error "stack $role holds [llength $names] SRAMs, not two"
+  }
+}
+
+# Stack k faces east when k is even, west when it is odd, and the last one always west, so every
+# pin edge looks into a channel. Two backs that meet leave the centre gap.
+set stack_count [llength $order]
+set facing {}
+for {set k 0} {$k < $stack_count} {incr k} {
+  lappend facing [expr {($k % 2 == 0 && $k != $stack_count - 1) ? "east" : "west"}]
+}
+set spaces {}
+for {set k 0} {$k < $stack_count - 1} {incr k} {
+  if {[lindex $facing $k] eq "west" && [lindex $facing $k+1] eq "east"} {
+    lappend spaces gap
+  } else {
+    lappend spaces channel
+  }
+}
+set gap_count [llength [lsearch -all $spaces gap]]
+set channel_count [llength [lsearch -all $spaces channel]]
+set channel_width [expr {($core_width - $stack_count * $sram_width - $gap_count * $centre_gap) / $channel_count}]
+if {$channel_width < 3 * $sram_width / 2} {
+  error [format "channels of %.2f um are too narrow for the lane datapaths" $channel_width]
+}
+
+set x $core_llx
+set upper_y [expr {floor(($core_ury - $sram_height) / 0.048) * 0.048}]
+set lower_y [expr {floor(($upper_y - $stack_gap - $sram_height) / 0.048) * 0.048}]
+set stack_x [dict create]
+for {set k 0} {$k < $stack_count} {incr k} {
+  set role [lindex $order $k]
+  if {$k == $stack_count - 1} {
+    set x [expr {$core_urx - $sram_width}]
+  }
+  set orient [expr {[lindex $facing $k] eq "east" ? "MY" : "R0"}]
+  foreach name [lsort -dictionary [dict get $stacks $role]] y [list $upper_y $lower_y] {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  dict set stack_x $role [list $x [lindex $facing $k]]
+  puts [format "Stack %-8s x %7.3f to %7.3f, pins %s" $role $x [expr {$x + $sram_width}] [lindex $facing $k]]
+  set x [expr {$x + $sram_width}]
+  if {$k < $stack_count - 1} {
+    set x [expr {$x + ([lindex $spaces $k] eq "gap" ? $centre_gap : $channel_width)}]
+    set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
+  }
+}
+set gap_index [lsearch $spaces gap]
+if {$gap_index < 0} {
+  set centre_x [expr {($core_llx + $core_urx) / 2}]
+} else {
+  set centre_x [expr {[lindex [dict get $stack_x [lindex $order $gap_index]] 0] + $sram_width + $centre_gap / 2}]
+}
+odb::dbDoubleProperty_create $block flow_channel_width $channel_width
+odb::dbDoubleProperty_create $block flow_centre_x $centre_x
+
+# The band in front of each SRAM's pin edge is kept half empty for the escape routes and
+# for the hold buffers that its inputs will need.
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  set y0 [expr {[microns [$box yMin]] - $macro_halo}]
+  set y1 [expr {min([microns [$box yMax]] + $macro_halo, $core_ury)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[microns [$box xMax]] + $macro_halo}]
+    set x1 [expr {$x0 + $pin_band_width}]
+  } else {
+    set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x0 [expr {$x1 - $pin_band_width}]
+  }
+  set band [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $band setMaxDensity $pin_band_density
+}
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# South edge: the tap bus in bit order from west to east, with its controls between bits 127 and 128.
+proc track_x {x} {
+  return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+}
+
+set south {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend south "tap_data\[$bit\]"
+}
+lappend south {*}$south_centre_ports
+for {set bit 128} {$bit < 256} {incr bit} {
+  lappend south "tap_data\[$bit\]"
+}
+set south_pitch [expr {$core_width / [llength $south]}]
+set die_ury [expr {$core_ury + $die_margin}]
+set index 0
+foreach port $south {
+  set x [track_x [expr {$core_llx + ($index + 0.5) * $south_pitch}]]
+  place_pin -pin_name $port -layer $pin_layer_south -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
+  incr index
+}
+
+# North edge: the APB group, clocks and resets above the centre gap, with core_clk in its middle
+# where the clock trunk starts. Each chain's scan_in and scan_out share a strip on either side of it.
+set apb_ports {}
+foreach pattern {apb_clk apb_rst_n apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot*} {
+  foreach port [lsort -dictionary [get_ports $pattern]] {
+    lappend apb_ports [get_name $port]
+  }
+}
+set apb_outputs {}
+foreach pattern {apb_prdata* apb_pready apb_pslverr irq} {
+  foreach port [lsort -dictionary [get_ports $pattern]] {
+    lappend apb_outputs [get_name $port]
+  }
+}
+set centre_ports [concat $apb_ports {core_rst_n core_clk scan_en scan_mode} $apb_outputs]
+set centre_index [lsearch -exact $centre_ports core_clk]
+set centre_start [expr {$centre_x - $centre_index * $north_pin_pitch}]
+set centre_end [expr {$centre_start + [llength $centre_ports] * $north_pin_pitch}]
+set index 0
+foreach port $centre_ports {
+  set x [track_x [expr {$centre_start + $index * $north_pin_pitch}]]
+  incr index
+  place_pin -pin_name $port -layer $pin_layer_north -location [list $x $die_ury] -pin_size $pin_size -force_to_die_boundary
+}
+
+set half_chains [expr {$scan_chain_count / 2}]
+set west_strip [expr {($centre_start - 1 - $core_llx) / $half_chains}]
+set east_strip [expr {($core_urx - $centre_end - 1) / ($scan_chain_count - $half_chains)}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {$chain < $half_chains} {
+    set strip_start [expr {$core_llx + $chain * $west_strip}]
+    set strip_width $west_strip
+  } else {
+    set strip_start [expr {$centre_end + 1 + ($chain - $half_chains) * $east_strip}]
+    set strip_width $east_strip
+  }
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] quarter {1 3} {
+    set x [track_x [expr {$strip_start + $quarter * $strip_width / 4.0}]]
+    place_pin -pin_name $port -layer $pin_layer_north -location [list $x $die_ury] -pin_size $pin_size -force_to_die_boundary
+  }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports left unplaced: [join $unplaced { }]"
+}
+
+save_stage 1_floorplan

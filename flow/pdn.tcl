@@ -1,0 +1,31 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails climb straight to M9 in narrow stacks. Horizontal M8 straps over the rows would cut
+# the rails of the other net from every stack, so M8 is used over the SRAMs alone.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_columns
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+pdngen
+
+save_stage 2_pdn

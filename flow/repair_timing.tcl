@@ -1,0 +1,24 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 6_detail_place
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 7_placed
+check_placed_design 7_placed
+save_stage 7_placed
+write_def $build_dir/7_placed.def
+
+# CONGESTION ESTIMATE
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set route_text [utl::teeStringEnd]
+set file [open $report_dir/7_placed.congestion.rpt w]
+puts $file $route_text
+close $file

@@ -1,0 +1,68 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {R L SL}                  ;# LEF suffixes of the RVT, LVT and SLVT cells
+set vt_names {RVT LVT SLVT}              ;# the same flavors in the Liberty file names
+set sram_master fakeram7_64x256
+set site_name asap7sc7p5t
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+# FLOORPLAN
+set core_utilization 0.54                ;# cells, taps and SRAMs over the core
+set core_aspect 2.0                      ;# width over height
+set core_width_fixed {}                  ;# set at RTL freeze, in um
+set core_height_fixed {}
+set die_margin 2.16                      ;# core to die edge on every side
+set stack_gap 1.08                       ;# between the two SRAMs of a stack
+set centre_gap 17.28                     ;# between the second and third stacks
+set stack_order {lane0 lane1 capture lane2 lane3}
+set macro_halo 1.08                      ;# rows cut on every side of an SRAM
+set pin_band_width 8.64                  ;# partial blockage at the pin edge
+set pin_band_density 50                  ;# in percent
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer_south M5
+set pin_layer_north M5
+set pin_size {0.024 0.4}
+set north_pin_pitch 0.192
+set south_centre_ports {tap_valid tap_sof freeze tap_req}
+
+# POWER GRID
+set rail_width 0.018
+set m9_width 1.6
+set m9_pitch 21.6                        ;# from one VDD strap to the next
+set m9_offset 5.4
+set m8_width 1.6                         ;# over the SRAMs only
+set m8_pitch 6.4
+set m8_offset 1.0
+set stack_columns 2                      ;# keeps each rail stack 0.2 um wide
+set m8_m9_cut_pitch 0.114
+
+# SCAN
+set scan_chain_count 16
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_exclude_patterns {*stage1_q* *stage2_q*}
+set scan_enable_fanout 24                ;# sinks on one leaf buffer of the scan_en tree
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_segment_clock apb_clk           ;# its flops stay together in one chain
+
+# ROUTING LAYERS
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set clock_layer_max M7
+
+# PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
+set port_band_rows 12                   ;# south band for the tap port registers
+set placed_utilization_max 0.70
+
+# TIMING REPAIR
+set setup_margin 10                      ;# ps, for the wires still to come
+set slvt_share_max 35                    ;# percent of the standard cells
