@@ -133,3 +133,10 @@ sim:
 	    $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	  if [ $$rc -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
 	done; exit $$status
+
+# ---------------------------------------------------------------- project checks (poppy)
+# $(call SIM_LIST,TOP) runs the file list given after it in four states from X, for the scan
+# shift and reset checks. Netlists and some RTL files carry no timescale, so one is given.
+CHECK_THREADS ?= 2
+SIM_LIST = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps \
+           --seed $(SIM_SEED) --top $(1) -f
