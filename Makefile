@@ -16,8 +16,10 @@ all: place check-floorplan picture
 # STAGES
 # A stage runs again when the content of its inputs changes. Each stamp holds a hash of the
 # inputs and is rewritten only when that hash differs, so dates alone rebuild nothing.
-STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place repair_timing
-CHECKPOINTS = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_placed
+STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place repair_timing \
+         clock_tree cts_repair global_route detail_route eco finish
+CHECKPOINTS = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_placed \
+              8_clock_tree 9_clock_repaired 10_global_route 11_routed 12_eco 13_final
 
 checkpoint = $(word $(1),$(CHECKPOINTS))
 
@@ -36,7 +38,7 @@ $(1): $(FLOW_DIR)/$(2).odb
 endef
 
 $(eval $(call stage_rule,floorplan,1_floorplan,$(FLOW_NETLIST)))
-$(foreach index,2 3 4 5 6 7,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(call checkpoint,$(index)),$(FLOW_DIR)/$(call checkpoint,$(shell expr $(index) - 1)).odb)))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(call checkpoint,$(index)),$(FLOW_DIR)/$(call checkpoint,$(shell expr $(index) - 1)).odb)))
 
 place: repair_timing
 
@@ -59,3 +61,78 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off command, synthesis, the flow to legal placement with its
+# floorplan check, equivalence of the placed netlist, and the early sign-off of the placed DEF.
+CI_DIR ?= build/ci
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed+1)); \
+	  else echo "FAIL $$name ($(CI_DIR)/$$name.log)"; tail -20 $(CI_DIR)/$$name.log; failed=$$((failed+1)); fi; }; \
+	run function signoff run signoff/primula_cde.toml --only lock,design,bench,mutants --out build/signoff/ci_function; \
+	run synth $(MAKE) synth; \
+	run layout $(MAKE) ci-layout; \
+	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
+	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# PROJECT CHECKS
+# The scan shift, unknown outputs after reset, the SLVT share and the clock report, all written
+# to build/checks. A check whose input is missing fails.
+CHECKS_DIR ?= build/checks
+CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
+CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/final.odb))
+CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
+GATE_MODELS = $(CELL_MODELS) model/fakeram7_64x256.sv
+
+.PHONY: check-scan check-x check-vt check-clocks
+check-scan check-x check-vt check-clocks: PNR_THREADS = $(CHECK_THREADS)
+
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --output $@
+
+# The chain order is taken from the stitched database, so that a netlist that shifts through
+# the same flops in another order fails too.
+SCAN_REFERENCE_DB ?= $(FLOW_DIR)/5_scan_stitch.odb
+check-scan: $(CELL_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "check-scan FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	@SCAN_DB=$(SCAN_REFERENCE_DB) SCAN_CHAIN_LIST=$(CHECKS_DIR)/scan/chains.tsv $(PNR) scripts/scan_chains.tcl \
+	  > $(CHECKS_DIR)/scan/chains.log 2>&1; status=$$?; grep -h '^scan_chains' $(CHECKS_DIR)/scan/chains.log || \
+	  tail -12 $(CHECKS_DIR)/scan/chains.log; exit $$status
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECKS_DIR)/scan/chains.tsv \
+	  --models $(GATE_MODELS) --simulator "$(call SIM_LIST,scan_shift_tb)" --out $(CHECKS_DIR)/scan
+
+check-x: $(CELL_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "check-x FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/reset_x_check --rtl --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
+	$(PYTHON) scripts/reset_x_check --netlist $(CHECK_NETLIST) --models $(GATE_MODELS) \
+	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/netlist || status=1; \
+	exit $$status
+
+VT_INPUT ?= $(CHECK_DB)
+check-vt:
+	@test -f "$(VT_INPUT)" || { echo "check-vt FAIL: no placed or routed database in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@VT_INPUT=$(VT_INPUT) $(PNR) scripts/check_vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
+	  status=$$?; grep -h '^check_vt_share' $(CHECKS_DIR)/vt_share.log || tail -12 $(CHECKS_DIR)/vt_share.log; exit $$status
+
+# For the records only. Both corners read CLOCK_SPEF, so where the extraction writes one file a
+# corner, run each corner alone (CLOCK_CORNERS=FF CLOCK_SPEF=...).
+CLOCK_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/final.spef
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= SS FF
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  report=$(CHECKS_DIR)/clocks/$${mode}_$$corner.rpt; \
+	  FLOW_BUILD=$(CHECKS_DIR)/clocks FLOW_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) \
+	    CLOCK_SPEF=$(CLOCK_SPEF) $(PNR) scripts/clock_report.tcl > $$report 2>&1; status=$$?; \
+	  grep -h '^clock_report' $$report || tail -12 $$report; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	done; done

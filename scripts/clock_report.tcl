@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set corner $::env(CLOCK_CORNER)
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SPEF)] {
+  if {![file isfile $file]} {
+    puts "clock_report FAIL: $file is missing"
+    exit 1
+  }
+}
+
+# DATABASE AND PARASITICS
+foreach file [liberty_files $corner] {
+  read_liberty $file
+}
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_constraints
+read_spef $::env(CLOCK_SPEF)
+
+# ROUTED TREE
+# Without clock nets from a built tree, or without their wires, the figures would be estimates.
+set clock_nets 0
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+}
+if {$clock_nets == 0 || [llength $unrouted] > 0} {
+  puts "clock_report FAIL: $clock_nets clock nets, [llength $unrouted] without wires [lrange $unrouted 0 3]"
+  exit 1
+}
+
+# INSERTION DELAY AND SKEW
+# Insertion delay is the late rising arrival at each register clock pin, derates included.
+sta::redirect_string_begin
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+set details [sta::redirect_string_end]
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  # all_registers ignores case analysis, so the APB registers behind the clock mux are taken
+  # only where this clock reaches them.
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {$name in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "clock_report FAIL: $name reaches no register"
+    exit 1
+  }
+  set skew [dict create setup - hold -]
+  foreach check {setup hold} {
+    sta::redirect_string_begin
+    report_clock_skew -$check -clock $name -digits 1
+    if {[regexp "(-?\[0-9.\]+) $check skew" [sta::redirect_string_end] -> value]} {
+      dict set skew $check $value
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "clock_report %s %s %s sinks %d insertion %.1f %.1f %.1f skew %.1f setup_skew %s hold_skew %s" \
+    $mode $corner $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [dict get $skew setup] [dict get $skew hold]]
+}
+puts $details
