@@ -36,21 +36,21 @@ Review findings
      - high
      - A full flag per capture SRAM. Capture only into an empty SRAM, and
        a discarded frame frees its SRAM.
-     - bench run ``test=long_hold``
+     - bench run ``test=freeze_phases``, a hold from e0+143 to e0+511
    * - DR-03
      - ``irq`` set from the synchronized done level could be cleared and
        set again for one run.
      - medium
      - ``irq`` is set on the rising edge of the synchronized done flag.
-     - bench run ``test=irq``, one rise per run with the clear at every
-       handshake phase
+     - bench run ``test=irq``, one rise per run with the clear at 15
+       ``apb_clk`` cycles around the set
    * - DR-04
      - Sum and carry vectors of a 17-bit carry-save product, each
        sign-extended, add -131,072 to the accumulator.
      - medium
      - Both vectors are carried at 32 bits with the sign extension folded
        into the tree.
-     - bench run ``test=extremes``, -128 in every operand component
+     - bench run ``test=operands``, -128 in every operand component
    * - DR-05
      - The throughput figure moved with the freeze seed, about 290 cycles
        instead of 256.
@@ -66,22 +66,23 @@ Review findings
      - The core acts only on a rising edge of the synchronized request,
        with the edge register reset to one. The bridge starts only with
        the acknowledge low and the core out of reset.
-     - bench run ``test=resets``, a core reset during a start write and
-       an APB reset after a request, each followed by an access in the
-       first cycle after it
+     - bench runs ``test=core_reset`` (a core reset during a start
+       write) and ``test=apb_reset`` (an APB reset after a request),
+       each followed by an access in the first cycle after the reset
    * - DR-07
      - A core reset inside a hold did not reach registers behind held
        clock gates, and ``tap_req`` stayed high.
      - medium
      - Reset clears the freeze stages and forces every clock-gate enable
        on while it lasts.
-     - bench run ``test=resets``, a core reset inside a long hold
+     - bench run ``test=core_reset``, a core reset inside a long hold
    * - DR-08
      - ``irq`` could not be cleared during a core reset.
      - medium
      - The ``IRQ`` register is decoded in the bridge, and ``irq`` clears
        when the bridge sees the core enter reset.
-     - bench run ``test=resets``, the clear written during a core reset
+     - bench runs ``test=core_reset`` and ``test=irq``, the clear
+       written during a core reset
    * - DR-09
      - Scan shift on ``apb_clk`` contradicted the requirement of 16 chains
        on ``core_clk``.
@@ -112,8 +113,9 @@ Review findings
      - medium
      - Fetch estimated at 3,500 cells plus 700 per lane, with two-word
        buffers per stream.
-     - bench run ``test=offsets``, all offsets multiples of 8, and the
-       cell count by unit at the first synthesis
+     - bench run ``test=windows``, all offsets multiples of 8, and the
+       cell count by unit at the first synthesis (fetch 5,762 cells
+       with three lanes)
    * - DR-13
      - 800 ps of logic in a fit stage left no room for the clock, OCV and
        uncertainty.
@@ -136,18 +138,20 @@ Review findings
      - The fetch stays busy for eight active edges after the full flag
        clears, which leaves more than three idle cycles between the
        windows.
-     - bench run ``test=back_to_back``
+     - bench run ``test=freeze_phases``, holds at edges 90 to 249 and
+       340 to 399 with W = 127
    * - R2-2
      - A 2 ns core reset during an access was never sampled by the
        bridge, which waited for an acknowledge that could not come.
      - high
      - The core reset is released 16 ``core_clk`` cycles late, so the
        bridge always sees it and ends the access with ``apb_pslverr``.
-     - bench run ``test=resets``, a 2 ns core reset during an access
+     - bench run ``test=core_reset``, a 2 ns core reset while the bridge
+       waits for the acknowledge
    * - R2-3
      - A one-cycle hold at the second-stage load of the first wanted beat
        lost that beat, while the keep rule kept the frame.
      - medium
      - A frame is discarded when the second-stage load or the SRAM write
        of any wanted beat falls on a hold edge.
-     - bench run ``test=freeze_sweep``
+     - bench runs ``test=freeze_sweep`` and ``test=freeze_phases``

@@ -172,7 +172,8 @@ Resets and first accesses
 - The core enters reset within three ``core_clk`` edges of ``core_rst_n``
   falling, and stays in reset while it is low and for about 20 cycles after
   it rises. In reset ``tap_req`` is low and the tap is ignored.
-- While ``apb_rst_n`` is low, ``apb_pready`` is low and no transfer is
-  accepted. From the first ``apb_clk`` edge after it rises, an access is
+- The APB reset acts through a two-flop synchronizer. From the third
+  ``apb_clk`` edge after ``apb_rst_n`` falls until it rises again,
+  ``apb_pready`` and ``irq`` are low and no transfer is accepted. From the first ``apb_clk`` edge after it rises, an access is
   accepted and completes once the handshake of any earlier request has
   ended.

@@ -46,10 +46,9 @@ Test cases
 of 512 words per session: the registers of the run, how the tap stream is
 made, the freeze intervals, the register reads at fixed edges (probes) with
 their expected values, and the expected ``KEPT``, ``OFFERED``, last keep
-decision and 24 result words. The generator rejects a session in which a
-probe could see a change, in which a hold edge falls on the last keep
-decision, or in which a frame would start within a few edges of it, because
-the outcome would then depend on more than the specification states.
+decision and 24 result words. The generator rejects a probe whose register
+could change within 100 edges of it, because the read crosses into the
+``core_clk`` domain at an edge that the bench cannot choose.
 
 Tap data are not stored. Bin ``n`` of frame ``f`` is
 ``table[n] ^ (x & mask)``, where ``x`` is an xorshift32 generator seeded
@@ -107,7 +106,7 @@ run                covers                                                       
                    offsets and the start multiples of 8, idle beats and gaps with
                    ``tap_sof`` while ``tap_valid`` is low, shifts of 20 and 31, and
                    tap beats outside the capture phase
-``operands``       ``-128`` in every operand component over 8 and 37 frames, with     DR-04
+``operands``       ``-128`` in every operand component over 8 and 37 frames, with      DR-04
                    and without saturation, ``127`` against ``-128``, ``-128``
                    against zero, full-scale random data with shifts of 0, 1 and 3,
                    and all-zero data
@@ -117,8 +116,9 @@ run                covers                                                       
                    and the results left alone, configuration writes and starts
                    while busy in capture, drain and fit, the phase sequence,
                    results of the previous run readable during capture, an ``IRQ``
-                   write without its strobe, and early starts of frame in either
-                   SRAM and after an untaken frame
+                   write without its strobe, early starts of frame in either SRAM
+                   and after an untaken frame, two taken frames undecided at once,
+                   and a frame that starts on the last keep decision
 ``freeze_sweep``   one-edge freeze pulses at every offset from e0-3 to e0+130          DR-01, case 3
                    around 134 taken frames, so that the 19 discarding offsets and
                    the 115 harmless ones are all compared with the model
@@ -127,7 +127,8 @@ run                covers                                                       
                    edges 90 to 249 and 340 to 399 that make two windows (W = 127,
                    offsets near 512) fetch back to back, holds inside fetch and
                    accumulation, a single hold on the second-stage load of the
-                   first partner beat, holds across capture and fit
+                   first partner beat, holds across capture and fit, and a hold
+                   over the last keep decision
 ``irq``            one ``irq`` rise per run with ``IRQ`` written at each of 15         DR-03, DR-08
                    apb_clk cycles around the set and with a train of clears across
                    it, and a core reset at each of 8 cycles around the set
@@ -144,8 +145,8 @@ run                covers                                                       
                    match, and an APB reset while ``irq`` is high
 =================  ==================================================================  ===================
 
-Where the outcome is free, the bench accepts either and prints which one
-it saw. A start write cut by a core reset after its first cycle, a write
+Where the outcome is free, we accept either and print which one the bench
+saw. A start write cut by a core reset after its first cycle, a write
 cut by an APB reset, and a done flag that meets a core reset may each go
 either way.
 
@@ -153,7 +154,8 @@ Throughput
 ----------
 
 The workload reads ``KEPT`` at two edges 4,096 cycles apart inside the
-stretch without freeze, and prints the cycles per kept frame as
+stretch without freeze. We take the cycles per kept frame from these two
+reads rather than from the model, and print them as
 ``FIGURE frame_interval_cycles N`` together with the frames offered and kept.
 With frames back to back every second frame is taken, so the goal of 256 is
 met exactly when the fetch of one frame ends before the next frame but one
@@ -170,27 +172,19 @@ With Verilator, from the project root::
     build/tb/verilator/Vprimula_cde_tb +test=workload +period_ns=1.0
 
 ``model/ICGx1_ASAP7_75t_R.sv`` is a behavioural model of the clock-gate cell
-for our own runs. The sign-off command brings its own model of the cell, so
-the design description does not list ours. The four-state simulator in
-``tools/`` runs the same files.
+that we use for our own runs. The sign-off command brings its own model of
+the cell, so the design description does not list ours. The four-state
+simulator in ``tools/`` runs the same files.
 
 Results
 -------
 
-On the RTL as it stands, all nine runs pass in Verilator in about 5 s
-together, and the workload prints ``FIGURE frame_interval_cycles 256``. They
-also pass in the four-state simulator, and at core_clk periods of 0.7, 1.3
-and 2.0 ns. The sign-off mutant check catches 26 of 30 mutants over all
-modules and 19 of 20 in control logic. The survivors are a Booth digit and
-a carry-save bit that no test reaches, the first stage of the core reset
-synchronizer (which moves the release by one cycle that the ports cannot
-see) and a reset value that the fetch overwrites before use.
-
-Open points
------------
-
-- The specification does not say whether the capture phase ends at a hold
-  edge on which ``KEPT`` reaches ``N``. The generator keeps that edge active.
-- :doc:`interface` asks for ``apb_pready`` low while ``apb_rst_n`` is low,
-  but the reset acts through a two-flop synchronizer. The bench checks
-  ``apb_pready`` and ``irq`` from the third ``apb_clk`` edge of the reset on.
+On the RTL as it stands, all nine runs pass in Verilator in about 5 s together,
+and the workload prints ``FIGURE frame_interval_cycles 256``. They also pass
+in the four-state simulator, and at core_clk periods of 0.7, 1.3 and 2.0 ns.
+The sign-off mutant check catches 28 of 30 mutants over all modules (one
+more was proved harmless) and 19 of 20 in control logic. The three
+survivors are an inverted bit in the capture's close vector that no port
+shows, the first stage of the core reset synchronizer (it moves the release
+by one cycle, which the ports cannot see), and a reset value in the fetch
+that is overwritten before use.
