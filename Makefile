@@ -10,7 +10,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 
-.PHONY: all place ci-layout check-floorplan picture clean-flow FORCE
+.PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture clean-flow FORCE
 all: place check-floorplan picture
 
 # STAGES
@@ -41,6 +41,42 @@ $(eval $(call stage_rule,floorplan,1_floorplan,$(FLOW_NETLIST)))
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(call checkpoint,$(index)),$(FLOW_DIR)/$(call checkpoint,$(shell expr $(index) - 1)).odb)))
 
 place: repair_timing
+route: finish
+
+# GDS AND VIEWS
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+# fakeram7_64x256 ships no layout and stays a black box.
+GDS_ALLOW_EMPTY = fakeram7_.*
+
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/final.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# The timing views come from one session a corner.
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = SS FF
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/13_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "views $*: $(FLOW_DIR)/logs/views_$*.log"
+	@$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+
+# SIGN-OFF
+SIGNOFF_CONFIG ?= signoff/primula_cde.toml
+SIGNOFF_DIR ?= build/signoff/primula_cde
+# The sign-off command, then the project's own checks on the routed design. Every part runs,
+# and the target fails if any of them failed.
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	for check in check-scan check-x check-vt check-clocks; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
 ci-layout: detail_place
@@ -57,6 +93,11 @@ $(FLOW_DIR)/7_placed.png: $(FLOW_DIR)/7_placed.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/7_placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+routed-picture: $(FLOW_DIR)/final.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/13_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -72,7 +113,7 @@ ci:
 	@passed=0; failed=0; \
 	run() { name=$$1; shift; if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "PASS $$name"; passed=$$((passed+1)); \
 	  else echo "FAIL $$name ($(CI_DIR)/$$name.log)"; tail -20 $(CI_DIR)/$$name.log; failed=$$((failed+1)); fi; }; \
-	run function signoff run signoff/primula_cde.toml --only lock,design,bench,mutants --out build/signoff/ci_function; \
+	run function signoff run signoff/primula_cde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function; \
 	run synth $(MAKE) synth; \
 	run layout $(MAKE) ci-layout; \
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
@@ -84,7 +125,7 @@ ci:
 # to build/checks. A check whose input is missing fails.
 CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
-CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/final.odb))
+CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.odb))
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 GATE_MODELS = $(CELL_MODELS) model/fakeram7_64x256.sv
 
@@ -123,7 +164,7 @@ check-vt:
 
 # For the records only. Both corners read CLOCK_SPEF, so where the extraction writes one file a
 # corner, run each corner alone (CLOCK_CORNERS=FF CLOCK_SPEF=...).
-CLOCK_DB ?= $(FLOW_DIR)/final.odb
+CLOCK_DB ?= $(FLOW_DIR)/13_final.odb
 CLOCK_SPEF ?= $(FLOW_DIR)/final.spef
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= SS FF

@@ -17,13 +17,20 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 # SRAM GRID
+# The SRAM's M4 supply stripes are 0.096 um wide, about 5 ohm a micron. Vertical M5 straps
+# cross every stripe across the macro and climb to the M8 straps, so that each SRAM's current
+# reaches M9 over many short ways and not over the few stacks where an M9 strap passes.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}] \
+  -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_columns
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_columns -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen

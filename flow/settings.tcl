@@ -39,6 +39,10 @@ set m8_pitch 6.4
 set m8_offset 1.0
 set stack_columns 2                      ;# keeps each rail stack 0.2 um wide
 set m8_m9_cut_pitch 0.114
+set stack_cut_pitch 0.114                ;# V6 cuts 0.032 wide need 0.045 between them
+set sram_m5_width 0.12
+set sram_m5_pitch 4.32                   ;# from one VDD strap to the next over an SRAM
+set sram_m5_offset 1.08
 
 # SCAN
 set scan_chain_count 16
@@ -66,3 +70,27 @@ set placed_utilization_max 0.70
 # TIMING REPAIR
 set setup_margin 10                      ;# ps, for the wires still to come
 set slvt_share_max 35                    ;# percent of the standard cells
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_lead 30                   ;# ps ahead of the mean register arrival
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_reach 40                  ;# um from an SRAM clock pin to the tree buffers it may hang on
+set port_skew_max 30                     ;# ps from the mean arrival, at the port registers
+
+# TIMING REPAIR AFTER THE TREE
+set timing_corners {SS FF}
+set timing_modes {func shift}            ;# the routed stages time both, so that repair keeps shift
+set hold_margin 5                        ;# ps
+
+# ROUTING
+set route_layer_adjustment 0.25
+set drc_report_step 0
+
+# FINISH
+set filler_cells {}                      ;# every flavor, since a row gap takes the implant of its neighbours
+foreach flavor $vt_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
