@@ -90,8 +90,8 @@ Review findings
      - A static ``scan_mode`` and ``cde_clock_mux`` clock the ``apb_clk``
        domain from ``core_clk`` in test. The ``shift`` mode creates only
        ``core_clk``.
-     - scan shift simulation through all 16 chains, and sign-off in the
-       ``shift`` mode (first full pass, not yet run)
+     - scan shift simulation through all 16 chains (``make check-scan``)
+       and sign-off in the ``shift`` mode (``runs/full_second.rst``)
    * - DR-10
      - The columns of the floorplan did not fit the core, and the
        utilization was 55.3%.
@@ -105,8 +105,8 @@ Review findings
      - medium
      - SRAM clock pins about 30 ps ahead of their flops on the register
        tree, and hold buffers budgeted.
-     - hold slack at FF in sign-off, and the hold buffer count in the run
-       record (first full pass, not yet run)
+     - hold slack at FF in sign-off, +8.7 ps, and about 6,560 hold
+       buffers (``runs/full_second.rst``)
    * - DR-12
      - With every offset a multiple of 8, every stream needs a new word
        in the same cycle, which the fetch estimate could not hold.
@@ -121,15 +121,14 @@ Review findings
        uncertainty.
      - medium
      - At most 700 ps of logic in every stage.
-     - placed and routed setup slack at SS (placement now, routing in the
-       first full pass)
+     - routed setup slack at SS, +47.5 ps (``runs/full_second.rst``)
    * - DR-14
      - Unbuffered ports break the sign-off electrical rule.
      - low
      - One buffer per port. The input path closes at 800 ps and
        ``tap_req`` at 209 ps of 350.
-     - sign-off electrical check and port budgets at SS (first full pass,
-       not yet run)
+     - sign-off electrical and sdc checks, both passed
+       (``runs/full_second.rst``)
    * - R2-1
      - After a hold, two kept frames can be fetched back to back, and the
        first read of the next window hit the bank that a write of the

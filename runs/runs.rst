@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. A
+record of each is in this folder. Slacks are at SS for setup and FF for
+hold, in ps. Area is the standard-cell area without the SRAMs.
+
+=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+run                            netlist     stage reached    WNS     TNS   hold    overflow  DRC    area (um2)
+=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+``synth_lanes.rst``            49,620      synthesis        -119    n/a   n/a     n/a       n/a    7,467
+``synth_fit_timing.rst``       50,655      synthesis        -110    n/a   n/a     n/a       n/a    6,906
+``place_first.rst``            50,655      placement        +43.8   0     n/a     0         n/a    about 7,700
+``full_first.rst``             49,620      sign-off         +52.3   0     +7.9    0         1,192  9,081
+``full_second.rst``            49,620      sign-off         +47.5   0     +8.7    0         73     9,182
+=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+
+Synthesis slacks are the synthesis tool's own, with ideal clocks and wires
+estimated by fanout before any repair. Placement slack is with ideal
+clocks. Sign-off slacks are the sign-off command's, with extracted
+parasitics and 5% OCV. ``runs/signoff.csv`` holds the figures of the last
+sign-off run, written by its ``--record`` option.
