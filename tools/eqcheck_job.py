@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Lay out an eqcheck job: the RTL reference against a gatesyn or layout netlist.
-
-eqcheck refuses paths through symbolic links and inputs in its working folder, so the job runs in
-the real path of WORK, with every input one folder below, in WORK/in:
-  in/ref.v, in/ref.v.boxes   written there beforehand by 'gatesyn ref' (tools/tools.mk)
-  in/net.v                   a copy of the netlist, without the ports given by --remove-port
-  in/stages                  a copy of the synthesis stages (hints), if given
-and WORK/job.yaml from tools/eqcheck.job.in. Run it as 'cd WORK && eqcheck --config job.yaml'.
-"""
 import argparse
 import os
 import re

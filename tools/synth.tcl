@@ -1,28 +1,4 @@
-# PRIMULA-CDE synthesis with gatesyn.
-#
-#   gatesyn tools/synth.tcl key=value ..
-#
-# Keys (tools/tools.mk passes them; defaults in brackets):
-#   files=LIST       RTL sources, in design.json's order (required)
-#   top=NAME         top module [primula_cde]
-#   params=LIST      top parameters as NAME=VALUE [NUM_LANES=3]
-#   sdc=FILE         constraints [constraints/func.sdc]
-#   out=DIR          results [build/synth]
-#   threads=N        [4]
-#   effort=WORD      synthesize -effort [high]
-#   vts=LIST         threshold flavours, first one first [RVT LVT SLVT]
-#   leak_price=X     figure leak_price: how much more the leakiest twin counts [0.5; gatesyn: 0.04]
-#   clock_gating=0|1|all  infer ICGx1 clock gates: 1 where they pay, all for every enable [0]
-#   stages=0|1       write the inner stages for eqcheck to OUT/stages [1]
-#   clock_mux_cells=0|1  build cde_clock_mux from placed cells (see below) [1]
-#   derate_late=X    late cell derate for synthesis alone (the SDC has 1.05) [1.10]
-#   slvt_max=PCT     the run fails (exit 5) if SLVT cells are more than PCT% of the cells [35]
-#
-# Results in OUT: TOP.v (flat netlist, cells named by their unit's instance path), stages/ (for
-# eqcheck), units.tsv and units_detail.tsv (cells by unit), vt.tsv (cells by threshold flavour),
-# registers.tsv (the fate of every register bit), and reports *.txt.
-
-# ---------------------------------------------------------------- settings
+# SETTINGS
 set root [file normalize [file join [file dirname [info script]] ..]]
 array set opt [list \
   files {} top primula_cde params {NUM_LANES=3} sdc constraints/func.sdc out build/synth \
@@ -49,7 +25,7 @@ set lefdir [file join $platform lef]
 
 set_thread_count $opt(threads)
 
-# ---------------------------------------------------------------- libraries (slow corner)
+# LIBRARIES (SLOW CORNER)
 # Standard cells of each flavour at SS, then the SRAM macro last: the first file sets the units
 # (ps, fF), and fakeram7_64x256.lib is in ns and pF.
 set liberty {}
@@ -73,14 +49,14 @@ lappend lef [file join $lefdir fakeram7_64x256.lef]
 read_lef $lef
 flow_source [file join $platform setRC.tcl]
 
-# ---------------------------------------------------------------- cells that may not be used
+# CELLS THAT MAY NOT BE USED
 # As the platform: no *xp* or *x1p* sizes (pin access), no scan flops (the layout flow swaps
 # DFFHQN for SDFH), no clock gates but ICGx1_ASAP7_75t_R, which cde_clock_gate places.
 # DFFHQx4/DFFLQx4 have no scan twin; DFFLQN (falling edge) and latches are not in the design.
 set_dont_use -quiet {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 unset_dont_use ICGx1_ASAP7_75t_R
 
-# ---------------------------------------------------------------- sources
+# SOURCES
 set read_words [list -top $top]
 foreach p $opt(params) { lappend read_words -parameter $p }
 set sources [lmap f $opt(files) { in_root $f }]
@@ -112,7 +88,7 @@ endmodule}
 }
 read_rtl {*}$read_words {*}$sources
 
-# ---------------------------------------------------------------- what stays
+# WHAT STAYS
 # Registers pair by name with the RTL and keep its polarity (signoff's rtl check, eqcheck):
 # constant and equal registers (the freeze copies among them) stay apart; only unread ones go.
 set_register_policy keep
@@ -133,7 +109,7 @@ if {$opt(leak_price) ne ""} {
   set_layout_estimate -figures [list leak_price $opt(leak_price)]
 }
 
-# ---------------------------------------------------------------- constraints
+# CONSTRAINTS
 # The functional mode binds synthesis; shift runs at a quarter of its speed.
 read_sdc -read_dir /opt/signoff [in_root $opt(sdc)]
 
@@ -147,7 +123,7 @@ set placed [get_cells -hierarchical -quiet {*u_icg *u_clock_ao *u_select_inv}]
 if {[llength $placed]} { set_dont_touch $placed }
 puts "synth.tcl: [llength $placed] placed clock-gate and clock-mux cells kept as placed"
 
-# ---------------------------------------------------------------- build
+# BUILD
 set words [list -effort $opt(effort)]
 if {$opt(stages)} {
   file delete -force [file join $out stages]
@@ -160,7 +136,7 @@ if {$opt(clock_gating) ne "0"} {
   write_hints [file join $out hints]
 }
 
-# ---------------------------------------------------------------- results
+# RESULTS
 write_netlist -flat -paths [file join $out $top.v]
 write_register_record -flat [file join $out registers.tsv]
 report_results > [file join $out results.txt]

@@ -1,13 +1,3 @@
-# PRIMULA-CDE: every command line that names gatesyn, laypnr, poppy or eqcheck.
-#
-# Include it from the main Makefile (include tools/tools.mk) and call the variables or targets:
-#   SYNTH  (target synth)   RTL -> build/synth/primula_cde.v             gatesyn tools/synth.tcl
-#   EQUIV  (target equiv)   proves EQUIV_NETLIST equal to the RTL       gatesyn ref + eqcheck
-#   PNR                     laypnr on a script: $(PNR) flow/floorplan.tcl
-#   SIM    (target sim)     the bench of design.json on the RTL          poppy sim
-# and synth-lanes (cell counts at NUM_LANES 2 and 4, in build/synth_scratch). tools/README.rst has
-# the versions and the steps. Paths count from the repository's root, where make runs.
-
 CDE_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/..
 CDE_ROOT := $(abspath $(CDE_ROOT))
 
@@ -20,7 +10,7 @@ PYTHON  ?= python3
 # At most four threads for each tool of this file.
 TOOL_THREADS ?= 4
 
-# ---------------------------------------------------------------- design
+# DESIGN
 DESIGN_JSON ?= $(CDE_ROOT)/design.json
 design_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d$(1); print(" ".join(v) if isinstance(v,list) else v)' $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(origin TOP),undefined)
@@ -37,7 +27,7 @@ SYNTH_VTS ?= RVT LVT SLVT
 SLOW_LIBERTY ?= $(foreach vt,$(SYNTH_VTS),$(foreach g,INVBUF SIMPLE AO OA SEQ,$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(g)_$(vt)_SS_nldm_*.lib*))))) \
                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# ---------------------------------------------------------------- synthesis (gatesyn)
+# SYNTHESIS (GATESYN)
 SYNTH_DIR         ?= build/synth
 SYNTH_NETLIST     ?= $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC         ?= constraints/func.sdc
@@ -68,7 +58,7 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	@grep -h 'FLOW-040\|SLVT\|synth.tcl:' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/units.tsv
 
-# The lead's choice of NUM_LANES: the same synthesis at 2 and 4 lanes, without stages.
+# For the choice of NUM_LANES, the same synthesis at 2 and 4 lanes, without stages.
 LANES_DIR ?= build/synth_scratch
 synth-lanes:
 	for n in 2 4; do \
@@ -78,7 +68,7 @@ synth-lanes:
 	  echo "NUM_LANES=$$n: $$(tail -1 $(LANES_DIR)/lanes$$n/units.tsv)"; \
 	done
 
-# ---------------------------------------------------------------- equivalence (gatesyn ref, eqcheck)
+# EQUIVALENCE (GATESYN REF, EQCHECK)
 # Proves EQUIV_NETLIST (the synthesized netlist, or a placed or routed one written as Verilog)
 # equal to the RTL in functional mode: scan_en held at 0, the scan outputs left out of both, both
 # clocks listed, control_rule off (two asynchronous clocks). eqcheck refuses paths through links
@@ -106,12 +96,12 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIV_JOB)
 	( $(EQUIV) ) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; tail -3 $(EQUIV_DIR)/run.log; exit $$status
 
-# ---------------------------------------------------------------- layout (laypnr)
+# LAYOUT (LAYPNR)
 # laypnr takes OpenROAD's command line and Tcl: $(PNR) SCRIPT. The flow's scripts read FLOW_SDC.
 PNR_THREADS ?= $(TOOL_THREADS)
 PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-# ---------------------------------------------------------------- simulation (poppy)
+# SIMULATION (POPPY)
 # The bench of design.json on the RTL, one run for each of its plusargs entries, with the SRAM's
 # model and the project's model of the clock-gate cell (signoff brings its own, so design.json
 # lists neither). poppy exits 1 on $error or a failed assertion; the bench ends on BENCH PASS.
@@ -134,7 +124,7 @@ sim:
 	  if [ $$rc -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
 	done; exit $$status
 
-# ---------------------------------------------------------------- project checks (poppy)
+# PROJECT CHECKS (POPPY)
 # $(call SIM_LIST,TOP) runs the file list given after it in four states from X, for the scan
 # shift and reset checks. Netlists and some RTL files carry no timescale, so one is given.
 CHECK_THREADS ?= 2
