@@ -1,22 +1,6 @@
-# PRIMULA-CDE, clock-domain crossings between core_clk and apb_clk (func only; sourced by func.sdc).
-# In shift both domains run on core_clk and these paths are plain single-cycle paths.
-#
-# No clock groups and no blanket exception: each crossing below is bounded by set_max_delay
-# -ignore_clock_latency from the registers that launch it, and only its hold check is dropped.
-# Bounds: 1000 ps, one core_clk period, for every crossing.
-#  - Synchronised bits (request, acknowledge, done, reset status): a bound of one core_clk period
-#    keeps each bit's skew against the data it qualifies below one period of either clock, so the
-#    two-flop synchroniser adds its nominal two destination cycles and no more.
-#  - Held words (address, write data, write flag, read data, error): they are stable from before the
-#    request (or acknowledge) launches until the other side has answered, and the receiver reads
-#    them at the earliest two destination edges after the qualifying bit reaches its first
-#    synchroniser stage. One core_clk period (a quarter of apb_clk's) leaves at least one full
-#    destination period of margin in both directions.
-
-# Registers by their flat netlist names (unit.sub.reg$tag), as the layout and signoff read them.
-# gatesyn reads this file with the units kept as modules, where the same register is unit/sub/reg.
-# A pattern that finds nothing is an error, so that no exception can lose its -from or -to and
-# widen into a blanket one.
+# Registers are named flat (unit.sub.reg$tag), as in the layout. Synthesis reads this file with the
+# units kept as modules, where the same register is unit/sub/reg. A pattern that finds nothing is an
+# error, so that no exception can lose its -from or -to and widen into a blanket one.
 proc cde_cells {args} {
   set found {}
   foreach pattern $args {
@@ -28,7 +12,11 @@ proc cde_cells {args} {
   return $found
 }
 
-# ---------------------------------------------------------------- apb_clk -> core_clk
+# APB_CLK TO CORE_CLK
+# The APB handshake between core_clk and apb_clk exists in func only. Each crossing is bounded by
+# set_max_delay -ignore_clock_latency at one core_clk period, and only its hold check is dropped.
+# That bound keeps a synchronised bit's skew against the words it qualifies under one period of
+# either clock, and a held word is stable for at least two destination edges before it is read.
 # Request of the APB four-phase handshake (cde_apb's req_q, a level held until the acknowledge)
 # into the first stage of cde_ctrl's synchroniser.
 set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_apb.req_q$*}] -to [cde_cells {u_ctrl.u_request_sync.stage1_q$*}]
@@ -41,7 +29,7 @@ set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_apb.req_address*} {
 # Held words change only while the core does not load them: no hold relation across the clocks.
 set_false_path -hold -from [cde_cells {u_apb.req_address*} {u_apb.req_write*} {u_apb.req_strobe*}] -to [cde_cells {u_ctrl.access_*}]
 
-# ---------------------------------------------------------------- core_clk -> apb_clk
+# CORE_CLK TO APB_CLK
 # Acknowledge of the handshake (cde_ctrl's ack_q, a level held until the request falls) into the
 # first stage of cde_apb's synchroniser.
 set_max_delay 1000 -ignore_clock_latency -from [cde_cells {u_ctrl.ack_q$*}] -to [cde_cells {u_apb.u_ack_sync.stage1_q$*}]

@@ -1,12 +1,7 @@
-# PRIMULA-CDE, functional mode (func).
-# Units: ps and fF, those of the ASAP7 Liberty (read the standard cells before the SRAM's Liberty).
-# Read from the repository's root or from anywhere else: the shared pieces are found beside this file.
-# In a flow, set ::clock_tree_built 1 after clock tree synthesis and read this file again.
-
 set cde_sdc_dir [file dirname [file normalize [info script]]]
 set cde_mode func
 
-# ---------------------------------------------------------------- clocks
+# CLOCKS
 # core_clk: 1.0 GHz, on its port.
 create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -18,12 +13,12 @@ create_clock -name apb_clk -period 4000 -waveform {0 2000} [get_ports apb_clk]
 set_clock_uncertainty -setup 120 [get_clocks apb_clk]
 set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 
-# Ideal clocks before the tree, propagated after it.
+# Ideal clocks before the tree, propagated once a flow sets ::clock_tree_built after it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# ---------------------------------------------------------------- mode
+# MODE
 # scan_mode is a static test-mode pin, tied 0 on the board in functional use: cde_clock_mux then
 # takes apb_clk for the APB domain and the clock gates' test enables follow scan_en alone.
 set_case_analysis 0 [get_ports scan_mode]
@@ -32,7 +27,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # timed in shift.sdc.
 set_case_analysis 0 [get_ports scan_en]
 
-# ---------------------------------------------------------------- shared pieces
+# SHARED PIECES
 source [file join $cde_sdc_dir ocv.sdc]
 source [file join $cde_sdc_dir ports.sdc]
 source [file join $cde_sdc_dir crossings.sdc]

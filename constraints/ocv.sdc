@@ -1,5 +1,3 @@
-# PRIMULA-CDE, on-chip variation for every mode (sourced by func.sdc and shift.sdc).
-
 # 5% early and late on every cell and net, clock and data paths alike.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

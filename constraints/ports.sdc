@@ -1,10 +1,4 @@
-# PRIMULA-CDE, port budgets for every mode (sourced by func.sdc and shift.sdc after the clocks, the
-# case analysis and the derates). Needs cde_mode (func or shift). Units: ps and fF.
-#
-# Budgets count from the mean clock arrival at the registers (signoff help timing): before the
-# clock tree at_mean_arrival gives '-clock CLOCK', after it '-clock CLOCK -reference_pin PIN'.
-
-# ---------------------------------------------------------------- which clock times each interface
+# INTERFACE CLOCKS
 # The APB domain runs on apb_clk in func and on core_clk (through cde_clock_mux) in shift.
 if {$cde_mode eq "func"} {
   set cde_core_period 1000
@@ -14,17 +8,18 @@ if {$cde_mode eq "func"} {
   set cde_apb_clock core_clk
 }
 
-# ---------------------------------------------------------------- drivers and loads
+# DRIVERS AND LOADS
 # Every input, clocks included, is driven by a BUFx4 outside; every output drives 5 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# ---------------------------------------------------------------- reference arrival
+# REFERENCE ARRIVAL
+# Budgets count from the mean clock arrival at the registers, which the sign-off helper gives.
 source /opt/signoff/sdc.tcl
 set cde_core_outside [at_mean_arrival core_clk]
 set cde_apb_outside [at_mean_arrival $cde_apb_clock]
 
-# ---------------------------------------------------------------- equalizer tap interface (core_clk)
+# EQUALIZER TAP INTERFACE (CORE_CLK)
 # tap_data, tap_valid, tap_sof and freeze in, tap_req out: 650 ps of the period outside.
 set cde_tap_inputs [get_ports {tap_data[*] tap_valid tap_sof freeze}]
 set_input_delay {*}$cde_core_outside -max 650 $cde_tap_inputs
@@ -32,7 +27,7 @@ set_input_delay {*}$cde_core_outside -min 0 $cde_tap_inputs
 set_output_delay {*}$cde_core_outside -max 650 [get_ports tap_req]
 set_output_delay {*}$cde_core_outside -min 0 [get_ports tap_req]
 
-# ---------------------------------------------------------------- APB interface (APB domain clock)
+# APB INTERFACE (APB DOMAIN CLOCK)
 # 1.8 ns outside, in and out.
 set cde_apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set cde_apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
@@ -41,12 +36,12 @@ set_input_delay {*}$cde_apb_outside -min 0 $cde_apb_inputs
 set_output_delay {*}$cde_apb_outside -max 1800 $cde_apb_outputs
 set_output_delay {*}$cde_apb_outside -min 0 $cde_apb_outputs
 
-# ---------------------------------------------------------------- interrupt (APB domain clock)
+# INTERRUPT (APB DOMAIN CLOCK)
 # irq leaves the APB domain's register; 2.0 ns outside.
 set_output_delay {*}$cde_apb_outside -max 2000 [get_ports irq]
 set_output_delay {*}$cde_apb_outside -min 0 [get_ports irq]
 
-# ---------------------------------------------------------------- scan interface (core_clk)
+# SCAN INTERFACE (CORE_CLK)
 # 40% of the core_clk period outside, in and out. scan_mode and scan_en also stand under case
 # analysis in each mode file; their delays keep the budget stated for the test equipment.
 set cde_scan_budget [expr {0.4 * $cde_core_period}]
@@ -56,7 +51,7 @@ set_input_delay {*}$cde_core_outside -min 0 $cde_scan_inputs
 set_output_delay {*}$cde_core_outside -max $cde_scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$cde_core_outside -min 0 [get_ports {scan_out[*]}]
 
-# ---------------------------------------------------------------- asynchronous resets
+# ASYNCHRONOUS RESETS
 # core_rst_n and apb_rst_n are asynchronous at the port. Each reaches only the asynchronous
 # clears of the two first flops of its cde_reset_sync, which assert at once and release through
 # that two-flop chain, so no clock edge relation holds at the port. The bound keeps the
