@@ -29,7 +29,8 @@ add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing [expr {$sram_
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+# Cut rows are capped so that the M6 pads in these stacks stay under the 640 nm width limit.
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows $sram_stack_rows -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_columns -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

@@ -43,6 +43,7 @@ set stack_cut_pitch 0.114                ;# V6 cuts 0.032 wide need 0.045 betwee
 set sram_m5_width 0.12
 set sram_m5_pitch 4.32                   ;# from one VDD strap to the next over an SRAM
 set sram_m5_offset 1.08
+set sram_stack_rows 5                     ;# cut rows in an M5-M8 stack, for M6 pads under 640 nm
 
 # SCAN
 set scan_chain_count 16

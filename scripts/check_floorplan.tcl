@@ -250,13 +250,30 @@ set apb_centre [expr {[tcl::mathop::+ 0.0 {*}$apb_x] / max(1, [llength $apb_x])}
 result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $centre_gap / 2}] apb_pins [format "APB group centred at %.1f um, centre gap at %.1f um" $apb_centre $centre_x]
 
 # ROUTING LAYERS
+# Straps off M1, M2, M8 and M9 are the SRAM connections, and lie over an SRAM and its halo.
+proc over_sram {shape} {
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    if {[$shape xMin] >= [$box xMin] - $::halo && [$shape xMax] <= [$box xMax] + $::halo
+        && [$shape yMin] >= [$box yMin] - $::halo && [$shape yMax] <= [$box yMax] + $::halo} {
+      return 1
+    }
+  }
+  return 0
+}
 set power_wrong {}
+set sram_straps 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         # Pads of the via stacks stand on M3 to M7, and only longer shapes count as straps.
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M1 M2 M8 M9} && max([$shape getDX], [$shape getDY]) > 2 * $units} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M1 M2 M8 M9} || max([$shape getDX], [$shape getDY]) <= 2 * $units} {
+          continue
+        }
+        if {[over_sram $shape]} {
+          incr sram_straps
+        } else {
           lappend power_wrong "[$net getName]:[[$shape getTechLayer] getName]"
         }
       }
@@ -270,7 +287,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result [expr {[llength $power_wrong] == 0}] power_layers "[llength [lsort -unique $power_wrong]] supply straps off M1, M2, M8 and M9 [lrange [lsort -unique $power_wrong] 0 4]"
+result [expr {[llength $power_wrong] == 0}] power_layers "[llength $power_wrong] supply straps off M1, M2, M8 and M9 away from the SRAMs [lrange [lsort -unique $power_wrong] 0 4], $sram_straps over them"
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
