@@ -170,8 +170,19 @@ Resets and first accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The core enters reset within three ``core_clk`` edges of ``core_rst_n``
-  falling, and stays in reset while it is low and for about 20 cycles after
-  it rises. In reset ``tap_req`` is low and the tap is ignored.
+  falling, and stays in reset while it is low. In reset ``tap_req`` is low
+  and the tap is ignored.
+- The core leaves reset at the 19th ``core_clk`` edge after ``core_rst_n``
+  rises (two synchronizer edges, 16 stretch edges and the reset register).
+  Every core register still takes its reset value at that edge and runs
+  from the 20th.
+- The bridge samples the core's reset status at every ``apb_clk`` edge and
+  acts on it two edges later. If A1 is the first ``apb_clk`` edge after the
+  19th ``core_clk`` edge, an access whose ``apb_penable`` is first sampled
+  high at A2 or earlier ends with ``apb_pslverr``, and one sampled at A3 or
+  later is performed. These counts hold when ``core_rst_n`` rises at least
+  100 ps away from a ``core_clk`` edge and A1 comes at least 100 ps after
+  the 19th edge. Closer, the release may be seen one edge later.
 - The APB reset acts through a two-flop synchronizer. From the third
   ``apb_clk`` edge after ``apb_rst_n`` falls until it rises again,
   ``apb_pready`` and ``irq`` are low and no transfer is accepted. From the first ``apb_clk`` edge after it rises, an access is

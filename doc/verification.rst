@@ -118,7 +118,9 @@ run                covers                                                       
                    results of the previous run readable during capture, an ``IRQ``
                    write without its strobe, early starts of frame in either SRAM
                    and after an untaken frame, two taken frames undecided at once,
-                   and a frame that starts on the last keep decision
+                   a frame that starts on the last keep decision, and a frame
+                   after a one-beat frame that is not taken because one SRAM still
+                   fills and a hold keeps the other full
 ``freeze_sweep``   one-edge freeze pulses at every offset from e0-3 to e0+130          DR-01, case 3
                    around 134 taken frames, so that the 19 discarding offsets and
                    the 115 harmless ones are all compared with the model
@@ -135,10 +137,13 @@ run                covers                                                       
 ``core_reset``     a 1 ns core reset at each of four cycles of a start write, a 2 ns   DR-06, DR-07,
                    core reset while the bridge waits for the acknowledge (must end     DR-08, case 2
                    with ``apb_pslverr``), a core reset on an idle bus with an access
-                   in the next apb_clk cycle, a core reset inside a long hold with
-                   every register read before the hold ends, a core reset in a run
-                   during an APB read, ``irq`` cleared by the core reset and by a
-                   write during it, each followed by a run that matches the model
+                   in the next apb_clk cycle, writes whose access phase falls on
+                   the second or third apb_clk edge after the core leaves reset
+                   (``apb_pslverr``, then performed) at four release phases, a core
+                   reset inside a long hold with every register read before the
+                   hold ends, a core reset in a run during an APB read, ``irq``
+                   cleared by the core reset and by a write during it, each
+                   followed by a run that matches the model
 ``apb_reset``      an APB reset from the setup edge to four cycles into a write,       DR-06
                    each followed by a write or read in the first cycle after it,
                    an APB reset in the middle of a run whose results must still
@@ -148,7 +153,9 @@ run                covers                                                       
 Where the outcome is free, we accept either and print which one the bench
 saw. A start write cut by a core reset after its first cycle, a write
 cut by an APB reset, and a done flag that meets a core reset may each go
-either way.
+either way. So may an access at the end of a core reset when the
+``apb_clk`` edge after the release comes less than 100 ps after it, which
+none of the bench's clock periods (0.7 to 2.0 ns) gives.
 
 Throughput
 ----------
@@ -182,9 +189,21 @@ Results
 On the RTL as it stands, all nine runs pass in Verilator in about 5 s together,
 and the workload prints ``FIGURE frame_interval_cycles 256``. They also pass
 in the four-state simulator, and at core_clk periods of 0.7, 1.3 and 2.0 ns.
-The sign-off mutant check catches 28 of 30 mutants over all modules (one
-more was proved harmless) and 19 of 20 in control logic. The three
-survivors are an inverted bit in the capture's close vector that no port
-shows, the first stage of the core reset synchronizer (it moves the release
-by one cycle, which the ports cannot see), and a reset value in the fetch
-that is overwritten before use.
+The sign-off mutant check catches 30 of 30 mutants over all modules (one
+more was proved harmless) and 19 of 20 in control logic, in the sign-off
+run recorded in ``runs/full_third.rst``. Two survivors of the earlier runs
+were killed by new tests: an inverted bit in the capture's close vector by
+session 19 of ``registers``, and the first stage of the core reset
+synchronizer held at 1 by the accesses at the end of a core reset in
+``core_reset``.
+
+One mutant survives, and it is listed here as a miss of the bench. It
+inverts bit 2 of the next value of ``words_left_q`` in the lead stream of
+the fetch, at every edge. The stream then never stops for more than one
+cycle and may read up to two words past its window from the same capture
+SRAM. Those words are never emitted, because emission counts the window's
+W bins, and the last of them arrives by t0+W+15, before the SRAM is
+released at t0+W+16. We found no port sequence that shows it. A copy of the
+RTL with this mutation gave the lanes the same bins, cycle by cycle, as the
+original in all nine runs (about 37,000 bins). The check's own proof of
+equivalence fails because its model counts the SRAM pins as outputs.

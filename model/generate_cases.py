@@ -297,7 +297,16 @@ def registers():
     capture = on_decision.capture
     assert capture.last_decision in capture.frame_start and capture.frames_begun == capture.offered + 1
     after = Session("after the early starts", RunConfig(80, 48, 1, 2, [500, 510, 520]), seed=54).evaluate()
-    return [first] + refused + [busy, early, early_first, early_untaken, one_beat, one_beat_last, on_decision, after]
+
+    # Frame 6 follows a one-beat frame while frame 4 still fills SRAM 0 and the hold keeps frame 2 in SRAM 1.
+    neither_empty = Session("no take while one SRAM fills and the other is full",
+                            RunConfig(320, 128, 4, 3, [200, 210, 220]), seed=60, truncate=(5, 1),
+                            freeze=[(390, 540)]).evaluate()
+    capture = neither_empty.capture
+    assert capture.taken_frames == [0, 2, 4, 7] and not capture.discarded_frames
+    assert capture.frame_start[6] == capture.decision_edge[4] - 1 < capture.sram_empty_edge[2]
+    return [first] + refused + [busy, early, early_first, early_untaken, one_beat, one_beat_last, on_decision, after,
+                                neither_empty]
 
 
 # FREEZE PULSE SWEEP

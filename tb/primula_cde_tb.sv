@@ -966,6 +966,42 @@ module primula_cde_tb;
     apb_check(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset");
   endtask
 
+  // Releases core_rst_n half a core_clk cycle after an edge and places an access phase at the second (late = 0)
+  // or third (late = 1) apb_clk edge after the 19th core_clk edge, where the core leaves reset.
+  task automatic access_at_reset_end(int delay, bit late);
+    real end_ns, apb_period_ns, margin_ns;
+    logic [31:0] value, read_data;
+    bit error, exact;
+    apb_period_ns = 2.0 * APB_HALF_NS;
+    value = 32'h0001_0000 * (2 * delay + late + 1) + 32'(delay);
+    apb_acquire();
+    fork
+      expect_tap_req_low_after_reset();
+    join_none
+    @(posedge apb_clk);
+    #(0.5);
+    core_rst_n = 1'b0;
+    wait_core_edges(6 + delay);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    end_ns = $realtime + 18.0 * core_period_ns;
+
+    // the last apb_clk edge before the 19th core_clk edge
+    do @(posedge apb_clk); while ($realtime + apb_period_ns < end_ns);
+    margin_ns = $realtime + apb_period_ns - end_ns;
+    exact = margin_ns >= 0.1;
+    if (late) @(posedge apb_clk);
+    apb_transfer(1'b1, REG_WINDOW, value, 4'hF, read_data, error);
+    apb_release();
+
+    if (exact && error !== !late)
+      fail($sformatf("access phase at apb_clk edge %0d after the core leaves reset: pslverr %b", 2 + late, error));
+    if (!exact)
+      $display("access phase at apb_clk edge %0d after the core leaves reset, %0.2f ns from it: pslverr %b",
+               2 + late, margin_ns, error);
+    apb_check(REG_WINDOW, error ? 32'h0 : value & 32'h00FF_03FF, 32'hFFFF_FFFF, "WINDOW after an access at reset end");
+  endtask
+
   task automatic test_core_reset();
     bit error;
     int attempts;
@@ -999,6 +1035,12 @@ module primula_cde_tb;
     join_none
     apb_release();
     first_access_after_core_reset(32'h0060_0000, 1'b1);
+
+    // accesses on the second and third apb_clk edge after the core leaves reset, at four release phases
+    for (int delay = 0; delay < 4; delay++) begin
+      access_at_reset_end(delay, 1'b0);
+      access_at_reset_end(delay, 1'b1);
+    end
 
     // a core reset inside a long hold, registers read while the hold lasts
     run_session(0);
