@@ -70,11 +70,12 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/13_final.odb flow/views.tcl
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/primula_cde.toml
 SIGNOFF_DIR ?= build/signoff/primula_cde
+SIGNOFF_FLAGS ?=
 # The sign-off command, then the project's own checks on the routed design. Every part runs,
 # and the target fails if any of them failed.
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in check-scan check-x check-vt check-clocks; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -20,19 +20,19 @@ taps from the rows and the tap pitch before the outline is known.
 =============================  ==============
 item                           area (um2)
 =============================  ==============
-standard cells, synthesized    7,245.0
-scan flops (9,947 swapped)     725.1
-taps and endcaps (estimate)    about 210
+standard cells, synthesized    7,466.4
+scan flops (10,475 swapped)    763.6
+taps and endcaps (estimate)    about 200
 SRAMs, 8 x 33.25 x 46.8        12,448.8
-total                          about 20,630
+total                          about 20,880
 =============================  ==============
 
 The core area is the total over 0.54, so the height is the square root of
 half of it. The height is rounded to whole rows (0.27 um) and the width to
-whole sites (0.054 um), which gives a core of 276.48 x 138.24 um at 54.0%.
-The die adds 2.16 um on every side for the pins, so it is 280.80 x 142.56
-um. The estimate counts taps in every row, so it is about 90 um2 (0.2%)
-above the 4,030 taps and endcaps that are placed. Once the outline is
+whole sites (0.054 um), which gives a core of 278.10 x 139.05 um at 54.0%.
+The die adds 2.16 um on every side for the pins, so it is 282.42 x 143.37
+um. The estimate counts taps in every row, so it is a little above the
+4,053 taps and endcaps that are placed. Once the outline is
 fixed at RTL freeze, ``core_width_fixed`` and ``core_height_fixed`` hold
 it and the sizing is skipped.
 
@@ -59,7 +59,7 @@ lane 2            243.23 to 276.48       west    lane 2 datapath
 ================  =====================  ======  ===============================
 
 The two channels share what the stacks and the centre gap leave, so each
-is (276.48 - 4 x 33.25 - 17.28) / 2 = 63.1 um wide, and each stack
+is (278.10 - 4 x 33.25 - 17.28) / 2 = 63.9 um wide, and each stack
 position is rounded to whole sites. A lane's own logic
 is about 920 um2, so the west channel holds its two lanes at about a third
 of its area beside the stacks. The stacks and the gap are placed in this
@@ -70,7 +70,7 @@ redrawn by the scripts if ``NUM_LANES`` changes.
 Vertically the upper SRAM ends at the core edge and the lower one 1.104 um
 below it. Both are snapped down to the 0.048 um M4 track pitch, so that
 the pins stay on track, which widens the 1.08 um gap a little. The stacks reach 94.7 um
-down, which leaves the south band of about 43 um for the tap port
+down, which leaves the south band of about 44 um for the tap port
 registers, the capture write path, the fit unit and the register file.
 
 Halos, centre gap and pin bands
@@ -140,18 +140,22 @@ a stack two cuts wide, about 0.2 um, so the stacks take little from the
 signal layers. Horizontal M8 straps over the rows would cut the rails of
 the other net off from every stack, so M8 is used over the SRAMs alone,
 1.6 um straps every 6.4 um joined to M9. The SRAMs' M4 supply pins reach
-M9 through stacks of the same kind.
+M9 through stacks of the same kind. Over each SRAM, vertical M5 straps
+(0.12 um every 4.32 um) cross all of its M4 supply stripes and climb to
+the M8 straps. Those stacks have five cut rows at most, because a stack
+as tall as the 1.6 um M8 strap leaves an M6 pad over the 640 nm width
+limit of M6.
 
 Scan
 ----
 
-The 9,947 scan flops are stitched into 16 chains of 621 or 622 by
+The 10,475 scan flops are stitched into 16 chains of 654 or 655 by
 location. Chain i takes the i-th strip of flops from west to east and runs
 away from ``scan_in[i]`` through one half of the strip and back to
 ``scan_out[i]`` through the other, ending on its flop nearest to
 ``scan_out[i]``. The 81 flops of ``apb_clk`` go whole into one chain as
 one segment. The synchronizer stages and the reset synchronizers' first two
-flops are left out. ``scan_en`` reaches all 10,018 scan enables (flops and
+flops are left out. ``scan_en`` reaches all 10,546 scan enables (flops and
 clock gates) through a tree of BUFx4 built by location, at most 24 loads
 a buffer.
 
@@ -165,7 +169,10 @@ the tap registers, the supply layers, and the 16 chains with their
 balance, ends and scan enables. It failed 7 items, and exited with 1, on
 a copy of the placed design in which the lower lane 0 SRAM was turned to
 ``R0``, one flop was taken off its chain and ``tap_data[5]`` was moved to
-the north edge. It also fails on a database that it cannot read.
+the north edge. It also fails on a database that it cannot read. Straps
+off M1, M2, M8 and M9 pass only over an SRAM and its halo (the SRAM
+grid's M5 straps), and one M5 strap added to VDD away from the SRAMs of
+the placed design failed the supply-layer item.
 
 Open items
 ----------

@@ -287,7 +287,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result [expr {[llength $power_wrong] == 0}] power_layers "[llength $power_wrong] supply straps off M1, M2, M8 and M9 away from the SRAMs [lrange [lsort -unique $power_wrong] 0 4], $sram_straps over them"
+result [expr {[llength $power_wrong] == 0}] power_layers "[llength $power_wrong] supply straps off M1, M2, M8 and M9 away from the SRAMs, $sram_straps over them [lrange [lsort -unique $power_wrong] 0 4]"
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
