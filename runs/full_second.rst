@@ -27,12 +27,11 @@ markers are gone. Every check passed except the DRC rule M6.W.2::
     FAIL  drc  rule/M6.W.2: 73 of 'Max. vertical width of M6 : 640nm'
                at (130.63, 47.46), (117.67, 47.46), (121.99, 47.46) and 70 more
 
-All 73 markers lie on one line, y = 47.46 um, which is the gap between the
-two SRAMs of each stack. There the M5-to-M8 stacks of the upper and the
-lower SRAM's grids meet, and their M6 pads merge into shapes wider than
-640 nm. The fix is to end the SRAM grids short of the gap, or to give the
-M5-M8 connection a cut pitch and width that keep each M6 pad narrow. It
-was not run before this record was written, and the item stands in
+All 73 markers lie on one line, y = 47.46 um, which we took for the gap
+between the two SRAMs of each stack. It is the lowest M8 strap over the
+lower SRAMs instead, and ``full_third.rst`` gives the real cause. At the
+time we blamed M6 pads merging where the grids of the two SRAMs meet. No
+fix was run before this record was written, and the item stood in
 ``signoff/pending``.
 
 The hold buffer count (about 6,560, within the 2,000 to 10,000 the review

@@ -13,10 +13,12 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``place_first.rst``            50,655      placement        +43.8   0     n/a     0         n/a    about 7,700
 ``full_first.rst``             49,620      sign-off         +52.3   0     +7.9    0         1,192  9,081
 ``full_second.rst``            49,620      sign-off         +47.5   0     +8.7    0         73     9,182
+``full_third.rst``             49,620      sign-off         +53.4   0     +6.8    85        0      9,133
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires
 estimated by fanout before any repair. Placement slack is with ideal
 clocks. Sign-off slacks are the sign-off command's, with extracted
-parasitics and 5% OCV. ``runs/signoff.csv`` holds the figures of the last
+parasitics and 5% OCV. Overflow is the global router's last figure, in
+tracks, before detailed routing. ``runs/signoff.csv`` holds the figures of the last
 sign-off run, written by its ``--record`` option.
