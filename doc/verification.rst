@@ -207,3 +207,35 @@ released at t0+W+16. We found no port sequence that shows it. A copy of the
 RTL with this mutation gave the lanes the same bins, cycle by cycle, as the
 original in all nine runs (about 37,000 bins). The check's own proof of
 equivalence fails because its model counts the SRAM pins as outputs.
+
+Checks of the layout
+--------------------
+
+The sign-off command does not trace scan chains, look for unknown outputs
+after reset in a netlist, count the SLVT share or report the clock trees
+by clock, so ``make signoff`` runs four checks of ours after it. The
+floorplan check of ``doc/floorplan.rst`` holds utilization and pin sides.
+Each check failed once on a bad input, on the layout of
+``runs/full_third.rst``:
+
+================  ===============================  ==========================================
+target            holds                            bad input, and what it printed
+================  ===============================  ==========================================
+``check-scan``    a shift through every chain of   ``final.v`` with the SI nets of two flops
+                  the netlist, in the stitched     swapped: ``SCAN FAIL 2 faults``, chains
+                  order and polarity               11 and 12
+``check-x``       no unknown control output after  ``final.v`` with the D pin of the
+                  reset, on the RTL and a netlist  ``tap_req`` register tied to its own QN:
+                                                   ``RESET X FAIL 1720 unknown of 3060``
+``check-vt``      SLVT at most 35% of the cells    a list of 60 RVT and 40 SLVT cells:
+                                                   ``SLVT 40 (40.0%, at most 35%)``
+``check-clocks``  a routed tree, then insertion    the database before routing:
+                  delay and skew by clock, mode    ``610 clock nets, 610 without wires``
+                  and corner
+================  ===============================  ==========================================
+
+On the routed layout all four pass. The clock report gives core_clk an
+insertion delay of 216 to 288 ps and 71.6 ps of skew at SS over 10,406
+sinks, and apb_clk 146 to 160 ps and 13.5 ps over 89 sinks. It holds no
+limit of its own, because the sign-off command judges the port register
+skew and the clock slew.
