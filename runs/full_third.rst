@@ -64,7 +64,7 @@ cells) and the clock report (core_clk skew 71.6 ps at SS over 10,406
 sinks). The clock net without wires that failed the clock report in the
 second pass did not come back, and its cause was not found.
 
-The DRC group judges 87 of 435 windows in each run. A second draw with
-``--seed 2`` on the same GDS (``signoff run --only drc --seed 2``) also
-passed, with no judged marker. The windows outside these two draws were
-not judged.
+The DRC group judges 87 of 435 windows in each run. Four more draws on
+the same GDS (``signoff run --only drc --seed N`` for N = 2 to 5) also
+passed, with no judged marker. The draws may overlap, and the windows
+that none of the five drew were not judged.
