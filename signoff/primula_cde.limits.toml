@@ -61,3 +61,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_frame_interval_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: a 2:1 die for 54% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 40600
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
