@@ -8,9 +8,9 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
 
-.PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture clean-flow FORCE
+.PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture units-picture clean-flow FORCE
 all: place check-floorplan picture
 
 # STAGES
@@ -58,12 +58,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_final.odb flow/gds_merge.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
-# The timing views come from one session a corner.
+# Every hand-off view lands in one folder. The timing models come from one session a corner,
+# and one more session writes the abstract, the netlist, the parasitics and the constraints.
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = SS FF
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/13_final.odb flow/views.tcl
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SHARED = $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .spef .sdc)
+views: $(VIEW_DIR)/$(TOP).gds $(VIEW_SHARED) $(VIEW_MODELS)
+
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_SHARED) &: $(FLOW_DIR)/13_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
+	@echo "views: $(FLOW_DIR)/logs/views.log"
+	@$(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/views.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/13_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
 	@echo "views $*: $(FLOW_DIR)/logs/views_$*.log"
 	@$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 
@@ -76,7 +89,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-scan check-x check-vt check-clocks; do $(MAKE) $$check || status=1; done; \
+	for check in check-scan check-x check-vt check-clocks check-freeze check-capture check-views workload-sustained workload-largest; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
@@ -93,6 +106,12 @@ picture: $(FLOW_DIR)/7_placed.png
 $(FLOW_DIR)/7_placed.png: $(FLOW_DIR)/7_placed.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/7_placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# The README's picture: placed cells coloured by unit, SRAMs outlined, no wires.
+units-picture: $(FLOW_DIR)/units.png
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/13_final.odb flow/picture_units.py
+	$(PYTHON_EXE) flow/picture_units.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(GDS_LEFS)) --out $@ \
+	  > $(FLOW_DIR)/logs/units_picture.log 2>&1; status=$$?; tail -1 $(FLOW_DIR)/logs/units_picture.log; exit $$status
 
 routed-picture: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/13_final.odb flow/picture.tcl
@@ -178,3 +197,63 @@ check-clocks:
 	  grep -h '^clock_report' $$report || tail -12 $$report; \
 	  if [ $$status -ne 0 ]; then exit 1; fi; \
 	done; done
+
+# The views as the top reads them: outline and pins, both timing models, the constraints in a
+# plain timer, the parasitics against the netlist and the GDS cells.
+.PHONY: check-views
+check-views: views
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --def $(FLOW_DIR)/final.def \
+	  --config $(SIGNOFF_CONFIG) --platform $(PLATFORM_DIR) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
+	  > $(CHECKS_DIR)/views.log 2>&1; status=$$?; grep -h '^check_views' $(CHECKS_DIR)/views.log; exit $$status
+
+# FREEZE, BROADCAST AND CAPTURE TIMING
+# Both time the routed database on the sign-off command's extracted parasitics, one corner a
+# session. Capture is a mode of the scan test that the sign-off configuration does not hold.
+TIMING_DB ?= $(FLOW_DIR)/13_final.odb
+TIMING_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+FREEZE_SDC ?= constraints/func.sdc
+CAPTURE_SDC ?= constraints/capture.sdc
+CAPTURE_CORNERS ?= SS FF
+
+.PHONY: check-freeze check-capture
+check-freeze check-capture: PNR_THREADS = $(CHECK_THREADS)
+
+check-freeze:
+	@mkdir -p $(CHECKS_DIR)/freeze
+	@FLOW_BUILD=$(CHECKS_DIR)/freeze FLOW_SDC=$(FREEZE_SDC) FREEZE_DB=$(TIMING_DB) FREEZE_SPEF=$(TIMING_SPEF_DIR)/SS.spef \
+	  $(PNR) scripts/freeze_paths.tcl > $(CHECKS_DIR)/freeze/freeze_paths.log 2>&1; status=$$?; \
+	  grep -h '^freeze_paths' $(CHECKS_DIR)/freeze/freeze_paths.log || tail -12 $(CHECKS_DIR)/freeze/freeze_paths.log; exit $$status
+
+check-capture:
+	@mkdir -p $(CHECKS_DIR)/capture
+	@status=0; for corner in $(CAPTURE_CORNERS); do \
+	  log=$(CHECKS_DIR)/capture/capture_timing_$$corner.log; \
+	  FLOW_BUILD=$(CHECKS_DIR)/capture FLOW_SDC=$(CAPTURE_SDC) CAPTURE_CORNER=$$corner CAPTURE_DB=$(TIMING_DB) \
+	    CAPTURE_SPEF=$(TIMING_SPEF_DIR)/$$corner.spef $(PNR) scripts/capture_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^capture_timing' $$log || tail -12 $$log; \
+	done; exit $$status
+
+# LONG WORKLOAD RUNS
+# The sustained workload and the largest frame count take seconds to minutes. The mutant check repeats
+# every run that design.json lists, so these two stay out of it and out of CI, and make signoff runs them.
+# The model writes each case into the run's own folder first.
+LONG_DIR ?= build/long
+LONG_CASE_FLAGS ?=
+
+.PHONY: workload-sustained workload-largest
+workload-sustained: $(LONG_DIR)/workload_sustained/workload_sustained.hex
+workload-largest: $(LONG_DIR)/workload_largest/workload_largest.hex
+workload-sustained workload-largest:
+	@run=$(notdir $(<D)); log=$(<D)/bench.log; \
+	$(SIM) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  +test=$$run +cases=$(<D) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	grep -h "^$$run: \|^FIGURE" $$log; \
+	if [ $$status -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "$@ PASS"; \
+	else grep -h '^ERROR' $$log | head -5; echo "$@ FAIL ($$log)"; exit 1; fi
+
+$(LONG_DIR)/%.hex: model/generate_cases.py model/primula_cde_model.py
+	@mkdir -p $(@D)
+	@$(PYTHON) model/generate_cases.py --out $(@D) $(LONG_CASE_FLAGS) $(notdir $*) > $(@D)/model.log 2>&1 || \
+	  { tail -5 $(@D)/model.log; rm -f $@; exit 1; }
+	@cat $(@D)/model.log

@@ -83,11 +83,13 @@ asserted at time zero. Every run follows the same pattern:
 
 Every APB access has its response checked (``apb_pslverr``, and the read
 data where it is defined), and an access that is not answered within 64
-cycles fails. A watchdog ends a run after 400 us of simulated time. The
-last line is ``BENCH PASS`` or ``BENCH FAIL``.
+cycles fails. A watchdog ends a run after 400 us of simulated time, or
+after twice the first session's last keep decision plus 100 us where that
+is longer. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
 
 The bench takes no parameter override, reaches nothing inside the design
-and writes no file. It reads ``tests/cases/`` from the project root.
+and writes no file. It reads ``tests/cases/`` from the project root, or
+the folder given by ``+cases``.
 
 Runs
 ----
@@ -166,7 +168,115 @@ reads rather than from the model, and print them as
 ``FIGURE frame_interval_cycles N`` together with the frames offered and kept.
 With frames back to back every second frame is taken, so the goal of 256 is
 met exactly when the fetch of one frame ends before the next frame but one
-begins.
+begins. The sustained run below measures it in the same way.
+
+Long workload runs
+------------------
+
+Two more runs of the same bench and model hold the block to many frames.
+Both are checked bit for bit like the others: ``tap_req`` at every edge,
+probes of ``KEPT`` and ``OFFERED`` during capture, then ``STATUS``,
+``KEPT``, ``OFFERED`` and the 24 result words after ``irq``.
+
+- ``workload_sustained`` keeps 1,024 frames of full-scale random data
+  (W = 128, sh = 3, offsets 296, 300 and 304). Freeze is toggled at random
+  from the first frame to the last keep decision and in 30 short pulses
+  through the drain and the fit. After about 570 kept frames a stretch of
+  4,096 cycles has no freeze, and the run prints the throughput figure
+  from it as the workload does.
+- ``workload_largest`` keeps 32,768 frames, the most that a run accepts.
+  Every field of every bin is ``-128`` or ``127`` (the fourth signal table
+  with no noise), and the offsets 312, 314 and 318 give each lane the
+  extreme products of both signs, 32,768 and -32,640 a frame. After 32,768
+  frames the accumulator components reach 2^30 and -1,069,547,520, the
+  nearest that 8-bit inputs come to the 32-bit limit. A shift of 13 takes
+  2^30 to 131,072, one above the 18-bit range, so the fit saturates it.
+  Freeze is drawn far more sparsely than in the sustained run.
+
+Over so many frames the freeze intervals do not fit in a case record, so
+the case holds a seed instead. The generator and the bench draw the same
+intervals from xorshift32: a gap of 20 edges plus the draw modulo a limit
+(900 edges in the sustained run, 20,000 in the largest), then a length of
+one to 300 edges. No drawn interval begins after the last keep decision or
+touches the stretch of the figure. The pulses after the last keep decision
+are listed in the record as before.
+
+The bench counts the freeze toggles in each phase of these runs. It polls
+``STATUS`` from the last keep decision on, so the split between drain and
+fit is exact to within one read (about 20 cycles). A run in which freeze
+did not toggle in capture, drain and fit fails.
+
+Where they run
+~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command repeats every run that the design
+description lists, once for each mutant, and CI aims at 20 minutes. The
+largest run takes a minute and a half, so neither long run is listed
+there. ``make signoff`` runs them from the targets ``workload-sustained``
+and ``workload-largest``, outside CI. Each target has the model write its
+case into its own folder under ``build/long/`` and then runs the bench in
+the four-state simulator on four threads. It prints the bench's summary
+lines and ends with ``workload-sustained PASS`` (or ``FAIL``). The cases
+are not kept in the repository, because the largest one takes 80 s of
+model time to make. ``python3 model/generate_cases.py`` leaves both out
+unless they are named.
+
+Results
+~~~~~~~
+
+On the RTL as it stands, in the four-state simulator with four threads:
+
+===========================  ===============  ===============
+                             sustained        largest
+===========================  ===============  ===============
+frames offered               2,338            65,954
+frames kept                  1,024            32,768
+freeze toggles               1,250            1,668
+in capture, drain, fit       1,188, 10, 20    1,606, 10, 18
+after done                   32               34
+cycles, start write to irq   300,102          8,442,906
+accumulator components       -870,344 to      -1,069,547,520
+                             900,759          to 2^30
+FIGURE                       256              none
+model time                   4 s              80 s
+simulator time               0.8 s            8.7 s
+make target, wall time       5 s              88 s
+result                       pass             pass
+===========================  ===============  ===============
+
+Both runs also pass in Verilator, in 3 s and 75 s after a build of about
+100 s. The figure of the sustained run, ``FIGURE frame_interval_cycles
+256``, equals the workload's.
+
+Each comparison failed once on a bad input. Two inputs were the cases of
+the two runs with their first result word one LSB high, written with the
+generator's ``--result-offset 1``, which serves only this demonstration. The
+third was a copy of the RTL whose accumulators keep 31 bits, sign-extended
+to 32, run with the case of the largest run.
+
+=========================  ============================================================
+bad input                  what the run printed
+=========================  ============================================================
+sustained case, one LSB    ``read of 0x100 (lane 0 SUM_PHASE, low word) of session 0:
+                           0x013fbc12, model 0x013fbc13``, then
+                           ``workload-sustained FAIL``
+largest case, one LSB      ``read of 0x100 (lane 0 SUM_PHASE, low word) of session 0:
+                           0xffaaa240, model 0xffaaa241``, then ``workload-largest FAIL``
+31-bit accumulators        8 errors, the first ``read of 0x110 (lane 0 SUM_MAG, low
+                           word) of session 0: 0x15000000, model 0x000d0540``, then
+                           ``workload-largest FAIL``
+=========================  ============================================================
+
+The nine listed runs and the sustained run all pass on that 31-bit copy,
+because no other run takes a component as far as 2^30. The largest run is
+the only one that holds the top bits of the accumulators.
+
+Some things are left unchecked. Every frame of the largest run is the
+same, so it cannot see one frame's data taken in place of another's. The
+sustained run covers that with random data. With a shift of 13 the fit
+sees only bits 30 to 13 of the accumulators, so their low bits are left to
+the runs with small shifts. Neither run is repeated at other core_clk
+periods or in the mutant check.
 
 Running
 -------

@@ -40,6 +40,11 @@ F_FLAGS = 23
 F_FIGURE_FIRST = 24
 F_FIGURE_LAST = 25
 F_BEGUN = 26
+F_FREEZE_SEED = 27
+F_FREEZE_LAST = 28
+F_FREEZE_GAP = 29
+F_QUIET_FIRST = 30
+F_QUIET_LAST = 31
 F_RESULTS = 32
 F_PROBE_LIST = 64
 F_INTERVAL_LIST = 128
@@ -99,7 +104,10 @@ class Session:
             assert check.kept_frames == capture.kept_frames and check.offered == capture.offered
         self.freeze = sorted(self.freeze + late)
         assert len(self.freeze) <= MAX_INTERVALS, "%s: %d freeze intervals" % (self.name, len(self.freeze))
+        self.take_probes(capture)
+        return self
 
+    def take_probes(self, capture):
         for edge, address, expected in self.probe_requests:
             if address == model.REG_KEPT:
                 changes = capture.kept_changes
@@ -114,7 +122,6 @@ class Session:
         self.probes.sort()
         assert len(self.probes) <= MAX_PROBES
         self.capture = capture
-        return self
 
     def record(self):
         words = [0] * RECORD_WORDS
@@ -167,13 +174,14 @@ class Session:
             capture.offered, capture.last_decision)
 
 
-def write_cases(path, sessions):
+def write_cases(path, sessions, result_offset=0):
     with open(path, "w") as out:
         out.write(HEADER + "\n")
         for index, session in enumerate(sessions):
             out.write("// session %d, %s\n" % (index, session.summary()))
             out.write("@%x\n" % (index * RECORD_WORDS))
             words = session.record()
+            words[F_RESULTS] = (words[F_RESULTS] + result_offset) & 0xFFFFFFFF
             used = max(i for i, word in enumerate(words) if word) + 1
             for line in range(0, used, 8):
                 out.write(" ".join("%08x" % word for word in words[line:line + 8]) + "\n")
@@ -408,6 +416,137 @@ def apb_reset():
     return [session.evaluate() for session in sessions]
 
 
+# LONG WORKLOAD RUNS
+# These take minutes in the model and the simulator, so they are written only when named.
+
+def random_freeze(seed, limit, gap, quiet=(0, 0)):
+    """Freeze intervals drawn from xorshift32, as the testbench draws them, up to a first edge of limit."""
+    intervals = []
+    state = seed
+    edge = 0
+    while True:
+        state = model.xorshift32(state)
+        edge += 20 + state % gap
+        state = model.xorshift32(state)
+        kind = state % 8
+        if kind < 3:
+            length = 1
+        elif kind < 5:
+            length = kind - 1
+        elif kind == 5:
+            length = 4 + (state >> 3) % 37
+        elif kind == 6:
+            length = 40 + (state >> 3) % 261
+        else:
+            length = 1 + (state >> 3) % 8
+        first, last = edge, edge + length - 1
+        edge = last + 1
+        if first > limit:
+            return intervals
+        if last < quiet[0] or first > quiet[1]:
+            intervals.append((first, last))
+
+
+class LongSession(Session):
+    """A session whose freeze in the capture phase is drawn from a seed, with no limit on its length."""
+
+    def __init__(self, name, config, freeze_seed, freeze_gap, quiet=(0, 0), edge_limit=1 << 24, **options):
+        super().__init__(name, config, **options)
+        self.freeze_seed = freeze_seed
+        self.freeze_gap = freeze_gap
+        self.quiet = quiet
+        self.edge_limit = edge_limit
+        self.drawn = []
+        self.freeze_last = 0
+        self.extremes = None
+
+    def schedule(self, intervals):
+        return super().schedule(sorted(self.drawn + list(intervals)))
+
+    def evaluate(self):
+        assert not self.refusal and self.frame_limit is None
+
+        # draw past the end of capture, then stop the draw at the last keep decision
+        self.drawn = random_freeze(self.freeze_seed, self.edge_limit, self.freeze_gap, self.quiet)
+        capture = model.simulate_capture(self.config, self.schedule(self.freeze), stop_after=self.edge_limit)
+        last = capture.last_decision
+        self.freeze_last = last
+        self.drawn = random_freeze(self.freeze_seed, last, self.freeze_gap, self.quiet)
+        self.freeze = sorted(self.freeze + [(first + last, final + last) for first, final in self.post_freeze])
+        assert len(self.freeze) <= MAX_INTERVALS
+        check = model.simulate_capture(self.config, self.schedule(self.freeze), stop_after=self.edge_limit)
+        assert check.kept_frames == capture.kept_frames and check.offered == capture.offered
+        assert check.frames_begun == capture.frames_begun and check.last_decision == last
+
+        # frames are made one at a time, since 32,768 of them do not fit in memory as lists
+        frames = (model.frame_bins(self.seed, frame, self.mask, model.TABLES[self.table])
+                  for frame in capture.kept_frames)
+        acc = model.accumulate(self.config, frames)
+        components = [model.signed(value, 32) for lane in acc for word in lane for value in word]
+        self.extremes = (min(components), max(components))
+        capture.sums = model.fit(self.config, acc)
+        capture.results = model.result_words(capture.sums)
+        self.take_probes(capture)
+        return self
+
+    def record(self):
+        words = super().record()
+        words[F_FREEZE_SEED] = self.freeze_seed
+        words[F_FREEZE_LAST] = self.freeze_last
+        words[F_FREEZE_GAP] = self.freeze_gap
+        words[F_QUIET_FIRST], words[F_QUIET_LAST] = self.quiet
+        words[F_FREEZE_END] = max([last for _, last in self.freeze + self.drawn] + [0])
+        return words
+
+    def summary(self):
+        return super().summary() + ", %d drawn freeze intervals, accumulator components %d to %d" % (
+            len(self.drawn), self.extremes[0], self.extremes[1])
+
+
+def drain_and_fit_pulses(generator):
+    return [(offset, offset + generator.randint(0, 20)) for offset in range(3, 1600, 53)]
+
+
+def workload_sustained():
+    generator = random.Random(12)
+    config = RunConfig(64, 128, 1024, 3, [296, 300, 304])
+    stretch_frame = 1280
+    first = stretch_frame * 128 + 140
+    last = first + 32 * 128
+    probes = [(first, model.REG_KEPT, None), (last, model.REG_KEPT, None)]
+    probes += [(frame * 128 + 140, model.REG_KEPT, None) for frame in range(128, 2300, 256)]
+    probes += [(frame * 128 + 10, model.REG_OFFERED, None) for frame in range(200, 2300, 400)]
+    session = LongSession("sustained workload", config, freeze_seed=0x6A09E667, freeze_gap=900,
+                          quiet=(first - 1024, last + 128), seed=0x2468ACE, mask=0xFFFFFFFF, table=0,
+                          post_freeze=drain_and_fit_pulses(generator), probes=probes, flags=FLAG_FIGURE)
+    session.evaluate()
+    session.figure = [probe for probe in session.probes if probe[0] in (first, last)]
+    kept_first, kept_last = session.figure[0][2], session.figure[1][2]
+    assert kept_last - kept_first == 16 and kept_last < config.frames, (kept_first, kept_last)
+    assert session.capture.kept >= 1000
+    return [session]
+
+
+def workload_largest():
+    # Table 3 with no noise puts -128 or 127 in every field. Offsets 0, 2 and 6 bins apart give
+    # the extremes of both signs, 32,768 and -32,640 a frame, so 2^30 and -1,069,547,520 after 32,768.
+    generator = random.Random(13)
+    config = RunConfig(200, 128, 32768, 13, [312, 314, 318])
+    probes = [(frame * 128 + 140, model.REG_KEPT, None) for frame in range(4096, 65000, 8192)]
+    probes += [(frame * 128 + 10, model.REG_OFFERED, None) for frame in range(8000, 65000, 16000)]
+    session = LongSession("largest frame count", config, freeze_seed=0xBB67AE85, freeze_gap=20000, seed=1, mask=0,
+                          table=3, post_freeze=drain_and_fit_pulses(generator), probes=probes)
+    session.evaluate()
+    assert session.capture.kept == 32768 and session.extremes == (-1069547520, 1 << 30), session.extremes
+    return [session]
+
+
+LONG_RUNS = {
+    "workload_sustained": workload_sustained,
+    "workload_largest": workload_largest,
+}
+
+
 RUNS = {
     "workload": workload,
     "windows": windows,
@@ -425,13 +564,19 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    parser.add_argument("--result-offset", type=int, default=0,
+                        help="add this to the first result word of every session, so that the bench must fail")
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS),
+                        help="runs to write, all but %s by default" % " and ".join(sorted(LONG_RUNS)))
     args = parser.parse_args()
+    unknown = [name for name in args.runs if name not in RUNS and name not in LONG_RUNS]
+    if unknown:
+        parser.error("unknown run %s" % ", ".join(unknown))
     os.makedirs(args.out, exist_ok=True)
     write_tables(os.path.join(args.out, "signal_tables.hex"))
     for name in args.runs:
-        sessions = RUNS[name]()
-        write_cases(os.path.join(args.out, name + ".hex"), sessions)
+        sessions = {**RUNS, **LONG_RUNS}[name]()
+        write_cases(os.path.join(args.out, name + ".hex"), sessions, args.result_offset)
         for index, session in enumerate(sessions):
             print("%-14s %2d %s" % (name, index, session.summary()))
 

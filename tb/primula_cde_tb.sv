@@ -30,6 +30,11 @@ module primula_cde_tb;
   localparam int F_FIGURE_FIRST  = 24;
   localparam int F_FIGURE_LAST   = 25;
   localparam int F_BEGUN         = 26;
+  localparam int F_FREEZE_SEED   = 27;
+  localparam int F_FREEZE_LAST   = 28;
+  localparam int F_FREEZE_GAP    = 29;
+  localparam int F_QUIET_FIRST   = 30;
+  localparam int F_QUIET_LAST    = 31;
   localparam int F_RESULTS       = 32;
   localparam int F_PROBE_LIST    = 64;
   localparam int F_INTERVAL_LIST = 128;
@@ -65,6 +70,14 @@ module primula_cde_tb;
 
   localparam int TAP_LOW = 0;
   localparam int TAP_ANY = 1;
+
+  localparam int MAX_STARTS = 131072;
+
+  // run phases, as the freeze toggles are counted
+  localparam int PHASE_OTHER   = 0;
+  localparam int PHASE_CAPTURE = 1;
+  localparam int PHASE_DRAIN   = 2;
+  localparam int PHASE_FIT     = 3;
 
   // CLOCKS AND RESETS
   logic core_clk   = 1'b0;
@@ -145,6 +158,26 @@ module primula_cde_tb;
     return state;
   endfunction
 
+  // The next freeze interval of a seeded draw, with the rule of the case generator.
+  function automatic void draw_freeze(inout logic [31:0] state, inout int edge_at, input logic [31:0] gap,
+                                      output int first, output int last);
+    int length;
+    state = xorshift(state);
+    edge_at += 20 + int'(state % gap);
+    state = xorshift(state);
+    case (state % 8)
+      0, 1, 2: length = 1;
+      3:       length = 2;
+      4:       length = 3;
+      5:       length = 4 + int'((state >> 3) % 37);
+      6:       length = 40 + int'((state >> 3) % 261);
+      default: length = 1 + int'((state >> 3) % 8);
+    endcase
+    first = edge_at;
+    last = edge_at + length - 1;
+    edge_at = last + 1;
+  endfunction
+
   function automatic logic [31:0] frame_seed(logic [31:0] seed, int frame);
     logic [31:0] spread;
     spread = 32'(frame) * 32'h9E37_79B9;
@@ -171,6 +204,7 @@ module primula_cde_tb;
   int apb_edge  = 0;
   int irq_rises = 0;
   int irq_rise_edge = 0;
+  int irq_rise_core_edge = 0;
   logic irq_previous = 1'b0;
   int tap_req_expect = TAP_ANY;
 
@@ -182,6 +216,7 @@ module primula_cde_tb;
     if (irq === 1'b1 && irq_previous !== 1'b1) begin
       irq_rises <= irq_rises + 1;
       irq_rise_edge <= apb_edge;
+      irq_rise_core_edge <= core_edge;
     end
   end
 
@@ -329,7 +364,9 @@ module primula_cde_tb;
   bit session_timeline  = 1'b0;
   bit session_check_req = 1'b1;
   int session_frames    = 0;
-  int session_starts [1024];
+  int session_starts [MAX_STARTS];
+  int run_phase = PHASE_OTHER;
+  int freeze_toggles [4] = '{0, 0, 0, 0};
   logic [31:0] probe_value [32];
   int probe_edge [32];
 
@@ -354,6 +391,9 @@ module primula_cde_tb;
   task automatic drive_tap(int id);
     int lead, gap, stall, last_decision, intervals, interval, freeze_end, flags, beats, beat, frame, next_start, rel;
     int first_freeze, last_freeze;
+    int drawn_edge, drawn_first, drawn_last, drawn_limit, quiet_first, quiet_last;
+    logic [31:0] drawn_state, drawn_gap;
+    bit drawing, drawn_skip, hold;
     logic [31:0] seed, mask, truncate_frame, state;
     int table_base, truncate_beats, waited, junk_start, junk_end;
     bit in_frame, stalling, streaming;
@@ -370,6 +410,16 @@ module primula_cde_tb;
     intervals      = int'(field(id, F_INTERVALS));
     freeze_end     = int'(field(id, F_FREEZE_END));
     flags          = int'(field(id, F_FLAGS));
+    drawn_state    = field(id, F_FREEZE_SEED);
+    drawn_limit    = int'(field(id, F_FREEZE_LAST));
+    drawn_gap      = field(id, F_FREEZE_GAP);
+    quiet_first    = int'(field(id, F_QUIET_FIRST));
+    quiet_last     = int'(field(id, F_QUIET_LAST));
+    drawing        = drawn_state != 0;
+    drawn_edge     = 0;
+    drawn_first    = 0;
+    drawn_last     = -1 << 30;
+    drawn_skip     = 1'b1;
 
     waited = 0;
     do begin
@@ -407,7 +457,17 @@ module primula_cde_tb;
       while (interval < intervals && rel > int'(field(id, F_INTERVAL_LIST + 2 * interval + 1))) interval++;
       first_freeze = (interval < intervals) ? int'(field(id, F_INTERVAL_LIST + 2 * interval)) : 0;
       last_freeze  = (interval < intervals) ? int'(field(id, F_INTERVAL_LIST + 2 * interval + 1)) : -1;
-      freeze = (rel >= first_freeze && rel <= last_freeze);
+      hold = (rel >= first_freeze && rel <= last_freeze);
+
+      // drawn freeze, none in the quiet window and none beginning after the draw's last edge
+      while (drawing && rel > drawn_last) begin
+        draw_freeze(drawn_state, drawn_edge, drawn_gap, drawn_first, drawn_last);
+        drawing = drawn_first <= drawn_limit;
+        drawn_skip = drawn_last >= quiet_first && drawn_first <= quiet_last;
+      end
+      if (drawing && !drawn_skip && rel >= drawn_first) hold = 1'b1;
+      if (hold != freeze) freeze_toggles[run_phase]++;
+      freeze = hold;
 
       // frame start only while tap_req is high
       if (streaming && !in_frame && rel == next_start) begin
@@ -416,7 +476,7 @@ module primula_cde_tb;
           beat = 0;
           beats = (32'(frame) == truncate_frame) ? truncate_beats : 128;
           state = frame_seed(seed, frame);
-          if (session_frames < 1024) session_starts[session_frames] = rel;
+          if (session_frames < MAX_STARTS) session_starts[session_frames] = rel;
           session_frames++;
         end else begin
           streaming = 1'b0;
@@ -532,7 +592,7 @@ module primula_cde_tb;
   endtask
 
   // Everything after the start: tap, probes, irq, results and the single irq rise.
-  task automatic complete_run(int id);
+  task automatic complete_run(int id, int limit_apb = 20000);
     int rises_before;
     rises_before = irq_rises;
     fork
@@ -540,7 +600,7 @@ module primula_cde_tb;
       run_probes(id);
       begin
         wait (session_timeline);
-        await_irq(id, rises_before, 20000);
+        await_irq(id, rises_before, limit_apb);
       end
     join
     if (session_frames != int'(field(id, F_BEGUN)))
@@ -583,28 +643,80 @@ module primula_cde_tb;
 
   // TEST: SUSTAINED WORKLOAD
   task automatic test_workload();
-    int kept_first, kept_last, stretch, offered, interval, first, last;
     run_session(0);
-    if ((field(0, F_FLAGS) & FLAG_FIGURE) == 0) begin
-      fail("workload case has no throughput stretch");
+    report_figure(0);
+  endtask
+
+  // Cycles per kept frame between the two KEPT probes that bound the stretch without freeze.
+  task automatic report_figure(int id);
+    int kept_first, kept_last, stretch, offered, interval, first, last;
+    if ((field(id, F_FLAGS) & FLAG_FIGURE) == 0) begin
+      fail($sformatf("%s case has no throughput stretch", test_name));
       return;
     end
-    first = int'(field(0, F_FIGURE_FIRST));
-    last = int'(field(0, F_FIGURE_LAST));
+    first = int'(field(id, F_FIGURE_FIRST));
+    last = int'(field(id, F_FIGURE_LAST));
     stretch = probe_edge[last] - probe_edge[first];
     kept_first = int'(probe_value[first]);
     kept_last = int'(probe_value[last]);
     offered = 0;
-    for (int index = 0; index < session_frames && index < 1024; index++)
+    for (int index = 0; index < session_frames && index < MAX_STARTS; index++)
       if (session_starts[index] >= probe_edge[first] && session_starts[index] < probe_edge[last]) offered++;
     if (kept_last <= kept_first) begin
       fail("no frame kept in the throughput stretch");
       return;
     end
     interval = (stretch + (kept_last - kept_first) / 2) / (kept_last - kept_first);
-    $display("workload: %0d frames offered and %0d kept in the run, %0d offered and %0d kept in %0d cycles without freeze",
-             session_frames, field(0, F_KEPT), offered, kept_last - kept_first, stretch);
+    $display("%s: %0d frames offered and %0d kept in the run, %0d offered and %0d kept in %0d cycles without freeze",
+             test_name, session_frames, field(id, F_KEPT), offered, kept_last - kept_first, stretch);
     $display("FIGURE frame_interval_cycles %0d", interval);
+  endtask
+
+  // TEST: LONG WORKLOAD RUNS
+  // STATUS is polled from the last keep decision on, so the drain and fit are told apart to within one read.
+  task automatic watch_phases(int id);
+    logic [31:0] status;
+    bit error;
+    int polls;
+    wait (session_timeline);
+    run_phase = PHASE_CAPTURE;
+    while (core_edge < session_e0 + int'(field(id, F_LAST_DECISION))) @(negedge core_clk);
+    run_phase = PHASE_DRAIN;
+    wait_core_edges(4);
+    polls = 0;
+    forever begin
+      apb_read_raw(REG_STATUS, status, error);
+      polls++;
+      if (error) fail("STATUS read in the drain or fit: pslverr");
+      if (status[1] || polls > 10000) break;
+      if (status[5:4] == 2'd3) run_phase = PHASE_FIT;
+      else if (status[5:4] != 2'd2) fail($sformatf("STATUS 0x%08h after the last keep decision", status));
+    end
+    run_phase = PHASE_OTHER;
+  endtask
+
+  task automatic test_long_run();
+    int start_edge, cycles, errors_before;
+    string outcome;
+    errors_before = errors;
+    freeze_toggles = '{0, 0, 0, 0};
+    start_edge = core_edge;
+    session_check_req = 1'b1;
+    start_run(0);
+    fork
+      complete_run(0, 20000 + int'(field(0, F_LAST_DECISION)));
+      watch_phases(0);
+    join
+    cycles = irq_rise_core_edge - start_edge;
+    outcome = (errors == errors_before) ? "match" : "do not match";
+    $display("%s: %0d frames offered, %0d kept, counts and %0d result words %s the model", test_name,
+             field(0, F_OFFERED), field(0, F_KEPT), 8 * LANES, outcome);
+    $display("%s: %0d freeze toggles, %0d in capture, %0d in drain, %0d in fit, %0d outside the run", test_name,
+             freeze_toggles.sum(), freeze_toggles[PHASE_CAPTURE], freeze_toggles[PHASE_DRAIN],
+             freeze_toggles[PHASE_FIT], freeze_toggles[PHASE_OTHER]);
+    $display("%s: %0d core_clk cycles from the start write to irq", test_name, cycles);
+    if (freeze_toggles[PHASE_CAPTURE] == 0 || freeze_toggles[PHASE_DRAIN] == 0 || freeze_toggles[PHASE_FIT] == 0)
+      fail("freeze did not toggle in every phase of the run");
   endtask
 
   // Beats with tap_sof while no run captures: the block must ignore them.
@@ -1250,12 +1362,22 @@ module primula_cde_tb;
   // MAIN
   initial begin
     int attempts;
-    real watchdog_us;
+    real watchdog_us, period_ns, run_us;
+    string case_folder;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    $readmemh("tests/cases/signal_tables.hex", signal_table);
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    $readmemh({case_folder, "/signal_tables.hex"}, signal_table);
+    $readmemh({case_folder, "/", test_name, ".hex"}, case_words);
+
+    // the watchdog grows with a long first session
     watchdog_us = 400.0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$isunknown(field(0, F_LAST_DECISION))) begin
+      run_us = 2.0 * real'(field(0, F_LAST_DECISION)) * period_ns / 1000.0 + 100.0;
+      if (run_us > watchdog_us) watchdog_us = run_us;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     fork
       begin
@@ -1276,6 +1398,11 @@ module primula_cde_tb;
 
     case (test_name)
       "workload":      test_workload();
+      "workload_sustained": begin
+        test_long_run();
+        report_figure(0);
+      end
+      "workload_largest": test_long_run();
       "windows":       test_sessions();
       "operands":      test_sessions();
       "freeze_sweep":  test_sessions();
