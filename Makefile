@@ -157,7 +157,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # The chain order is taken from the stitched database, so that a netlist that shifts through
 # the same flops in another order fails too.
-SCAN_REFERENCE_DB ?= $(FLOW_DIR)/5_scan_stitch.odb
+SCAN_REFERENCE_DB ?= $(FLOW_DIR)/8_clock_tree.odb
 check-scan: $(CELL_MODELS)
 	@test -f "$(CHECK_NETLIST)" || { echo "check-scan FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan
@@ -257,3 +257,46 @@ $(LONG_DIR)/%.hex: model/generate_cases.py model/primula_cde_model.py
 	@$(PYTHON) model/generate_cases.py --out $(@D) $(LONG_CASE_FLAGS) $(notdir $*) > $(@D)/model.log 2>&1 || \
 	  { tail -5 $(@D)/model.log; rm -f $@; exit 1; }
 	@cat $(@D)/model.log
+
+# CLOCK TREE, HOLD AND WORST PATHS
+# For the records only. The tree by sink group, hold repair by endpoint class and the worst
+# paths, one corner a session. The stage of the clock tree is timed on placement estimates,
+# the routed one on the sign-off parasitics. A run is stage,corner,parasitics[,table to compare].
+BREAKDOWN_DIR ?= $(CHECKS_DIR)/breakdown
+BREAKDOWN_SPEF ?= $(SIGNOFF_DIR)/parasitics
+BREAKDOWN_ENV = FLOW_BUILD=$(BREAKDOWN_DIR) FLOW_SDC=constraints/func.sdc
+CLOCK_GROUP_RUNS ?= 8_clock_tree,SS,placement 8_clock_tree,FF,placement 9_clock_repaired,SS,placement,8_clock_tree_SS \
+                    13_final,SS,$(BREAKDOWN_SPEF)/SS.spef,8_clock_tree_SS 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef,13_final_SS
+HOLD_CLASS_RUNS ?= 8_clock_tree,FF,placement 9_clock_repaired,FF,placement 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef
+WORST_PATH_RUNS ?= 13_final,SS,$(BREAKDOWN_SPEF)/SS.spef 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef
+
+.PHONY: clock-groups hold-classes worst-paths
+clock-groups hold-classes worst-paths: PNR_THREADS = $(CHECK_THREADS)
+
+clock-groups:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; for run in $(CLOCK_GROUP_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); log=$(BREAKDOWN_DIR)/clock_$$1_$$2.log; \
+	  $(BREAKDOWN_ENV) CLOCK_DB=$(FLOW_DIR)/$$1.odb CLOCK_CORNER=$$2 CLOCK_PARASITICS=$$3 \
+	    CLOCK_TABLE=$(BREAKDOWN_DIR)/clock_$$1_$$2.tsv CLOCK_COMPARE=$${4:+$(BREAKDOWN_DIR)/clock_$$4.tsv} \
+	    $(PNR) scripts/clock_groups.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^clock_groups \(PASS\|FAIL\)' $$log || { tail -12 $$log; status=1; }; \
+	done; exit $$status
+
+hold-classes:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; for run in $(HOLD_CLASS_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); log=$(BREAKDOWN_DIR)/hold_$$1_$$2.log; \
+	  $(BREAKDOWN_ENV) HOLD_DB=$(FLOW_DIR)/$$1.odb HOLD_CORNER=$$2 HOLD_PARASITICS=$$3 \
+	    $(PNR) scripts/hold_classes.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^hold_classes \(PASS\|FAIL\)' $$log || { tail -12 $$log; status=1; }; \
+	done; exit $$status
+
+worst-paths:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; for run in $(WORST_PATH_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); log=$(BREAKDOWN_DIR)/worst_$$1_$$2.log; \
+	  $(BREAKDOWN_ENV) WORST_DB=$(FLOW_DIR)/$$1.odb WORST_CORNER=$$2 WORST_SPEF=$$3 \
+	    $(PNR) scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^worst_paths \(PASS\|FAIL\)' $$log || { tail -12 $$log; status=1; }; \
+	done; exit $$status

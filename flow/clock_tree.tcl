@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # TREE
-# core_clk enters at the north centre, and the tree builder places its root in the centre gap.
+# core_clk enters at the north centre, and the tree builder places its root in the centre channel.
 # The apb_clk registers sit behind the test clock mux and get their tree there, beside the bridge.
 # Each SRAM gets a leaf buffer of its own, balanced with the registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
@@ -17,9 +17,8 @@ read_constraints
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAVES
-# Each SRAM's leaf buffer is then fed from the ungated net of the tree nearby, and sized, so
+# Each SRAM's leaf buffer is then fed from an ungated net of the tree nearby, and sized, so
 # that the SRAM's edge comes closest to sram_clock_lead ahead of the mean register arrival.
-# Only nets between tree buffers are taken, so that no register's leaf gets a new load.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -45,31 +44,32 @@ proc ungated {inst} {
   }
 }
 
+# A tap is a net between tree buffers alone. A net that feeds a clock gate or a register would
+# carry the SRAM leaf's load into their arrivals.
 proc inner_net {net} {
+  global clock_buffers
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
       return 0
     }
   }
   return 1
 }
 
+# A leaf buffer stands halfway between its tap and its SRAM's clock pin, so that neither of its
+# wires is longer than the reach. A long wire slows less from FF to SS than the tree's cells do,
+# and the lead would then differ between the corners. The tree's own driver stays a candidate.
 proc tree_taps {leaf reach} {
-  global clock_buffers
-  set box [$leaf getBBox]
-  set taps {}
-  set inst $leaf
-  while {[set inst [net_driver [[$inst findITerm A] getNet]]] ne {} && [[$inst getMaster] getName] in $clock_buffers} {
-    lappend taps $inst
-  }
+  global clock_buffers leaf_home
+  lassign [dict get $leaf_home $leaf] home_x home_y
+  set taps [list [net_driver [[$leaf findITerm A] getNet]]]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {$inst eq $leaf || [[$inst getMaster] getName] ni $clock_buffers} {
+    if {$inst in [concat $leaf $taps] || [[$inst getMaster] getName] ni $clock_buffers} {
       continue
     }
     set other [$inst getBBox]
-    set distance [microns [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]]
-    if {$distance <= $reach && $inst ni $taps && [ungated $inst] && [inner_net [[$inst findITerm Y] getNet]]} {
+    set distance [microns [expr {abs([$other xMin] - $home_x) + abs([$other yMin] - $home_y)}]]
+    if {$distance <= 2 * $reach && [ungated $inst] && [inner_net [[$inst findITerm Y] getNet]]} {
       lappend taps $inst
     }
   }
@@ -77,6 +77,10 @@ proc tree_taps {leaf reach} {
 }
 
 proc feed_leaf {leaf tap} {
+  global leaf_home
+  lassign [dict get $leaf_home $leaf] home_x home_y
+  set box [$tap getBBox]
+  $leaf setLocation [expr {($home_x + [$box xMin]) / 2}] [expr {($home_y + [$box yMin]) / 2}]
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect [[$tap findITerm Y] getNet]
   estimate_parasitics -placement
@@ -100,11 +104,13 @@ foreach sram [sram_instances] {
 
 # Every candidate is tried and timed: first the taps at the present size, then the sizes on
 # the best tap, then the taps once more. The SRAMs share taps, so a second sweep settles them.
+set leaf_home [dict create]
 foreach pair $leaves {
   lassign $pair sram leaf
   set pin_box [[$sram findITerm clk] getBBox]
   set outward [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
   set leaf_x [expr {($outward > 0 ? [$pin_box xMax] : [$pin_box xMin] - [[$leaf getMaster] getWidth]) + $outward * [dbu [expr {$macro_halo + 0.5}]]}]
+  dict set leaf_home $leaf [list $leaf_x [$pin_box yMin]]
   $leaf setLocation $leaf_x [$pin_box yMin]
 }
 foreach sweep {1 2} {
@@ -130,6 +136,82 @@ foreach pair $leaves {
   puts [format "SRAM %s: %.1f ps, aim %.1f ps, leaf %s (%s) fed by %s" [$sram getName] [clock_arrival [get_pins [$sram getName]/clk]] \
     $target [$leaf getName] [[$leaf getMaster] getName] [[net_driver [[$leaf findITerm A] getNet]] getName]]
 }
+
+# SCAN ORDER BY LEAF
+# The chains were stitched by location before the tree existed, and most links joined flops on
+# two leaves, whose skew then took most of the hold buffers. Each chain keeps its flops and its
+# last flop, and now passes through one leaf's flops before the next, leaves in the order that
+# the chain first reached them.
+proc clock_leaf {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc next_flop {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set links_before 0
+set links_after 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set head [$block findNet scan_in_${chain}_buffered]
+  if {$head eq "NULL"} {
+    error "chain $chain has no scan input net"
+  }
+  set flops {}
+  foreach iterm [$head getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set flop [$iterm getInst]
+    }
+  }
+  while {$flop ne {}} {
+    lappend flops $flop
+    set flop [next_flop $flop]
+  }
+  set last [lindex $flops end]
+  set groups [dict create]
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend groups [clock_leaf $flop] $flop
+  }
+  set tail_leaf [clock_leaf $last]
+  set order {}
+  dict for {leaf members} $groups {
+    if {$leaf ne $tail_leaf} {
+      lappend order {*}$members
+    }
+  }
+  if {[dict exists $groups $tail_leaf]} {
+    lappend order {*}[dict get $groups $tail_leaf]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $flops]} {
+    error "chain $chain: reordering lost flops"
+  }
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    incr links_before [expr {[clock_leaf [lindex $flops $k]] ne [clock_leaf [lindex $flops $k-1]]}]
+    incr links_after [expr {[clock_leaf [lindex $order $k]] ne [clock_leaf [lindex $order $k-1]]}]
+  }
+
+  # The scan-out port buffer hangs on the last flop, which stays, so only SI pins move.
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  set previous $head
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+}
+puts "Scan links between two leaves: $links_before before, $links_after after"
 
 detailed_placement
 check_placement -verbose

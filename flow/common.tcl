@@ -459,3 +459,12 @@ proc report_clock_arrivals {name} {
   close $file
   puts [format "%s: port registers at most %.1f ps from the mean clock arrival, see %s" $name $worst_port $report_dir/$name.clock.rpt]
 }
+
+# The delay cells are barred with the other weak cells of the platform, and freed for hold
+# repair alone, where they give about 1.6 times the delay of a buffer of the same area.
+proc repair_hold {args} {
+  global hold_delay_cells
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}

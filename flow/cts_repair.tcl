@@ -11,7 +11,7 @@ read_constraints
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_after_setup}]
 puts "Hold repair added $hold_cells cells, setup repair [expr {$cells_after_setup - $cells_before}]"
 odb::dbIntProperty_create [ord::get_db_block] flow_hold_cells $hold_cells

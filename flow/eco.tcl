@@ -17,7 +17,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_timing -setup
   }
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold
+    repair_hold
   }
   detailed_placement
   global_route -end_incremental

@@ -55,11 +55,14 @@ if {$core_width_fixed ne {}} {
   set core_width $core_width_fixed
   set core_height $core_height_fixed
 } else {
+  # The die is the 2:1 rectangle, so the core is (a - 1) * 2 * die_margin wider than a times its height.
   set tap_total 0.0
+  set extra [expr {($die_aspect - 1) * 2 * $die_margin}]
   for {set round 0} {$round < 4} {incr round} {
     set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_total) / $core_utilization}]
-    set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-    set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+    set height [expr {(sqrt($extra * $extra + 4 * $die_aspect * $core_area) - $extra) / (2 * $die_aspect)}]
+    set core_height [expr {round($height / $row_height) * $row_height}]
+    set core_width [expr {round(($die_aspect * ($core_height + 2 * $die_margin) - 2 * $die_margin) / $site_width) * $site_width}]
     set tap_total [tap_estimate $core_width $core_height]
   }
 }
@@ -107,26 +110,47 @@ dict for {role names} $stacks {
   }
 }
 
-# Stack k faces east when k is even, west when it is odd, and the last one always west, so every
-# pin edge looks into a channel. Two backs that meet leave the centre gap.
+# Each stack's pins face a channel. Two backs that meet leave the centre gap.
 set stack_count [llength $order]
 set facing {}
-for {set k 0} {$k < $stack_count} {incr k} {
-  lappend facing [expr {($k % 2 == 0 && $k != $stack_count - 1) ? "east" : "west"}]
-}
-set spaces {}
-for {set k 0} {$k < $stack_count - 1} {incr k} {
-  if {[lindex $facing $k] eq "west" && [lindex $facing $k+1] eq "east"} {
-    lappend spaces gap
-  } else {
-    lappend spaces channel
+foreach role $order {
+  if {![dict exists $stack_facing $role] || [dict get $stack_facing $role] ni {east west}} {
+    error "stack_facing gives no east or west for $role"
   }
+  lappend facing [dict get $stack_facing $role]
+}
+if {[lindex $facing 0] ne "east" || [lindex $facing end] ne "west"} {
+  error "the outer stacks must face into the core"
+}
+# Every pin edge gets the same share of the width that the stacks and gaps leave, so a channel
+# that two stacks face is twice as wide as one that a single stack faces.
+set spaces {}
+set edges {}
+for {set k 0} {$k < $stack_count - 1} {incr k} {
+  set facing_edges [expr {([lindex $facing $k] eq "east") + ([lindex $facing $k+1] eq "west")}]
+  lappend spaces [expr {$facing_edges == 0 ? "gap" : "channel"}]
+  lappend edges $facing_edges
 }
 set gap_count [llength [lsearch -all $spaces gap]]
-set channel_count [llength [lsearch -all $spaces channel]]
-set channel_width [expr {($core_width - $stack_count * $sram_width - $gap_count * $centre_gap) / $channel_count}]
-if {$channel_width < 3 * $sram_width / 2} {
-  error [format "channels of %.2f um are too narrow for the lane datapaths" $channel_width]
+set edge_width [expr {($core_width - $stack_count * $sram_width - $gap_count * $centre_gap) / [tcl::mathop::+ {*}$edges]}]
+if {$edge_width < $sram_width} {
+  error [format "%.2f um of channel a pin edge is too narrow for a lane datapath" $edge_width]
+}
+
+# The SRAM grid ends one halo beyond each macro. Where that end cuts through an M9 strap, the
+# M8 to M9 via array under the strap is cut off, and its last cuts short each other, so a stack
+# is moved by whole sites until both ends lie clear of the straps.
+proc clear_of_straps {x} {
+  global core_llx m9_offset m9_pitch m9_width sram_width macro_halo
+  foreach edge [list [expr {$x - $macro_halo}] [expr {$x + $sram_width + $macro_halo}]] {
+    set phase [expr {fmod($edge - $core_llx - $m9_offset, $m9_pitch / 2)}]
+    set phase [expr {$phase < 0 ? $phase + $m9_pitch / 2 : $phase}]
+    set distance [expr {min($phase, $m9_pitch / 2 - $phase)}]
+    if {$distance < $m9_width / 2 + 0.5} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set x $core_llx
@@ -147,8 +171,16 @@ for {set k 0} {$k < $stack_count} {incr k} {
   puts [format "Stack %-8s x %7.3f to %7.3f, pins %s" $role $x [expr {$x + $sram_width}] [lindex $facing $k]]
   set x [expr {$x + $sram_width}]
   if {$k < $stack_count - 1} {
-    set x [expr {$x + ([lindex $spaces $k] eq "gap" ? $centre_gap : $channel_width)}]
+    set x [expr {$x + ([lindex $spaces $k] eq "gap" ? $centre_gap : [lindex $edges $k] * $edge_width)}]
     set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
+    if {$k < $stack_count - 2} {
+      for {set step 1} {![clear_of_straps $x] && $step < 200} {incr step} {
+        set x [expr {$x + ($step % 2 ? $step : -$step) * $site_width}]
+      }
+      if {![clear_of_straps $x]} {
+        error "no place near x $x um keeps the SRAM grid of stack [expr {$k + 1}] clear of the M9 straps"
+      }
+    }
   }
 }
 set gap_index [lsearch $spaces gap]
@@ -157,7 +189,6 @@ if {$gap_index < 0} {
 } else {
   set centre_x [expr {[lindex [dict get $stack_x [lindex $order $gap_index]] 0] + $sram_width + $centre_gap / 2}]
 }
-odb::dbDoubleProperty_create $block flow_channel_width $channel_width
 odb::dbDoubleProperty_create $block flow_centre_x $centre_x
 
 # The band in front of each SRAM's pin edge is kept half empty for the escape routes and
@@ -204,8 +235,8 @@ foreach port $south {
   incr index
 }
 
-# North edge: the APB group, clocks and resets above the centre gap, with core_clk in its middle
-# where the clock trunk starts. Each chain's scan_in and scan_out share a strip on either side of it.
+# North edge: the APB group, clocks and resets at the middle, with core_clk at the centre where
+# the clock trunk starts. Each chain's scan_in and scan_out share a strip on either side of it.
 set apb_ports {}
 foreach pattern {apb_clk apb_rst_n apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot*} {
   foreach port [lsort -dictionary [get_ports $pattern]] {

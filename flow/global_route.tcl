@@ -3,12 +3,14 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 load_stage 9_clock_repaired $timing_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $dont_use_cells
 
 # ROUTE
 utl::teeStringBegin
-global_route -congestion_report_file $report_dir/10_global_route.congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $report_dir/10_global_route.congestion.rpt -verbose
 set route_text [utl::teeStringEnd]
 set file [open $report_dir/10_global_route.route.rpt w]
 puts $file $route_text
@@ -21,7 +23,7 @@ report_stage_timing 10_global_route_before_repair
 # REPAIR ON THE ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -23,9 +23,13 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 # The SRAM's M4 supply stripes are 0.096 um wide, about 5 ohm a micron. Vertical M5 straps
 # cross every stripe across the macro and climb to the M8 straps, so that each SRAM's current
 # reaches M9 over many short ways and not over the few stacks where an M9 strap passes.
+# The straps keep clear of both long edges, so that their stacks leave no M6 pads where the pin
+# escapes of a stack facing either way turn onto M6.
+set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set sram_m5_count [expr {int(($sram_width - 2 * $sram_m5_offset) / ($sram_m5_pitch / 2)) + 1}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing [expr {$sram_m5_pitch / 2 - $sram_m5_width}] \
-  -pitch $sram_m5_pitch -offset $sram_m5_offset
+  -pitch $sram_m5_pitch -offset $sram_m5_offset -number_of_straps $sram_m5_count
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
 add_pdn_connect -grid sram -layers {M4 M5}

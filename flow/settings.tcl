@@ -9,13 +9,14 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 
 # FLOORPLAN
 set core_utilization 0.54                ;# cells, taps and SRAMs over the core
-set core_aspect 2.0                      ;# width over height
-set core_width_fixed {}                  ;# set at RTL freeze, in um
-set core_height_fixed {}
+set die_aspect 2.0                       ;# die width over height
+set core_width_fixed 280.26              ;# frozen with the RTL: 5,190 sites
+set core_height_fixed 137.97             ;# 511 rows
 set die_margin 2.16                      ;# core to die edge on every side
 set stack_gap 1.08                       ;# between the two SRAMs of a stack
-set centre_gap 17.28                     ;# between the second and third stacks
+set centre_gap 17.28                     ;# between two stacks back to back, if stack_facing gives any
 set stack_order {lane0 lane1 capture lane2 lane3}
+set stack_facing {lane0 east lane1 east capture west lane2 west lane3 west}
 set macro_halo 1.08                      ;# rows cut on every side of an SRAM
 set pin_band_width 8.64                  ;# partial blockage at the pin edge
 set pin_band_density 50                  ;# in percent
@@ -42,8 +43,8 @@ set m8_m9_cut_pitch 0.114
 set stack_cut_pitch 0.114                ;# V6 cuts 0.032 wide need 0.045 between them
 set sram_m5_width 0.12
 set sram_m5_pitch 4.32                   ;# from one VDD strap to the next over an SRAM
-set sram_m5_offset 1.08
-set sram_stack_rows 5                     ;# cut rows in an M5-M8 stack, for M6 pads under 640 nm
+set sram_m5_offset 3.24                 ;# and as far from the other long edge
+set sram_stack_rows 3                     ;# cut rows in an M5-M8 stack: M6 pads of 0.3 um, under the 640 nm limit, and few M6 tracks lost
 
 # SCAN
 set scan_chain_count 16
@@ -75,7 +76,7 @@ set slvt_share_max 35                    ;# percent of the standard cells
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set sram_clock_lead 30                   ;# ps ahead of the mean register arrival
+set sram_clock_lead 50                   ;# ps ahead of the mean register arrival, at SS
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_reach 40                  ;# um from an SRAM clock pin to the tree buffers it may hang on
 set port_skew_max 30                     ;# ps from the mean arrival, at the port registers
@@ -84,9 +85,11 @@ set port_skew_max 30                     ;# ps from the mean arrival, at the por
 set timing_corners {SS FF}
 set timing_modes {func shift}            ;# the routed stages time both, so that repair keeps shift
 set hold_margin 5                        ;# ps
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}   ;# free for hold repair alone
 
 # ROUTING
-set route_layer_adjustment 0.25
+set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}   ;# share of each layer kept back from the global router
+set route_congestion_iterations 100     ;# given, the router works on until no gcell edge is over its adjusted capacity
 set drc_report_step 0
 
 # FINISH

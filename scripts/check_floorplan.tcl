@@ -36,10 +36,16 @@ set core_height [um [$core dy]]
 # SETTINGS
 result [expr {$signal_layer_max eq "M7"}] settings "signals end on $signal_layer_max (M7)"
 result [expr {$scan_chain_count == 16}] settings "$scan_chain_count scan chains (16)"
-result [expr {$core_aspect == 2.0 && $core_utilization == 0.54}] settings "aspect $core_aspect (2), start utilization $core_utilization (0.54)"
+result [expr {$die_aspect == 2.0 && $core_utilization == 0.54}] settings "die aspect $die_aspect (2), start utilization $core_utilization (0.54)"
 
 # UTILIZATION
-result [expr {abs($core_width / $core_height - 2.0) < 0.01}] outline [format "core %.3f x %.3f um" $core_width $core_height]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_ratio [expr {$die_width / $die_height}]
+result [expr {$die_ratio >= 1.99 && $die_ratio <= 2.01 && $die_width * $die_height <= 40600}] outline \
+  [format "die %.3f x %.3f um, %.4f:1, %.0f um2 (1.99 to 2.01, at most 40,600)" $die_width $die_height $die_ratio [expr {$die_width * $die_height}]]
+set frozen [expr {$core_width_fixed eq {} || (abs($core_width - $core_width_fixed) < 0.001 && abs($core_height - $core_height_fixed) < 0.001)}]
+result $frozen frozen [format "core %.3f x %.3f um (settings %s x %s)" $core_width $core_height $core_width_fixed $core_height_fixed]
 set start [property flow_start_utilization]
 result [expr {abs($start - 0.54) < 0.01}] utilization [format "%.1f%% at the floorplan (54%% +- 1)" [expr {100 * $start}]]
 
@@ -64,7 +70,18 @@ set placed [expr {$cell_area / ($core_width * $core_height)}]
 result [expr {$placed <= $placed_utilization_max}] utilization [format "%.1f%% placed (at most %.0f%%)" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
 
 # MACROS
-# Stacks are read west to east. Stack k faces east when k is even, the last one west.
+# Stacks are read west to east, in the order of stack_order, each facing as stack_facing says.
+proc stack_role {inst} {
+  set name [$inst getName]
+  if {[string match -nocase *capture* $name]} {
+    return capture
+  }
+  if {[regexp -nocase {lanes?[_\\\[]*([0-9]+)} $name -> lane]} {
+    return lane$lane
+  }
+  return unknown
+}
+
 set stacks [dict create]
 foreach inst $macros {
   dict lappend stacks [[$inst getBBox] xMin] $inst
@@ -73,8 +90,12 @@ set stack_count [dict size $stacks]
 set index 0
 foreach x [lsort -integer [dict keys $stacks]] {
   set members [dict get $stacks $x]
-  set expected [expr {($index % 2 == 0 && $index != $stack_count - 1) ? "MY" : "R0"}]
   set names [join [lmap inst $members {$inst getName}] {, }]
+  set role [stack_role [lindex $members 0]]
+  set roles [lsort -unique [lmap inst $members {stack_role $inst}]]
+  set present [lmap name $stack_order {expr {$name in [lmap inst $macros {stack_role $inst}] ? $name : [continue]}}]
+  result [expr {$roles eq [list $role] && [lindex $present $index] eq $role}] stack "stack $index is $roles ([lindex $present $index] in stack_order)"
+  set expected [expr {[dict exists $stack_facing $role] && [dict get $stack_facing $role] eq "east" ? "MY" : "R0"}]
   result [expr {[llength $members] == 2}] stack "stack $index holds [llength $members] SRAMs: $names"
   foreach inst $members {
     result [expr {[$inst getOrient] eq $expected}] orientation "[$inst getName] [$inst getOrient] ($expected, pins toward the channel)"
@@ -247,7 +268,7 @@ result [expr {[llength $strays] == 0}] tap_registers "$registers registers, [lle
 
 set centre_x [property flow_centre_x]
 set apb_centre [expr {[tcl::mathop::+ 0.0 {*}$apb_x] / max(1, [llength $apb_x])}]
-result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $centre_gap / 2}] apb_pins [format "APB group centred at %.1f um, centre gap at %.1f um" $apb_centre $centre_x]
+result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $centre_gap / 2}] apb_pins [format "APB group centred at %.1f um, core_clk entry at %.1f um" $apb_centre $centre_x]
 
 # ROUTING LAYERS
 # Straps off M1, M2, M8 and M9 are the SRAM connections, and lie over an SRAM and its halo.
