@@ -139,51 +139,58 @@ foreach pair $leaves {
 
 # SCAN ORDER BY LEAF
 # The chains were stitched by location before the tree existed, and most links joined flops on
-# two leaves, whose skew then took most of the hold buffers. Each chain keeps its flops and its
-# last flop, and now passes through one leaf's flops before the next, leaves in the order that
-# the chain first reached them.
+# two leaves, whose skew then took most of the hold buffers. Placement repair has put cells into
+# some links, so a chain is taken as runs of flops joined directly, QN to SI. Each run keeps its
+# first and last flop and now passes through one leaf's flops before the next.
 proc clock_leaf {flop} {
   set net [[$flop findITerm CLK] getNet]
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-proc next_flop {flop} {
-  set net [[$flop findITerm QN] getNet]
+set scan_flops {}
+set successor [dict create]
+set has_predecessor [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend scan_flops $inst
+  set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL"} {
-    return {}
+    continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+      if {[dict exists $successor $driver]} {
+        error "[$driver getName] drives two scan inputs"
+      }
+      dict set successor $driver $inst
+      dict set has_predecessor $inst 1
     }
   }
-  return {}
 }
 
 set links_before 0
 set links_after 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set head [$block findNet scan_in_${chain}_buffered]
-  if {$head eq "NULL"} {
-    error "chain $chain has no scan input net"
+set runs 0
+foreach start $scan_flops {
+  if {[dict exists $has_predecessor $start] || ![dict exists $successor $start]} {
+    continue
   }
-  set flops {}
-  foreach iterm [$head getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set flop [$iterm getInst]
-    }
+  set run [list $start]
+  while {[dict exists $successor [lindex $run end]]} {
+    lappend run [dict get $successor [lindex $run end]]
   }
-  while {$flop ne {}} {
-    lappend flops $flop
-    set flop [next_flop $flop]
-  }
-  set last [lindex $flops end]
-  set groups [dict create]
-  foreach flop [lrange $flops 0 end-1] {
+  incr runs
+  set first [lindex $run 0]
+  set last [lindex $run end]
+  set groups [dict create [clock_leaf $first] {}]
+  foreach flop [lrange $run 1 end-1] {
     dict lappend groups [clock_leaf $flop] $flop
   }
   set tail_leaf [clock_leaf $last]
-  set order {}
+  set order [list $first]
   dict for {leaf members} $groups {
     if {$leaf ne $tail_leaf} {
       lappend order {*}$members
@@ -193,25 +200,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend order {*}[dict get $groups $tail_leaf]
   }
   lappend order $last
-  if {[llength $order] != [llength $flops]} {
-    error "chain $chain: reordering lost flops"
+  if {[lsort $order] ne [lsort $run]} {
+    error "a scan run from [$first getName] lost flops in reordering"
   }
-  for {set k 1} {$k < [llength $flops]} {incr k} {
-    incr links_before [expr {[clock_leaf [lindex $flops $k]] ne [clock_leaf [lindex $flops $k-1]]}]
+  for {set k 1} {$k < [llength $run]} {incr k} {
+    incr links_before [expr {[clock_leaf [lindex $run $k]] ne [clock_leaf [lindex $run $k-1]]}]
     incr links_after [expr {[clock_leaf [lindex $order $k]] ne [clock_leaf [lindex $order $k-1]]}]
   }
-
-  # The scan-out port buffer hangs on the last flop, which stays, so only SI pins move.
-  foreach flop $order {
+  foreach flop [lrange $order 1 end] {
     [$flop findITerm SI] disconnect
   }
-  set previous $head
-  foreach flop $order {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
+  for {set k 1} {$k < [llength $order]} {incr k} {
+    [[lindex $order $k] findITerm SI] connect [[[lindex $order $k-1] findITerm QN] getNet]
   }
 }
-puts "Scan links between two leaves: $links_before before, $links_after after"
+puts "Scan links between two leaves in $runs direct runs: $links_before before, $links_after after"
 
 detailed_placement
 check_placement -verbose

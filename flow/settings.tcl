@@ -85,7 +85,7 @@ set port_skew_max 30                     ;# ps from the mean arrival, at the por
 set timing_corners {SS FF}
 set timing_modes {func shift}            ;# the routed stages time both, so that repair keeps shift
 set hold_margin 5                        ;# ps
-set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}   ;# free for hold repair alone
+set hold_delay_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}   ;# free for hold repair alone; HB1 drove slews over the limit
 
 # ROUTING
 set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}   ;# share of each layer kept back from the global router
