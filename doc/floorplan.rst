@@ -5,110 +5,88 @@ PRIMULA-CDE is hardened flat, with its eight fakeram7_64x256 SRAMs in four
 stacks of two against the north core edge and the logic in the channels
 between them and in the band below. The scripts in ``flow/`` compute every
 figure here from the synthesized netlist and the LEF, and
-``flow/settings.tcl`` holds the margins. The figures below are those of a
-synthesis of 48,731 instances with three lanes, and they move a little
-with every new netlist.
+``flow/settings.tcl`` holds the margins. The figures below are those of
+the frozen RTL's synthesis, 49,620 cells with three lanes.
 
 Outline
 -------
 
-The core is a 2:1 rectangle sized for 54% utilization, counting cells, taps
-and SRAMs over the core. We count the flops at the size of their scan
-twins, because the swap follows the floorplan at once, and we estimate the
-taps from the rows and the tap pitch before the outline is known.
+The outline was frozen with the RTL. The die is the 2:1 rectangle that the
+DSP top reserves for the block, 284.58 x 142.29 um (40,493 um2), and the
+core inside it keeps 2.16 um from every die edge for the pins. The core,
+280.26 x 137.97 um (5,190 sites by 511 rows), is sized for 54%
+utilization, counting cells, taps and SRAMs over the core. We count the
+flops at the size of their scan twins, because the swap follows the
+floorplan at once.
 
 =============================  ==============
 item                           area (um2)
 =============================  ==============
 standard cells, synthesized    7,466.4
 scan flops (10,475 swapped)    763.6
-taps and endcaps (estimate)    about 200
+taps and endcaps (4,023)       about 200
 SRAMs, 8 x 33.25 x 46.8        12,448.8
 total                          about 20,880
 =============================  ==============
 
-The core area is the total over 0.54, so the height is the square root of
-half of it. The height is rounded to whole rows (0.27 um) and the width to
-whole sites (0.054 um), which gives a core of 278.10 x 139.05 um at 54.0%.
-The die adds 2.16 um on every side for the pins, so it is 282.42 x 143.37
-um. The estimate counts taps in every row, so it is a little above the
-4,053 taps and endcaps that are placed. Once the outline is
-fixed at RTL freeze, ``core_width_fixed`` and ``core_height_fixed`` hold
-it and the sizing is skipped.
+``core_width_fixed`` and ``core_height_fixed`` in ``flow/settings.tcl``
+hold the core. Without them the flow sizes the core itself, so that the
+die comes out at ``die_aspect`` (2:1) for the same utilization.
 
 SRAM stacks
 -----------
 
 The SRAM has all signal pins on its west edge on M4 and blocks M1 to M4.
 A stack is two SRAMs over each other, the even bank on top, with the
-upper one flush with the north core edge. Stacks alternate their facing so
-that each pin edge looks into a logic channel, and the two middle stacks
-turn their backs to each other across the centre gap. A stack facing east
-is mirrored (``MY``).
+upper one flush with the north core edge. Every lane's logic stands in
+front of its own pins, so lane 0 and lane 1 face east and the capture
+stack and lane 2 face west (``stack_facing``). A stack facing east is
+mirrored (``MY``). Three channels are left between the stacks, and each
+channel is as wide as the pin edges that face it, in equal shares.
 
 ================  =====================  ======  ===============================
-stack             x in the core (um)     pins    beside its pins
+stack             x in the die (um)      pins    in front of its pins
 ================  =====================  ======  ===============================
-lane 0            0 to 33.25             east    lane 0 datapath
-west channel      33.25 to 96.34                 lane 0 and lane 1 datapaths
-lane 1            96.34 to 129.59        west    lane 1 datapath
-centre gap        129.59 to 146.88               clock trunk, freeze, APB bridge
-capture           146.88 to 180.13       east    fetch unit
-east channel      180.13 to 243.23               fetch unit, lane 2 datapath
-lane 2            243.23 to 276.48       west    lane 2 datapath
+lane 0            2.16 to 35.41          east    lane 0 datapath
+west channel      35.41 to 72.09                 lane 0, part of the fit unit
+lane 1            72.09 to 105.34        east    lane 1 datapath
+centre channel    105.34 to 179.77               lane 1, fetch, control, APB
+capture           179.77 to 213.02       west    capture write path, fetch
+east channel      213.02 to 249.17               lane 2 datapath
+lane 2            249.17 to 282.42       west    lane 2 datapath
 ================  =====================  ======  ===============================
 
-The two channels share what the stacks and the centre gap leave, so each
-is (278.10 - 4 x 33.25 - 17.28) / 2 = 63.9 um wide, and each stack
-position is rounded to whole sites. A lane's own logic
-is about 920 um2, so the west channel holds its two lanes at about a third
-of its area beside the stacks. The stacks and the gap are placed in this
-order from ``stack_order``, and the scripts find the SRAMs by master name
-and by the capture or lane index in their instance names, so the table is
-redrawn by the scripts if ``NUM_LANES`` changes.
+Each stack is then moved by whole sites, a few at most, until both ends
+of its SRAM grid (one halo beyond the macro) lie at least 0.5 um clear of
+an M9 strap. Where such an end cut through an M9 strap, the M8 to M9 via
+array under it was cut off and its last cuts shorted each other (76 V8
+markers from the router, in ``runs/full_fourth.rst``).
+
+In the plan before this one, lane 1 faced west into the channel of lane 0
+and the capture stack faced east. The placer then put 2,267 of lane 1's
+cells into the centre gap, east of its stack, on the way to the fetch
+unit, and their wires to lane 1's pins crossed the stack on M6, the only
+horizontal layer over an SRAM. That was the global router's overflow of
+95 tracks (``runs/congestion_third.png``).
 
 Vertically the upper SRAM ends at the core edge and the lower one 1.104 um
 below it. Both are snapped down to the 0.048 um M4 track pitch, so that
-the pins stay on track, which widens the 1.08 um gap a little. The stacks reach 94.7 um
-down, which leaves the south band of about 44 um for the tap port
-registers, the capture write path, the fit unit and the register file.
+the pins stay on track. The stacks reach 94.7 um down, which leaves the
+south band of about 43 um for the tap port registers, the capture write
+path and most of the fit unit.
 
-Halos, centre gap and pin bands
--------------------------------
+Halos and pin bands
+-------------------
 
 Rows are cut 1.08 um (four rows, 20 sites) from every SRAM edge, so that
-no cell abuts a macro and the rails end in endcaps. Rows shorter than
-14 um beside a macro get no taps, so the centre gap must be at least
-14 + 2 x 1.08 = 16.16 um. We take 17.28 um, the next multiple of 1.08 um.
+no cell abuts a macro and the rails end in endcaps. No two stacks stand
+back to back, so no row is shorter than 14 um and every row gets taps.
 
-Each SRAM has 264 inputs and 256 outputs on a 46.8 um edge, and every
-input will need about five hold buffers at the fast corner. We therefore
-keep a band 8.64 um wide in front of each pin edge at most half full during
-global placement. Five BUFx2 per input take about 96 um2 a SRAM, against
-about 210 um2 left free in its band. The band is dropped before
-legalization, because the legalizer refuses partial blockages over taps.
-
-We tried the alternatives on an earlier synthesis of 50,655 cells, each
-through timing repair and a global route. The slack is the placed setup
-slack at SS with ideal clocks, and the spot is the densest routing cell of
-the global route, as a share of what the detailed router can fill.
-
-===========================  ==========  ===============================  ==============
-variant                      placed WNS  tightest spot                    above capacity
-===========================  ==========  ===============================  ==============
-halo 1.08, band 50% (used)   +28.7 ps    119%, over the capture SRAMs     3.8% of die
-band 30%                     +33.2 ps    119%, at the lane 1 pin edge     3.5% of die
-halo 2.16                    +40.6 ps    118%, at the capture stack       4.0% of die
-placement density 0.50       +32.2 ps    119%, over the lane 1 SRAMs      3.5% of die
-===========================  ==========  ===============================  ==============
-
-Two runs of the same settings gave +28.0 and +28.7 ps, with the spot in
-different places, so the differences in the table are within what the
-placer varies by itself. The tightest spots always lie over or at the
-SRAMs, where only M5 to M7 are free, so neither a wider halo nor an
-emptier band removes them. A halo of 2.16 um would also leave the rows in
-the centre gap under 14 um. We keep the smaller margins. Global routing of
-the placed design has no overflow.
+Each SRAM has 264 inputs and 256 outputs on a 46.8 um edge. We keep a
+band 8.64 um wide in front of each pin edge at most half full during
+global placement, for the escape routes and the hold buffers of the
+inputs. The band is dropped before legalization, because the legalizer
+refuses partial blockages over taps.
 
 Pins
 ----
@@ -123,12 +101,12 @@ three rows above, in turn by bit. The 12 bottom rows hold these cells
 during global placement.
 
 The north edge carries the rest. The APB group, both clocks and resets,
-``scan_en`` and ``scan_mode`` and ``irq`` sit above the centre gap at
-0.192 um (four M5 tracks), 18.2 um in all, with ``core_clk`` in the middle
-of the gap where the clock trunk starts. The scan ports pair up on either
-side of that group, eight pairs to the west and eight to the east, each
-``scan_in[i]`` a quarter and its ``scan_out[i]`` three quarters along its
-strip.
+``scan_en`` and ``scan_mode`` and ``irq`` sit at the middle of the edge at
+0.192 um (four M5 tracks), 18.2 um in all, with ``core_clk`` at the core's
+centre line, over the centre channel, where the clock trunk starts. The
+scan ports pair up on either side of that group, eight pairs to the west
+and eight to the east, each ``scan_in[i]`` a quarter and its
+``scan_out[i]`` three quarters along its strip.
 
 Power grid
 ----------
@@ -142,45 +120,143 @@ the other net off from every stack, so M8 is used over the SRAMs alone,
 1.6 um straps every 6.4 um joined to M9. The SRAMs' M4 supply pins reach
 M9 through stacks of the same kind. Over each SRAM, vertical M5 straps
 (0.12 um every 4.32 um) cross all of its M4 supply stripes and climb to
-the M8 straps. Those stacks have five cut rows at most, because a stack
-as tall as the 1.6 um M8 strap leaves an M6 pad over the 640 nm width
-limit of M6.
+the M8 straps.
+
+The M5 straps keep 3.24 um from both long edges of the SRAM, 13 straps a
+macro, and their stacks to M8 have three cut rows. Each stack leaves an
+M6 pad, 0.3 um tall with three rows, where a horizontal M6 track cannot
+pass. With the first strap 1.08 um from the pin edge, those pads stood
+just where the pin escapes turn onto M6, and the global router's last
+overflow lay on them. Five rows kept the pads under the 640 nm width
+limit of M6, and three rows take fewer tracks.
 
 Scan
 ----
 
 The 10,475 scan flops are stitched into 16 chains of 654 or 655 by
-location. Chain i takes the i-th strip of flops from west to east and runs
-away from ``scan_in[i]`` through one half of the strip and back to
-``scan_out[i]`` through the other, ending on its flop nearest to
-``scan_out[i]``. The 81 flops of ``apb_clk`` go whole into one chain as
-one segment. The synchronizer stages and the reset synchronizers' first two
-flops are left out. ``scan_en`` reaches all 10,546 scan enables (flops and
-clock gates) through a tree of BUFx4 built by location, at most 24 loads
-a buffer.
+location after the first global placement. Chain i takes the i-th strip
+of flops from west to east and runs away from ``scan_in[i]`` through one
+half of the strip and back to ``scan_out[i]`` through the other, ending on
+its flop nearest to ``scan_out[i]``. The 81 flops of ``apb_clk`` go whole
+into one chain as one segment. The synchronizer stages and the reset
+synchronizers' first two flops are left out. ``scan_en`` reaches all
+10,546 scan enables (flops and clock gates) through a tree of BUFx4 built
+by location, at most 24 loads a buffer.
+
+Once the clock tree stands, each run of flops joined directly, QN to SI,
+is reordered so that it passes through one leaf's flops before the next,
+keeping its first and last flop. Links inside one leaf see almost no
+skew, so the shift paths need far fewer hold buffers. Placement repair
+has put cells into some links, and those links stay as they are. The scan
+check takes the chain order from the database after this step.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the north edge. The tree builder
+places its root buffer (BUFx24, LVT) below the pin in the centre channel
+and builds a balanced tree of LVT buffers (BUFx4 to BUFx24) over
+the die, five to seven levels deep to 479 leaf buffers. Clock nets are
+routed on M4 to M7, and the upper levels get a double-spacing rule.
+
+The design's 69 clock gates (ICGx1) are placed with their registers, and
+a subtree behind each gate reaches them. About nine registers in ten are
+behind a gate, and the tree builder balances the gated branches against
+the free ones. Each SRAM's clock pin
+hangs alone on a leaf buffer of its own. After the tree, that leaf is fed
+from a net of the tree that drives tree buffers alone, within 80 um, with
+the leaf halfway between its tap and the SRAM so that neither wire is
+longer than 40 um. The tap and the leaf's size are chosen so that the SRAM
+sees the clock ``sram_clock_lead`` (50 ps) ahead of the mean register
+arrival at SS. The lead gives the SRAM's read data time and pays for part
+of the SRAM's 50 ps hold at its inputs. It costs the paths into the SRAMs
+the same 50 ps, and those had about 267 ps of setup slack at SS.
+
+``apb_clk`` reaches its 89 registers through the test clock mux
+(``cde_clock_mux``) by a small tree of its own beside the bridge. In
+``scan_mode`` the mux passes ``core_clk``, and the APB registers then hang
+on the same mux output, behind the core tree's root.
+
+=====================  =============================  ========================
+sink group             aim at SS                      what is held to it
+=====================  =============================  ========================
+registers              one insertion delay            skew 25 ps at the tree
+clock gates            ahead of their registers       set by the tree builder
+SRAM clock pins        50 ps before the register mean lead within about 25 ps
+tap port registers     the register mean              within 30 ps (port skew)
+APB registers          their own tree                 skew under 15 ps
+=====================  =============================  ========================
+
+``scripts/clock_groups.tcl`` (``make clock-groups``) reports the arrival
+of each group at SS and FF, and the SRAM lead apart from the skew. The
+figures of the closing layout are in ``runs/full_fourth.rst``. The clock
+report of the earlier records gave one skew over registers and SRAMs
+together, so it counted the SRAM lead as skew; that figure (71.6 ps at SS
+on the third pass) was not a wider register spread. The sign-off
+command's own skew figure is over registers.
+
+Hold repair
+-----------
+
+Hold is repaired at SS and FF after the tree, again on the global routes
+and once more on the extracted routes, each time up to 5 ps. The repair
+may use the HB2 to HB4 delay cells, which the platform bars with its other
+weak cells. They give about 1.6 times the delay of a buffer of the same
+area. HB1 drives too weakly for the wires to the SRAM pins and left slews
+over the limit, so it stays barred. ``scripts/hold_classes.tcl`` (``make
+hold-classes``) counts the endpoints under the margin before repair and
+the hold buffers by the class of endpoint that they serve.
+
+===============  ================================================  =================================
+class            what sets its hold                                fixed at the cause by
+===============  ================================================  =================================
+SRAM inputs      the SRAM's 50 ps hold of its typical-only view    the 50 ps SRAM clock lead
+tap ports        the locked zero minimum input delay               none; the limit stands
+APB ports        the zero minimum input delay, mostly in shift     none; the limit stands
+shift paths      skew between chain neighbours on two leaves       reordering the chains by leaf
+in one unit      skew between leaves                               none
+===============  ================================================  =================================
+
+Routing
+-------
+
+Signals use M2 to M7 and clocks M4 to M7. The global router keeps back a
+quarter of M2 to M5 for pin access and vias, and 15% of M6 and M7, which
+carry no pins and whose grid blockages it counts itself. It works on until
+no gcell edge is over the adjusted capacity or every such edge still has
+real tracks free (``route_congestion_iterations``).
+
+The flow repeats exactly. Two runs from the same netlist and scripts, at 4
+and at 8 threads, gave byte-identical databases at every stage, so every
+figure of a run is that run's and no other draw is needed to judge it.
 
 Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds a placed design and the flow's
-settings to these rules: the outline and both utilizations, the halos and
-pin bands, the stacks and their facing, the pin edges, the tap order and
-the tap registers, the supply layers, and the 16 chains with their
-balance, ends and scan enables. It failed 7 items, and exited with 1, on
-a copy of the placed design in which the lower lane 0 SRAM was turned to
-``R0``, one flop was taken off its chain and ``tap_data[5]`` was moved to
-the north edge. It also fails on a database that it cannot read. Straps
-off M1, M2, M8 and M9 pass only over an SRAM and its halo (the SRAM
-grid's M5 straps), and one M5 strap added to VDD away from the SRAMs of
-the placed design failed the supply-layer item.
+settings to these rules: the die's outline (2:1 within 1.99 to 2.01, at
+most 40,600 um2) and the frozen core, both utilizations, the halos and pin
+bands, the stacks, their order and their facing, the pin edges, the tap
+order and the tap registers, the supply layers, and the 16 chains with
+their balance, ends and scan enables. It failed 7 items, and exited with
+1, on a copy of the placed design in which the lower lane 0 SRAM was
+turned to ``R0``, one flop was taken off its chain and ``tap_data[5]`` was
+moved to the north edge. On the placed design of the third pass, with the
+old outline and facing, it failed 6 items: the outline (1.9699:1), the
+frozen core and the four turned SRAMs. It also fails on a database that it
+cannot read. Straps off M1, M2, M8 and M9 pass only over an SRAM and its
+halo (the SRAM grid's M5 straps), and one M5 strap added to VDD away from
+the SRAMs of a placed design failed the supply-layer item.
 
 Open items
 ----------
 
-- Clock tree, hold repair at FF and routing follow in the next step, and
-  the tap port registers' clock skew is judged there.
-- The spots over and beside the SRAMs (119% of what the detailed router
-  can fill, over about 2 um each, on 3.1% of the die) are to be watched at
-  detailed routing.
-- The SRAM timing rests on its single typical Liberty view, so placed
-  slack figures through it are estimates.
+- The global router ends with a few gcell edges on M6 over the adjusted
+  capacity (9 tracks in the closing run), at the capture stack's pin edge
+  and at the mouth of the gap between lane 1's two SRAMs. Every such edge
+  has real tracks free, and the detailed router routes them clean.
+- The SRAM timing rests on its single typical Liberty view, so slack
+  figures through it are estimates, and its 50 ps hold does not shrink at
+  FF.
+- The leaves of the SRAMs at the die's east and west ends find no tap
+  early enough within reach, so their lead is smaller than 50 ps.

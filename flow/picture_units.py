@@ -18,6 +18,7 @@ TOP_LEVEL = {"u_core_reset", "u_apb_reset", "u_apb_clock_mux"}  # drawn grey wit
 GREY = ("BUFFERS, TOP LEVEL", 0xC4C4C4)
 SRAM_FRAME = 0x303030
 TEXT = 0x202020
+MARKER = 0x000000
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")  # LEF classes left out
 
 
@@ -105,9 +106,10 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
+parser.add_argument("--markers", help="the global router's congestion report, drawn as frames")
 args = parser.parse_args()
 
-for path in [args.def_file] + args.lef:
+for path in [args.def_file] + args.lef + ([args.markers] if args.markers else []):
     if not os.path.isfile(path):
         fail(f"missing input {path}")
 
@@ -191,6 +193,23 @@ for unit, box in srams:
     sram_shapes[unit].insert(box)
     text(unit[0], box.center().x, box.center().y, 4600, centre=True)
 
+# CONGESTION
+# Each gcell edge over its capacity is framed, at least 2 um wide so that it shows.
+markers = []
+if args.markers:
+    with open(args.markers) as report:
+        text_of_report = report.read()
+    reported = text_of_report.count("violation type:")
+    for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text_of_report):
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in match.groups())
+        grow_x, grow_y = max(0, 2000 - (x1 - x0)) // 2, max(0, 2000 - (y1 - y0)) // 2
+        markers.append(db.Box(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y))
+    if len(markers) != reported:
+        fail(f"{args.markers}: {reported} violations, {len(markers)} boxes read")
+    marker_shapes = layer(MARKER, fill=False, width=2)
+    for box in markers:
+        marker_shapes.insert(box)
+
 # LEGEND
 # Entries run left to right under the die and wrap at its width.
 swatch = 5000
@@ -199,6 +218,8 @@ row_height = 9000
 x = die_box.left
 y = die_box.bottom - 4000 - row_height
 entries = [(unit[0], unit_shapes[unit]) for unit in legend] + [("SRAM", layer(0xFFFFFF, frame=SRAM_FRAME, width=2))]
+if args.markers:
+    entries.append(("OVERFLOW", layer(0xFFFFFF, frame=MARKER, width=2)))
 for label, shapes in entries:
     width = swatch + 2000 + len(label) * 600 * 5000 // 700
     if x + width > die_box.right:
@@ -242,4 +263,4 @@ print(f"{'SRAM':<24} {len(srams):>7}")
 print(f"{'fill and taps, left out':<24} {left_out:>7}")
 coloured = sum(len(cells[unit]) for unit in legend[:-1])
 print(f"picture_units PASS: {coloured} cells in {len(legend) - 1} units, {len(cells.get(GREY, []))} grey, "
-      f"{len(srams)} SRAMs, {args.width} x {height} px in {args.out}")
+      f"{len(srams)} SRAMs, {len(markers)} overflow frames, {args.width} x {height} px in {args.out}")

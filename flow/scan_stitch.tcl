@@ -227,14 +227,16 @@ foreach iterm [$scan_enable getITerms] {
   lappend loads [concat [centre [$iterm getInst]] $iterm]
 }
 set level 0
+# Buffers above the first level drive the long wires between clusters, so they are the strong ones.
 while {[llength $loads] > $scan_enable_fanout} {
+  set master [expr {$level == 0 ? $scan_enable_buffer : $scan_enable_root_buffer}]
   set drivers {}
   set index 0
   foreach cluster [split_clusters $loads $scan_enable_fanout] {
     set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $cluster {lindex $point 0}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
     set net [odb::dbNet_create $block scan_en_${level}_$index]
-    set buffer [add_buffer $scan_enable_buffer scan_en_buffer_${level}_$index $scan_enable $net $x $y]
+    set buffer [add_buffer $master scan_en_buffer_${level}_$index $scan_enable $net $x $y]
     foreach point $cluster {
       set iterm [lindex $point 2]
       $iterm disconnect
