@@ -462,9 +462,12 @@ proc report_clock_arrivals {name} {
 
 # The delay cells are barred with the other weak cells of the platform, and freed for hold
 # repair alone, where they give about 1.6 times the delay of a buffer of the same area.
+# Hold repair does not heed the slew and capacitance limits, and a delay cell at the end of a
+# long wire breaks them, so the design is repaired for both after it.
 proc repair_hold {args} {
   global hold_delay_cells
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold {*}$args
   set_dont_use [get_lib_cells $hold_delay_cells]
+  repair_design
 }

@@ -227,9 +227,10 @@ foreach iterm [$scan_enable getITerms] {
   lappend loads [concat [centre [$iterm getInst]] $iterm]
 }
 set level 0
-# Buffers above the first level drive the long wires between clusters, so they are the strong ones.
+# Buffers from the third level up drive wires across the die to the buffers below them, so
+# they are the strong ones.
 while {[llength $loads] > $scan_enable_fanout} {
-  set master [expr {$level == 0 ? $scan_enable_buffer : $scan_enable_root_buffer}]
+  set master [expr {$level < 2 ? $scan_enable_buffer : $scan_enable_root_buffer}]
   set drivers {}
   set index 0
   foreach cluster [split_clusters $loads $scan_enable_fanout] {
