@@ -154,3 +154,68 @@ Review findings
      - A frame is discarded when the second-stage load or the SRAM write
        of any wanted beat falls on a hold edge.
      - bench runs ``test=freeze_sweep`` and ``test=freeze_phases``
+
+Layout findings at closure
+--------------------------
+
+A reading of the third layout, its scripts and its records found these
+cases before the outline was closed. Each was worked through on that
+layout and fixed in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The die was 282.42 x 143.37 um (1.97:1), because the 2:1 rule was
+       applied to the core, and its abstract was not the outline that the
+       DSP top reserves.
+     - high
+     - The die is 2:1, 284.58 x 142.29 um, with the core frozen in the
+       settings.
+     - floorplan check (outline and frozen core) and the sign-off goals
+       ``die_area_um2`` and ``die_aspect_ratio``
+   * - L-2
+     - 2,267 cells of lane 1 lay east of its stack, whose pins faced west,
+       and their wires crossed the stack on M6: 95 tracks of global-route
+       overflow.
+     - medium
+     - Lane 1 faces east and the capture stack west, so every lane's logic
+       stands before its own pins; channels are sized by the pin edges
+       that face them.
+     - global-route overflow and congestion picture
+       (``runs/full_fourth.rst``)
+   * - L-3
+     - Three SRAM leaves hung on taps 79 to 136 um away, one on the net of
+       four clock gates, so the SRAM lead was lost at FF and the gates'
+       registers came 11 ps late.
+     - medium
+     - Taps only on nets between tree buffers, within 80 um, with the leaf
+       halfway; a lead of 50 ps at SS.
+     - ``make clock-groups``, SRAM lead by corner
+       (``runs/full_fourth.rst``)
+   * - L-4
+     - Most scan links joined flops on two clock leaves, and shift paths
+       took 3,353 of the 5,918 hold buffers.
+     - medium
+     - Chains reordered by leaf after the tree, within runs of direct links.
+     - ``make hold-classes`` and the scan shift through all 16 chains
+       (``make check-scan``)
+   * - L-5
+     - Scan capture (``scan_mode`` 1, ``scan_en`` 0) was timed in no mode,
+       and APB-to-core hold was timed nowhere on one clock.
+     - medium
+     - ``constraints/capture.sdc`` and ``make check-capture`` at SS and FF.
+     - ``make check-capture`` in ``make signoff``
+   * - L-6
+     - Where the SRAM grid's end cut through an M9 strap, the M8 to M9 via
+       array under it was cut off, and 76 of its cuts shorted.
+     - medium
+     - Stacks moved by whole sites until the grid's ends clear the straps.
+     - detailed-route violations and sign-off DRC
+       (``runs/full_fourth.rst``)

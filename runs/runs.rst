@@ -14,6 +14,7 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``full_first.rst``             49,620      sign-off         +52.3   0     +7.9    0         1,192  9,081
 ``full_second.rst``            49,620      sign-off         +47.5   0     +8.7    0         73     9,182
 ``full_third.rst``             49,620      sign-off         +53.4   0     +6.8    85        0      9,133
+``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires
