@@ -1,0 +1,335 @@
+PRIMULA-CDE integration
+=======================
+
+PRIMULA-CDE is delivered to the DSP top as one flat ASAP7 macro,
+``primula_cde``, on a die of 284.58 x 142.29 um. It runs on ``core_clk`` at
+1.0 GHz and on ``apb_clk`` at 250 MHz, which are asynchronous to each
+other, and it contains eight fakeram7_64x256 SRAMs. The dual-channel DSP
+places two instances, one for each receive channel. The ports and their
+behaviour are given in :doc:`interface`.
+
+Unless a table names another source, the figures below come from the
+layout of commit ``6167039``, which is the fourth full pass in the run
+records (``runs/full_fourth.rst``), and from the sign-off run on that
+layout.
+
+Views
+-----
+
+``make views`` writes all hand-off views into ``build/flow/views``, and
+``make signoff`` builds them before it runs the sign-off command. The GDS
+is merged by ``make gds`` and copied into the same folder.
+
+==================  ======================  ==============================================
+view                file                    contents
+==================  ======================  ==============================================
+GDS                 ``primula_cde.gds``     the routed layout with the cell layouts
+LEF abstract        ``primula_cde.lef``     outline, signal pins, supply pins, obstructions
+netlist             ``primula_cde.v``       routed netlist, tap and endcap cells kept
+Liberty, slow       ``primula_cde_SS.lib``  SS, 0.63 V, 100 C
+Liberty, fast       ``primula_cde_FF.lib``  FF, 0.77 V, 0 C
+SPEF                ``primula_cde.spef``    parasitics of the routed nets
+SDC                 ``primula_cde.sdc``     functional constraints with the port budgets
+==================  ======================  ==============================================
+
+Each Liberty file is a timing model of the routed block at one corner,
+written in a session that has loaded that corner's libraries alone. The
+model is written from the functional constraints without the outside
+driving cell, which would otherwise be counted into each arc of a port.
+Its setup and hold arcs include the 5% derate of the paths inside the
+block. The clock-to-output and clock-tree arcs do not, and the derate of
+the top applies to them as to any cell delay. There is no typical view.
+
+The views cover the functional mode only. ``scan_mode`` and ``scan_en``
+are held at 0 there and have no arcs. Neither have the 14 inputs that the
+block does not read: ``apb_paddr[1:0]``, ``apb_pstrb[3]``,
+``apb_pprot[2:0]`` and ``apb_pwdata[31:24]`` (see :doc:`interface`,
+sections Ports and Registers).
+
+The SDC holds the constraints that the block was signed off with in the
+functional mode: both clocks, the port budgets, a BUFx4_ASAP7_75t_R
+driving each input, 5 fF on each output, the crossing exceptions and the
+5% derate. Its driving cells name no library, so that it reads at either
+corner. The port delays refer to a register clock pin inside the block
+(``-reference_pin``), which stands for the mean clock arrival that the
+budgets count from.
+
+Plain OpenSTA reads the SDC without a message. Given the netlist, the
+SPEF, the SDC and the cell libraries, it reports a setup slack of
++37.6 ps at SS and a hold slack of +10.3 ps at FF, against +38.7 ps and
++9.9 ps in the sign-off run. Note that it does not stop ``core_clk`` at
+the APB clock mux (``u_apb_clock_mux``) when ``scan_mode`` is 0, and
+reports the 89 APB registers as clocked by both clocks. The timer of the
+layout flow stops it there. The extra paths meet timing at both corners.
+
+The SPEF is the extraction of the routed block by the layout flow. The
+extraction rules have one corner, and the same file serves SS and FF.
+
+Outline, layers and pins
+------------------------
+
+The abstract is ``CLASS BLOCK`` with the die as its size. The core of
+280.26 x 137.97 um lies 2.16 um inside the die edges (:doc:`floorplan`,
+section Outline).
+
+=========  ============================================  ==========================
+layer      use in the block                              top over the block
+=========  ============================================  ==========================
+M1, M2     cell pins and rails, signals on M2            nothing
+M3 to M7   signals and clock tree                        nothing
+M8         straps over the SRAMs, 1.6 um every 6.4 um    nothing
+M9         VDD and VSS straps, the supply pins           connections to the straps
+Pad        not used                                      supply straps
+=========  ============================================  ==========================
+
+The abstract obstructs all layers from M1 to M9, and the Vt implant
+layers, over the whole outline. The top therefore routes no signal over
+the block, and its M9 straps stop at the block edge. Inside the block no
+signal is routed above M7.
+
+All signal pins are on M5, 0.024 um wide and reaching 0.4 um in from the
+die edge. The positions below are pin centres, measured from the west
+die edge.
+
+========================================================  ======  ==============================
+pins                                                      edge    x (um)
+========================================================  ======  ==============================
+``tap_data[0]`` to ``tap_data[127]``                      south   2.70 to 139.60, in bit order
+``tap_valid``, ``tap_sof``, ``freeze``, ``tap_req``       south   140.65, 141.76, 142.81, 143.92
+``tap_data[128]`` to ``tap_data[255]``                    south   144.97 to 281.87, in bit order
+APB, clocks, resets, ``irq``, ``scan_en``, ``scan_mode``  north   131.34 to 149.39
+``core_clk``                                              north   142.28
+``scan_in[i]``, ``scan_out[i]``                           north   6.16 to 278.32, in pairs
+========================================================  ======  ==============================
+
+The tap bus follows the bit order of the equalizer, with ``tap_data[0]``
+at the west end, and is spread evenly over the core width about 1.08 um
+apart. The north group sits at the middle of the edge at 0.192 um. The scan
+pins pair up on either side of it, eight pairs to the west and eight to
+the east (:doc:`floorplan`, section Pins).
+
+Supply
+------
+
+VDD and VSS enter on M9 straps, which are the supply pins of the
+abstract. The straps run north to south over the core height, from
+y = 2.1 um to 140.1 um.
+
+==========  =====  ===========  =========  ============================
+net         count  width (um)   pitch      first strap centred at (um)
+==========  =====  ===========  =========  ============================
+``VSS``     13     1.6          21.6 um    7.56
+``VDD``     13     1.6          21.6 um    18.36
+==========  =====  ===========  =========  ============================
+
+A VDD strap lies 10.8 um east of each VSS strap. The cell rails climb to
+the straps that cross them, and the SRAM supply pins reach M9 through the
+M8 straps above the SRAMs (:doc:`floorplan`, section Power grid).
+
+The top connects its grid to the straps from above, with Pad straps
+across the block and V9 cuts where a Pad strap crosses an M9 strap of the
+same net. In OpenROAD's grid generator this is a macro grid over the
+instance with a connection between M9 and Pad.
+
+The static drop limit is 3% per rail. It is shared between the block and
+the top, since their drops add. The sign-off run analysed the block
+statically at TT (0.7 V), with 55.3 mW over the workload and all M9 straps
+held at the ideal supply.
+
+======  ================================  =============  ======================
+rail    drop in the block                 limit          left for the top
+======  ================================  =============  ======================
+VDD     2.15% (15.1 mV, at a register)    3% (21.0 mV)   0.85% (5.9 mV)
+VSS     2.08% (14.6 mV, at a clock leaf)  3% (21.0 mV)   0.92% (6.4 mV)
+======  ================================  =============  ======================
+
+The grid of the top may therefore drop no more than 5.9 mV on VDD and
+6.4 mV on VSS at the M9 straps of the block, at the power above. The SRAM power
+rests on its typical view, and the drop figures are estimates.
+
+Clocks
+------
+
+The port budgets count from the mean arrival of the clock at the block
+registers. To keep the budgets as specified, the clock of the top must
+reach each clock pin of the block earlier than the top registers by that
+arrival. The block registers are then clocked together with the top
+registers that talk to them.
+
+=============  ======  ========================  =======================
+clock          corner  view, pin to sinks (ps)   registers, mean (ps)
+=============  ======  ========================  =======================
+``core_clk``   SS      163.8 to 247.2            239.0
+``core_clk``   FF      108.6 to 149.3            142.4
+``apb_clk``    SS      119.6 to 140.7            134.7
+``apb_clk``    FF      71.0 to 80.8              75.8
+=============  ======  ========================  =======================
+
+The view columns are the minimum and maximum clock-tree paths of the
+Liberty files, at a 20 ps transition on the clock pin, without derate or
+outside driver. The minimum is at the SRAM clock pins, which lead the
+registers by design. The register means are those of the sign-off run,
+midway between the early and late arrivals, with the 5% derate and the
+BUFx4 in front of the pin. The registers at the ports stay within 17 ps
+of that mean (limit 30 ps).
+
+The latest register arrivals, late and derated, are 278.8 ps at SS and
+162.4 ps at FF for ``core_clk``, and 152.8 ps and 85.1 ps for
+``apb_clk``. They come from the clock report of the flow on the routed
+database with the sign-off parasitics, one corner a session. The
+``core_clk`` tree has 10,406 sinks and the ``apb_clk`` tree 89.
+
+Port budgets
+------------
+
+The top must keep its part of each path within the share given here.
+The delays lie outside the block and count from the mean register
+arrival above. The clock uncertainties are 30 ps for setup and 10 ps for
+hold on ``core_clk``, and 120 ps and 10 ps on ``apb_clk``. Each input is
+driven by a BUFx4_ASAP7_75t_R, and each output drives 5 fF.
+
+==============================================================  ========  ============================
+ports                                                           clock     outside the block, max / min
+==============================================================  ========  ============================
+``tap_data``, ``tap_valid``, ``tap_sof``, ``freeze``            core_clk  input 650 / 0 ps
+``tap_req``                                                     core_clk  output 650 / 0 ps
+APB inputs (``apb_paddr`` to ``apb_pprot``)                     apb_clk   input 1,800 / 0 ps
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``                 apb_clk   output 1,800 / 0 ps
+``irq``                                                         apb_clk   output 2,000 / 0 ps
+``scan_in``, ``scan_en``, ``scan_mode``                         core_clk  input 40% of the period
+``scan_out``                                                    core_clk  output 40% of the period
+==============================================================  ========  ============================
+
+The scan share is 400 ps at the functional period and 1,600 ps at the
+shift period. ``core_rst_n`` and ``apb_rst_n`` are asynchronous. Each
+must reach the clears of the first two flops of its synchronizer within
+1,000 ps, and has no hold check.
+
+The Liberty views give the block side of these paths, counted from the
+clock pin of the block. The figures below are at 20 ps on the clock and
+data pins and 5 fF, the worse of rise and fall.
+
+===================  ================  ===============
+input                setup at SS (ps)  hold at FF (ps)
+===================  ================  ===============
+``tap_data[0]``      24.9              68.8
+``tap_valid``        -7.3              80.9
+``freeze``           -4.9              78.4
+``apb_psel``         225.6             17.2
+``apb_pwdata[0]``    101.3             21.6
+===================  ================  ===============
+
+===================  =============================  ==============================
+output               clock-to-output, SS late (ps)  clock-to-output, FF early (ps)
+===================  =============================  ==============================
+``tap_req``          400.6                          214.4
+``apb_prdata[0]``    293.5                          141.1
+``apb_pready``       417.5                          149.2
+``irq``              306.4                          146.8
+===================  =============================  ==============================
+
+The late clock-to-output of ``tap_req`` is 231.5 ps in the FF view,
+against 400.6 ps in the SS view.
+
+Reset and start-up
+------------------
+
+Both resets are active low and asynchronous at the port. Each is
+synchronized in its clock domain, and both clocks must run while a reset
+acts. The sequence at power-up is:
+
+1. Hold ``scan_mode`` and ``scan_en`` at 0, and start ``core_clk`` and
+   ``apb_clk``.
+2. Assert ``core_rst_n`` and ``apb_rst_n``, in either order. The core
+   enters reset within three ``core_clk`` edges. From the third
+   ``apb_clk`` edge, ``apb_pready`` and ``irq`` are low and no transfer is
+   accepted.
+3. Release both resets, in either order and at any time relative to the
+   clocks.
+4. The core leaves reset at the 19th ``core_clk`` edge after
+   ``core_rst_n`` rises. The bridge accepts an access from the first
+   ``apb_clk`` edge after ``apb_rst_n`` rises, but an access that arrives
+   before the bridge sees the core out of reset ends with
+   ``apb_pslverr``.
+
+``tap_req`` is low throughout a core reset, and the tap is ignored. The
+edge counts, and what a reset of one domain alone does, are given in
+:doc:`interface`, sections Resets and first accesses and Where requests
+meet.
+
+Scan
+----
+
+In test, ``scan_mode`` is held at 1 throughout. The clock mux then clocks
+the APB domain from ``core_clk``, and the 16 chains shift on ``core_clk``
+at 250 MHz (4.0 ns) while ``scan_en`` is 1. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output
+only, and a chain of odd length returns the complement of what was
+shifted in.
+
+===========  =====  ========================================
+chains       flops  ``scan_out[i]`` gives
+===========  =====  ========================================
+0 to 10      655    the complement of the bit shifted in
+11 to 15     654    the bit shifted in
+===========  =====  ========================================
+
+The 10,475 flops include the 81 flops of the APB domain, which form one
+segment of one chain. ``scan_en`` reaches the 10,546 scan enables of
+flops and clock gates through a buffer tree. The chain lengths and
+inversions are those of the scan shift check of the project, which
+shifted through all chains of the routed netlist.
+
+The sign-off command times the functional mode and the shift mode, in
+which ``scan_en`` is held at 1, at SS and FF. The capture cycle
+(``scan_mode`` 1, ``scan_en`` 0, the APB domain on ``core_clk`` at 4.0 ns)
+is timed only by the capture timing check of the project, which
+``make signoff`` runs after the sign-off command. No mode times the
+``scan_en`` tree itself, since each mode holds ``scan_en`` constant. Its
+delay from the pin to the last scan enable is not covered by any figure
+here.
+
+SRAMs
+-----
+
+The eight SRAMs are instances of fakeram7_64x256: two banks in each of
+the three lanes (``g_lane[l].u_lane.g_bank[b].u_bank.u_macro``) and the
+two capture SRAMs (``u_capture.g_sram[s].u_sram.u_macro``). The kit ships
+no layout for this memory, and the GDS holds an empty cell named
+``fakeram7_64x256`` at these eight places. The top must fill that cell
+with the memory layout, matching the pins of its LEF, before the DRC and
+LVS of the top. The sign-off DRC read the SRAMs as black boxes made of
+their LEF pins.
+
+The SRAM Liberty is a single typical view (0.7 V, 25 C), which the block
+timing uses at SS and at FF with a 10% derate early and late. The paths
+through an SRAM, the clock arrival at its clock pin, and the SRAM share of
+the power and of the static drop are therefore estimates.
+
+What sign-off judged
+--------------------
+
+The DRC deck ran on 87 of the 435 windows of the die in each sign-off
+run, a fifth of the die. On the closing layout the default draw judged no
+marker. The draws of other seeds may overlap, and the windows that no
+draw took were not judged.
+
+Checks
+------
+
+``make check-views`` reads the views as the top will. It checks the size
+of the abstract against the die of the routed DEF, its pins against the
+ports of the netlist with their edges, layer and tap order, and its
+supply straps. At each corner it checks the operating point of the
+Liberty file against that of the cell library, the clocks and the arcs of
+the ports, and that plain OpenSTA reads the SDC with the netlist. It then
+checks that the fast clock-to-output of each output is under 0.8 of the
+slow one, the port delays, drivers and loads of the SDC against the
+sign-off budgets, the SPEF against the nets of the netlist, and the top
+cell and empty cells of the GDS. It prints the pin positions and the
+Liberty figures of these notes.
+
+It passed on the views of this layout. It failed 3 items, and exited with
+1, on a copy of the views in which ``tap_data[5]`` was moved to the north
+edge, the SDC named the slow library in its driving cells, and the slow
+model stood under the name of the fast one with the fast operating point.
