@@ -91,7 +91,7 @@ Review findings
        domain from ``core_clk`` in test. The ``shift`` mode creates only
        ``core_clk``.
      - scan shift simulation through all 16 chains (``make check-scan``)
-       and sign-off in the ``shift`` mode (``runs/full_third.rst``)
+       and sign-off in the ``shift`` mode (``runs/full_fourth.rst``)
    * - DR-10
      - The columns of the floorplan did not fit the core, and the
        utilization was 55.3%.
@@ -103,10 +103,10 @@ Review findings
      - 2,112 SRAM inputs need 50 ps of hold against about 42 ps of flop
        clock-to-output at FF.
      - medium
-     - SRAM clock pins about 30 ps ahead of their flops on the register
+     - SRAM clock pins about 50 ps ahead of their flops on the register
        tree, and hold buffers budgeted.
-     - hold slack at FF in sign-off, +6.8 ps, and 5,918 hold buffers
-       (``runs/full_third.rst``)
+     - hold slack at FF in sign-off, +9.9 ps, and 654 hold buffers at
+       SRAM inputs (``runs/full_fourth.rst``)
    * - DR-12
      - With every offset a multiple of 8, every stream needs a new word
        in the same cycle, which the fetch estimate could not hold.
@@ -121,14 +121,14 @@ Review findings
        uncertainty.
      - medium
      - At most 700 ps of logic in every stage.
-     - routed setup slack at SS, +53.4 ps (``runs/full_third.rst``)
+     - routed setup slack at SS, +38.7 ps (``runs/full_fourth.rst``)
    * - DR-14
      - Unbuffered ports break the sign-off electrical rule.
      - low
      - One buffer per port. The input path closes at 800 ps and
        ``tap_req`` at 209 ps of 350.
      - sign-off electrical and sdc checks, both passed
-       (``runs/full_third.rst``)
+       (``runs/full_fourth.rst``)
    * - R2-1
      - After a hold, two kept frames can be fetched back to back, and the
        first read of the next window hit the bank that a write of the

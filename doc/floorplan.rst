@@ -177,15 +177,15 @@ the same 50 ps, and those had about 267 ps of setup slack at SS.
 ``scan_mode`` the mux passes ``core_clk``, and the APB registers then hang
 on the same mux output, behind the core tree's root.
 
-=====================  =============================  ========================
-sink group             aim at SS                      what is held to it
-=====================  =============================  ========================
-registers              one insertion delay            skew 25 ps at the tree
-clock gates            ahead of their registers       set by the tree builder
-SRAM clock pins        50 ps before the register mean lead within about 25 ps
-tap port registers     the register mean              within 30 ps (port skew)
-APB registers          their own tree                 skew under 15 ps
-=====================  =============================  ========================
+=====================  ================================  ========================
+sink group             aim at SS                         what is held to it
+=====================  ================================  ========================
+registers              one insertion delay               skew 25 ps at the tree
+clock gates            ahead of their registers          set by the tree builder
+SRAM clock pins        50 ps before the register mean    lead within about 25 ps
+tap port registers     the register mean                 within 30 ps (port skew)
+APB registers          their own tree                    skew under 15 ps
+=====================  ================================  ========================
 
 ``scripts/clock_groups.tcl`` (``make clock-groups``) reports the arrival
 of each group at SS and FF, and the SRAM lead apart from the skew. The
@@ -252,7 +252,7 @@ Open items
 ----------
 
 - The global router ends with a few gcell edges on M6 over the adjusted
-  capacity (9 tracks in the closing run), at the capture stack's pin edge
+  capacity (23 tracks in the closing run), at the capture stack's pin edge
   and at the mouth of the gap between lane 1's two SRAMs. Every such edge
   has real tracks free, and the detailed router routes them clean.
 - The SRAM timing rests on its single typical Liberty view, so slack

@@ -301,7 +301,7 @@ and the workload prints ``FIGURE frame_interval_cycles 256``. They also pass
 in the four-state simulator, and at core_clk periods of 0.7, 1.3 and 2.0 ns.
 The sign-off mutant check catches 30 of 30 mutants over all modules (one
 more was proved harmless) and 19 of 20 in control logic, in the sign-off
-run recorded in ``runs/full_third.rst``. Two survivors of the earlier runs
+runs recorded in ``runs/full_third.rst`` and ``runs/full_fourth.rst``. Two survivors of the earlier runs
 were killed by new tests: an inverted bit in the capture's close vector by
 session 19 of ``registers``, and the first stage of the core reset
 synchronizer held at 1 by the accesses at the end of a core reset in
@@ -322,30 +322,53 @@ Checks of the layout
 --------------------
 
 The sign-off command does not trace scan chains, look for unknown outputs
-after reset in a netlist, count the SLVT share or report the clock trees
-by clock, so ``make signoff`` runs four checks of ours after it. The
-floorplan check of ``doc/floorplan.rst`` holds utilization and pin sides.
-Each check failed once on a bad input, on the layout of
-``runs/full_third.rst``:
+after reset in a netlist, count the SLVT share, report the clock trees by
+clock, time scan capture, hold the freeze fanout free of exceptions or
+read the views as the top will. ``make signoff`` runs seven checks of ours
+after it, and the two long workload runs above. The floorplan check of
+``doc/floorplan.rst`` holds utilization, outline and pin sides. Each check
+failed once on a bad input. The first four were shown on the layout of
+``runs/full_third.rst``, the last three on the same layout copied for the
+purpose:
 
-================  ===============================  ==========================================
-target            holds                            bad input, and what it printed
-================  ===============================  ==========================================
-``check-scan``    a shift through every chain of   ``final.v`` with the SI nets of two flops
-                  the netlist, in the stitched     swapped: ``SCAN FAIL 2 faults``, chains
-                  order and polarity               11 and 12
-``check-x``       no unknown control output after  ``final.v`` with the D pin of the
-                  reset, on the RTL and a netlist  ``tap_req`` register tied to its own QN:
-                                                   ``RESET X FAIL 1720 unknown of 3060``
-``check-vt``      SLVT at most 35% of the cells    a list of 60 RVT and 40 SLVT cells:
-                                                   ``SLVT 40 (40.0%, at most 35%)``
-``check-clocks``  a routed tree, then insertion    the database before routing:
-                  delay and skew by clock, mode    ``610 clock nets, 610 without wires``
-                  and corner
-================  ===============================  ==========================================
+==================  ===============================  ==========================================
+target              holds                            bad input, and what it printed
+==================  ===============================  ==========================================
+``check-scan``      a shift through every chain of   ``final.v`` with the SI nets of two flops
+                    the netlist, in the stitched     swapped: ``SCAN FAIL 2 faults``, chains
+                    order and polarity               11 and 12
+``check-x``         no unknown control output after  ``final.v`` with the D pin of the
+                    reset, on the RTL and a netlist  ``tap_req`` register tied to its own QN:
+                                                     ``RESET X FAIL 1720 unknown of 3060``
+``check-vt``        SLVT at most 35% of the cells    a list of 60 RVT and 40 SLVT cells:
+                                                     ``SLVT 40 (40.0%, at most 35%)``
+``check-clocks``    a routed tree, then insertion    the database before routing:
+                    delay and skew by clock, mode    ``610 clock nets, 610 without wires``
+                    and corner
+``check-freeze``    freeze port, freeze stages and   ``func.sdc`` with a multicycle path from
+                    lead broadcast at SS: no         the local freeze copies: three hold
+                    negative slack, no exception,    failures and the exception named,
+                    at most three stages             ``freeze_paths FAIL: 4 failures``
+``check-capture``   capture (``scan_mode`` 1,        ``capture.sdc`` at 1.2 ns:
+                    ``scan_en`` 0) at 4.0 ns, setup  ``setup WNS -1153.0 ps``, 112 endpoints,
+                    at SS, hold at FF, no            ``capture_timing FAIL``; ``ports.sdc``
+                    unconstrained endpoint           without the ``irq`` delay: unconstrained
+                                                     ``irq``, ``FAIL``
+``check-views``     abstract, both timing models,    ``tap_data[5]`` moved north, the SDC with
+                    SDC in a plain timer, SPEF and   the slow library in its drivers and the
+                    GDS, as the top reads them       slow model named fast:
+                                                     ``check_views FAIL: 3 items failed``
+==================  ===============================  ==========================================
 
-On the routed layout all four pass. The clock report gives core_clk an
-insertion delay of 216 to 288 ps and 71.6 ps of skew at SS over 10,406
-sinks, and apb_clk 146 to 160 ps and 13.5 ps over 89 sinks. It holds no
-limit of its own, because the sign-off command judges the port register
-skew and the clock slew.
+The clock, hold and path breakdowns (``make clock-groups hold-classes
+worst-paths``) serve the run records and hold no limit. Each fails on a
+missing input or an empty result; ``clock_groups`` failed on the database
+before the tree (``73 without a tree``) and ``hold_classes`` on a copy
+whose hold buffers had been renamed.
+
+On the closing layout (``runs/full_fourth.rst``) all of them pass. The
+clock report gives core_clk an insertion delay of 197 to 279 ps at SS over
+10,406 sinks, registers and SRAMs together, so its 81.4 ps spread holds the
+50 ps SRAM lead; over the registers alone the spread is 39.6 ps
+(``make clock-groups``). The report holds no limit of its own, because the
+sign-off command judges the port register skew and the clock slew.

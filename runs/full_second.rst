@@ -6,19 +6,19 @@ The flow ran again from the power grid with the SRAM grid of
 a 0.114 um cut pitch on every via stack), on the same netlist, and the
 whole sign-off ran on commit ``0594c4f`` with ``--record``.
 
-================================  ============  ============
-figure                            first pass    second pass
-================================  ============  ============
+================================  =============  =============
+figure                            first pass     second pass
+================================  =============  =============
 static drop, VDD / VSS            16.2% / 16.4%  2.37% / 2.24%
-DRC markers                       1,192 (V6)    73 (M6.W.2)
-setup slack, func SS              +52.3 ps      +47.5 ps
-hold slack, func FF               +7.9 ps       +8.7 ps
-clock skew, core_clk              33 ps         45 ps
-port register skew                13 ps         20 ps
-hold buffers inserted             about 4,650   about 6,560
-utilization                       56.0%         56.2%
-power at TT                       55.8 mW       56.1 mW
-================================  ============  ============
+DRC markers                       1,192 (V6)     73 (M6.W.2)
+setup slack, func SS              +52.3 ps       +47.5 ps
+hold slack, func FF               +7.9 ps        +8.7 ps
+clock skew, core_clk              33 ps          45 ps
+port register skew                13 ps          20 ps
+hold buffers inserted             about 4,650    about 6,560
+utilization                       56.0%          56.2%
+power at TT                       55.8 mW        56.1 mW
+================================  =============  =============
 
 The drop now peaks at clock leaf buffers in the channels (16.6 mV), not
 at the SRAMs, so the grid over the macros no longer limits it. The V6
