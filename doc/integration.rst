@@ -310,9 +310,9 @@ What sign-off judged
 --------------------
 
 The DRC deck ran on 87 of the 435 windows of the die in each sign-off
-run, a fifth of the die. On the closing layout the default draw judged no
-marker. The draws of other seeds may overlap, and the windows that no
-draw took were not judged.
+run, a fifth of the die. On the closing layout the default draw and the
+draws of seeds 2 and 3 judged no marker. The draws may overlap, and the
+windows that none of them took were not judged.
 
 Checks
 ------

@@ -471,3 +471,14 @@ proc repair_hold {args} {
   set_dont_use [get_lib_cells $hold_delay_cells]
   repair_design
 }
+
+# A routed database at one corner, with its clocks propagated and the parasitics of that corner.
+proc load_routed {database spef corner} {
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_constraints
+  read_spef $spef
+}

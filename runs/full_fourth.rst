@@ -208,4 +208,6 @@ SLVT share                        5.9%           3.4%
 The worst setup path of the shift mode is now ``core_rst_n`` to
 ``u_core_reset.stage2_n`` under the reset ports' 1,000 ps bound (+991.9
 ps); the third record did not name its worst shift path. The DRC group judged 87 of the 435 windows in this
-run; windows that no draw judged were not checked.
+run. Two more draws on the same GDS (``signoff run --only drc --seed N``
+for N = 2 and 3) also passed with no judged marker. The draws may overlap,
+and windows that none of the three drew were not checked.

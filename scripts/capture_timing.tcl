@@ -23,13 +23,7 @@ set mode [file rootname [file tail $::env(FLOW_SDC)]]
 
 # DATABASE AND PARASITICS
 # One corner a session, with the parasitics extracted for it.
-foreach file [liberty_files $corner] {
-  read_liberty $file
-}
-read_db $::env(CAPTURE_DB)
-set ::clock_tree_built 1
-read_constraints
-read_spef $::env(CAPTURE_SPEF)
+load_routed $::env(CAPTURE_DB) $::env(CAPTURE_SPEF) $corner
 
 foreach line [split $sdc_messages "\n"] {
   if {[regexp -nocase {^\[?(warning|error)} $line]} {

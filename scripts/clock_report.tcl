@@ -10,13 +10,7 @@ foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SPEF)] {
 }
 
 # DATABASE AND PARASITICS
-foreach file [liberty_files $corner] {
-  read_liberty $file
-}
-read_db $::env(CLOCK_DB)
-set ::clock_tree_built 1
-read_constraints
-read_spef $::env(CLOCK_SPEF)
+load_routed $::env(CLOCK_DB) $::env(CLOCK_SPEF) $corner
 
 # ROUTED TREE
 # Without clock nets from a built tree, or without their wires, the figures would be estimates.

@@ -20,13 +20,7 @@ foreach name {FREEZE_DB FREEZE_SPEF FLOW_SDC} {
 }
 
 # DATABASE AND PARASITICS
-foreach file [liberty_files SS] {
-  read_liberty $file
-}
-read_db $::env(FREEZE_DB)
-set ::clock_tree_built 1
-read_constraints
-read_spef $::env(FREEZE_SPEF)
+load_routed $::env(FREEZE_DB) $::env(FREEZE_SPEF) SS
 
 foreach line [split $sdc_messages "\n"] {
   if {[regexp -nocase {^\[?(warning|error)} $line]} {
