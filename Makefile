@@ -8,7 +8,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
+FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/units.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
 
 .PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture units-picture clean-flow FORCE
 all: place check-floorplan picture
@@ -16,9 +16,9 @@ all: place check-floorplan picture
 # STAGES
 # A stage runs again when the content of its inputs changes. Each stamp holds a hash of the
 # inputs and is rewritten only when that hash differs, so dates alone rebuild nothing.
-STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place repair_timing \
+STAGES = floorplan pdn scan_swap global_place spares scan_stitch detail_place repair_timing \
          clock_tree cts_repair global_route detail_route eco finish
-CHECKPOINTS = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place 7_placed \
+CHECKPOINTS = 1_floorplan 2_pdn 3_scan_swap 4_global_place 4_spares 5_scan_stitch 6_detail_place 7_placed \
               8_clock_tree 9_clock_repaired 10_global_route 11_routed 12_eco 13_final
 
 checkpoint = $(word $(1),$(CHECKPOINTS))
@@ -38,7 +38,7 @@ $(1): $(FLOW_DIR)/$(2).odb
 endef
 
 $(eval $(call stage_rule,floorplan,1_floorplan,$(FLOW_NETLIST)))
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(call checkpoint,$(index)),$(FLOW_DIR)/$(call checkpoint,$(shell expr $(index) - 1)).odb)))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(call checkpoint,$(index)),$(FLOW_DIR)/$(call checkpoint,$(shell expr $(index) - 1)).odb)))
 
 place: repair_timing
 route: finish
@@ -89,7 +89,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-scan check-x check-vt check-clocks check-freeze check-capture check-views workload-sustained workload-largest; do $(MAKE) $$check || status=1; done; \
+	for check in check-scan check-x check-vt check-clocks check-spares check-freeze check-capture check-views workload-sustained workload-largest; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
@@ -149,8 +149,8 @@ CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 GATE_MODELS = $(CELL_MODELS) model/fakeram7_64x256.sv
 
-.PHONY: check-scan check-x check-vt check-clocks
-check-scan check-x check-vt check-clocks: PNR_THREADS = $(CHECK_THREADS)
+.PHONY: check-scan check-x check-vt check-clocks check-spares decap-regions
+check-scan check-x check-vt check-clocks check-spares decap-regions: PNR_THREADS = $(CHECK_THREADS)
 
 $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --output $@
@@ -181,6 +181,21 @@ check-vt:
 	@mkdir -p $(CHECKS_DIR)
 	@VT_INPUT=$(VT_INPUT) $(PNR) scripts/check_vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
 	  status=$$?; grep -h '^check_vt_share' $(CHECKS_DIR)/vt_share.log || tail -12 $(CHECKS_DIR)/vt_share.log; exit $$status
+
+# The spare groups of the finished layout, whole and untouched, and their reach.
+SPARE_DB ?= $(FLOW_DIR)/13_final.odb
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(CHECKS_DIR)/spares.rpt $(PNR) scripts/check_spares.tcl > $(CHECKS_DIR)/spares.log 2>&1; \
+	  status=$$?; grep -h '^check_spares' $(CHECKS_DIR)/spares.log || tail -12 $(CHECKS_DIR)/spares.log; exit $$status
+
+# For the records only: decap and FILLER cells by region.
+DECAP_DB ?= $(FLOW_DIR)/13_final.odb
+decap-regions:
+	@mkdir -p $(CHECKS_DIR)
+	@FLOW_BUILD=$(CHECKS_DIR)/decap DECAP_DB=$(DECAP_DB) DECAP_REPORT=$(CHECKS_DIR)/decap_regions.rpt $(PNR) scripts/decap_regions.tcl \
+	  > $(CHECKS_DIR)/decap_regions.log 2>&1; status=$$?; grep -h '^decap_regions' $(CHECKS_DIR)/decap_regions.log || \
+	  tail -12 $(CHECKS_DIR)/decap_regions.log; exit $$status
 
 # For the records only. Both corners read CLOCK_SPEF, so where the extraction writes one file a
 # corner, run each corner alone (CLOCK_CORNERS=FF CLOCK_SPEF=...).

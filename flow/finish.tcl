@@ -4,8 +4,10 @@ set ::clock_tree_built 1
 load_scenes 12_eco $timing_modes $timing_corners
 
 # FILL
-# Filler cells carry only the rails, so they go in after routing without touching a wire.
-filler_placement $filler_cells
+# Decap cells first, largest first, then FILLER cells in the gaps of one to three sites that no
+# decap fits. Both go in after routing: a FILLER carries only the rails, and a decap's own M1
+# lies inside it, while signal wires start on M2.
+filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement -verbose
 
@@ -13,7 +15,7 @@ check_placement -verbose
 # These are written ahead of the last extraction, which would drop the router's patches.
 save_stage 13_final
 write_def $build_dir/final.def
-write_verilog -remove_cells $filler_cells $build_dir/final.v
+write_verilog -remove_cells [concat $decap_cells $filler_cells] $build_dir/final.v
 
 # PARASITICS AND CONSTRAINTS
 extract_parasitics -ext_model_file $extraction_rules

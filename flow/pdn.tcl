@@ -19,6 +19,37 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
+# EDGE STRAPS
+# Beside a stack, the rows end at its halo, and the M9 strap of one net or the other passes
+# over the SRAM, so up to 20 um of rail is fed from one end only. A heavy cell at such an end
+# (a clock buffer of the tree's second level, in one layout) drew its current over the whole
+# of that thin rail alone. A vertical M3 strap of each net just inside every such row end ties
+# the ends of all the rows beside the stack together, so that many rails share that current.
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set core_x0 [microns [$core_box xMin]]
+set core_x1 [microns [$core_box xMax]]
+set row_ends {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend row_ends [list [expr {[microns [$box xMin]] - $macro_halo}] -1] [list [expr {[microns [$box xMax]] + $macro_halo}] 1]
+}
+set edge_count 0
+foreach row_end [lsort -unique $row_ends] {
+  lassign $row_end edge side
+  if {$edge - $edge_strap_inset - 2 * $edge_strap_width < $core_x0 || $edge + $edge_strap_inset + 2 * $edge_strap_width > $core_x1} {
+    continue
+  }
+  foreach net {VDD VSS} step {0 1} {
+    set centre [expr {$edge + $side * ($edge_strap_inset + $step * $edge_strap_pitch)}]
+    add_pdn_stripe -grid core -layer M3 -width $edge_strap_width -nets $net -snap_to_grid \
+      -offset [expr {$centre - $edge_strap_width / 2 - $core_x0}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1
+  }
+  incr edge_count
+}
+add_pdn_connect -grid core -layers {M2 M3}
+puts "Edge straps: $edge_count row ends beside the SRAM stacks"
+
 # SRAM GRID
 # The SRAM's M4 supply stripes are 0.096 um wide, about 5 ohm a micron. Vertical M5 straps
 # cross every stripe across the macro and climb to the M8 straps, so that each SRAM's current

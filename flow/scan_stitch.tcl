@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 4_global_place
+load_stage 4_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -44,6 +44,9 @@ set stack_cut_pitch 0.114                ;# V6 cuts 0.032 wide need 0.045 betwee
 set sram_m5_width 0.12
 set sram_m5_pitch 4.32                   ;# from one VDD strap to the next over an SRAM
 set sram_m5_offset 3.24                 ;# and as far from the other long edge
+set edge_strap_width 0.162              ;# M3 straps at the rows' ends beside the stacks, a width of the layer's table
+set edge_strap_inset 0.5                ;# um from the row end to the first strap's centre
+set edge_strap_pitch 0.4                ;# um from the first strap's centre to the second's
 set sram_stack_rows 3                     ;# cut rows in an M5-M8 stack: M6 pads of 0.3 um, under the 640 nm limit, and few M6 tracks lost
 
 # SCAN
@@ -93,8 +96,27 @@ set route_congestion_iterations 100     ;# given, the router works on until no g
 set drc_report_step 0
 
 # FINISH
-set filler_cells {}                      ;# every flavor, since a row gap takes the implant of its neighbours
+# Gaps are filled largest cell first, so decap cells take every gap of four sites or more and
+# FILLER cells only the rest. Every flavor, since a row gap takes the implant of its neighbours.
+set decap_cells {}
+set filler_cells {}
 foreach flavor $vt_flavors {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
   lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# SPARE CELLS
+set spare_group_cells {INVx2 2 NAND2x1 2 NOR2x1 2 XOR2x1 1 XNOR2x1 1 AOI21x1 1 OAI21x1 1 BUFx2 1 DFFHQNx1 2}
+set spare_flavor R                       ;# the flavor of most of the logic
+set spare_tie_cell TIELOx1               ;# one a group drives every input of the group
+set spare_control_units {u_ctrl u_fetch u_apb u_capture}
+set spare_bin 15                         ;# um; a control bin gets a group of its own
+set spare_datapath_span 3                ;# datapath bins share a group, this many a side
+set spare_min_cells 120                   ;# cells that earn a group
+set spare_group_width 3.3                ;# um of row a group starts in
+set spare_clock core_clk                 ;# the spare flops' clock, balanced by the tree
+set spare_reach 35                       ;# um, Manhattan, from any register to a group, as placed
+set spare_reach_limit 40                 ;# um, the same in the finished layout, where legalization and repair have moved cells

@@ -25,7 +25,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 read_db $build_dir/13_final.odb
 set top [[ord::get_db_block] getName]
 write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-write_verilog -remove_cells $filler_cells $view_dir/$top.v
+write_verilog -remove_cells [concat $decap_cells $filler_cells] $view_dir/$top.v
 
 # PARASITICS
 # A copy keeps the date of its source, which make would take for a stale view.

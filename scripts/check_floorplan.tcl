@@ -271,7 +271,24 @@ set apb_centre [expr {[tcl::mathop::+ 0.0 {*}$apb_x] / max(1, [llength $apb_x])}
 result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $centre_gap / 2}] apb_pins [format "APB group centred at %.1f um, core_clk entry at %.1f um" $apb_centre $centre_x]
 
 # ROUTING LAYERS
-# Straps off M1, M2, M8 and M9 are the SRAM connections, and lie over an SRAM and its halo.
+# Straps off M1, M2, M8 and M9 are the SRAM connections, and lie over an SRAM and its halo, or
+# the M3 edge straps, which stand within the first micron of the rows beside a stack.
+proc at_row_end {shape} {
+  if {[[$shape getTechLayer] getName] ne "M3" || [$shape getDX] != round($::edge_strap_width * $::units)} {
+    return 0
+  }
+  set centre [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+  set reach [expr {($::edge_strap_inset + $::edge_strap_pitch + $::edge_strap_width) * $::units}]
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    foreach edge [list [expr {[$box xMin] - $::halo}] [expr {[$box xMax] + $::halo}]] {
+      if {abs($centre - $edge) <= $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc over_sram {shape} {
   foreach inst $::macros {
     set box [$inst getBBox]
@@ -284,6 +301,7 @@ proc over_sram {shape} {
 }
 set power_wrong {}
 set sram_straps 0
+set edge_straps 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -294,6 +312,8 @@ foreach net [$block getNets] {
         }
         if {[over_sram $shape]} {
           incr sram_straps
+        } elseif {[at_row_end $shape]} {
+          incr edge_straps
         } else {
           lappend power_wrong "[$net getName]:[[$shape getTechLayer] getName]"
         }
@@ -308,7 +328,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result [expr {[llength $power_wrong] == 0}] power_layers "[llength $power_wrong] supply straps off M1, M2, M8 and M9 away from the SRAMs, $sram_straps over them [lrange [lsort -unique $power_wrong] 0 4]"
+result [expr {[llength $power_wrong] == 0}] power_layers "[llength $power_wrong] supply straps off M1, M2, M8 and M9 away from the SRAMs and the row ends beside them, $sram_straps over them, $edge_straps edge straps [lrange [lsort -unique $power_wrong] 0 4]"
 set supply_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -1,0 +1,17 @@
+# The class of a cell by the unit in its name, for the spare groups: the control units, whose
+# late fixes the spares are mostly for, the datapath (lanes and fit), or the top level, which
+# holds the synchronizers, the clock mux and the buffers that repair adds.
+proc unit_class {name} {
+  global spare_control_units
+  if {![regexp {^((?:\\.|[^\\./])+)[./]} $name -> instance]} {
+    return top
+  }
+  set instance [string map {\\ {}} $instance]
+  if {$instance in $spare_control_units} {
+    return control
+  }
+  if {[string match g_lane* $instance] || $instance eq "u_fit"} {
+    return datapath
+  }
+  return top
+}
