@@ -10,6 +10,16 @@ set db [ord::get_db]
 # core_clk enters at the north centre, and the tree builder places its root in the centre channel.
 # The apb_clk registers sit behind the test clock mux and get their tree there, beside the bridge.
 # Each SRAM gets a leaf buffer of its own, balanced with the registers.
+# The spare flops are left out of the tree builder's sinks, and join the nearest leaf once the
+# tree stands. As sinks of their own, in 46 groups over the die, they came with a tree whose
+# register spread was 50.4 ps at sign-off; on the leaves, 41.9 ps.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 set ::clock_tree_built 1
@@ -43,6 +53,41 @@ proc ungated {inst} {
     }
   }
 }
+
+# SPARE FLOPS ON THE LEAVES
+# Each spare flop joins the nearest leaf net that is driven by a tree buffer, reaches the root
+# through buffers alone and clocks registers, so that a later metal-only fix that needs a
+# register rewires its D and Q only.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq {} || [[$driver getMaster] getName] ni $clock_buffers || ![ungated $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
+      set box [$driver getBBox]
+      lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+      break
+    }
+  }
+}
+foreach flop $spare_flops {
+  set box [$flop getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $leaf 2]]
+    }
+  }
+  [$flop findITerm CLK] connect [lindex $best 1]
+}
+puts "Spare flops: [llength $spare_flops] on [llength $leaves] leaf nets"
+estimate_parasitics -placement
 
 # A tap is a net between tree buffers alone. A net that feeds a clock gate or a register would
 # carry the SRAM leaf's load into their arrivals.

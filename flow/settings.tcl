@@ -117,6 +117,6 @@ set spare_bin 15                         ;# um; a control bin gets a group of it
 set spare_datapath_span 3                ;# datapath bins share a group, this many a side
 set spare_min_cells 120                   ;# cells that earn a group
 set spare_group_width 3.3                ;# um of row a group starts in
-set spare_clock core_clk                 ;# the spare flops' clock, balanced by the tree
+set spare_clock core_clk                 ;# the spare flops' clock; the tree step hangs them on its leaves
 set spare_reach 35                       ;# um, Manhattan, from any register to a group, as placed
 set spare_reach_limit 40                 ;# um, the same in the finished layout, where legalization and repair have moved cells

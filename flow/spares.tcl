@@ -9,7 +9,7 @@ set db [ord::get_db]
 # Groups of gates and flops are dropped among the placed logic, before stitching, the tree and
 # every repair, so that legalization makes room for them and the router works round them. A
 # group's inputs hang on a tie-low cell of its own and its outputs stay open. The flops' clock
-# pins join core_clk ahead of the tree, which then balances them with the other registers: a
+# pins join core_clk here, and the tree step moves each onto the nearest leaf of the tree: a
 # later fix that needs a register rewires only its D and Q, and leaves the tree as it was timed.
 # The gates and the tie nets are marked dont_touch, which keeps them from every repair step;
 # the flops are left free, since the tree builder stops on a dont_touch flop, and no repair
