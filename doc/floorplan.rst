@@ -130,6 +130,18 @@ just where the pin escapes turn onto M6, and the global router's last
 overflow lay on them. Five rows kept the pads under the 640 nm width
 limit of M6, and three rows take fewer tracks.
 
+Beside a stack the rows end at the halo, and the M9 strap of one net or
+the other passes over the SRAM, so up to 20 um of rail is fed from one end
+only. In the first layout with spare cells the tree builder put a
+second-level clock buffer (BUFx16f) at such a row end beside lane 1's
+stack, and the static drop on VDD rose from 2.15% to 3.94%. Two vertical
+M3 straps, one of each net, 0.162 um wide and 0.5 and 0.9 um inside every
+row end beside a stack (six row ends; the two at the core's east and west
+edges have none), now tie the ends of all the rows there together, so
+that many rails share such a cell's current. They join the M2 rails only
+and take six M3 tracks at each row end. With them the drop is 1.61% on
+VDD and 1.06% on VSS (``runs/release_1_1.rst``).
+
 Scan
 ----
 
@@ -156,7 +168,9 @@ Clock plan
 ``core_clk`` enters at the middle of the north edge. The tree builder
 places its root buffer (BUFx24, LVT) below the pin in the centre channel
 and builds a balanced tree of LVT buffers (BUFx4 to BUFx24) over
-the die, five to seven levels deep to 479 leaf buffers. Clock nets are
+the die, five to seven levels deep to 479 leaf buffers in release 1.0; in
+release 1.1, 504 buffers drive register or SRAM clock pins (counted by
+``scripts/decap_regions.tcl``). Clock nets are
 routed on M4 to M7, and the upper levels get a double-spacing rule.
 
 The design's 69 clock gates (ICGx1) are placed with their registers, and
@@ -189,7 +203,8 @@ APB registers          their own tree                    skew under 15 ps
 
 ``scripts/clock_groups.tcl`` (``make clock-groups``) reports the arrival
 of each group at SS and FF, and the SRAM lead apart from the skew. The
-figures of the closing layout are in ``runs/full_fourth.rst``. The clock
+figures of the 1.0 layout are in ``runs/full_fourth.rst`` and those of 1.1
+in ``runs/release_1_1.rst``. The clock
 report of the earlier records gave one skew over registers and SRAMs
 together, so it counted the SRAM lead as skew; that figure (71.6 ps at SS
 on the third pass) was not a wider register spread. The sign-off
@@ -230,6 +245,120 @@ The flow repeats exactly. Two runs from the same netlist and scripts, at 4
 and at 8 threads, gave byte-identical databases at every stage, so every
 figure of a run is that run's and no other draw is needed to judge it.
 
+Decoupling and fill
+-------------------
+
+The finish stage fills every gap in the rows with decap cells first,
+largest first (DECAPx10, x6, x4, x2, x1, 22 to 4 sites), and with FILLER
+cells only where no decap fits: gaps of one to three sites, and the last
+sites of a gap that the decaps leave. Both come in every flavor, since a
+gap takes the implant of its neighbours. Fill goes in after routing and
+the routed ECO. A decap's own M1 lies inside it, away from its edges, and
+signal wires start on M2, so the router's wires are not touched; the
+sign-off routing check, which runs the router's checker over all wires
+and cell shapes, and its DRC windows found no marker at a decap cell, so
+no decap had to give way to FILLER cells.
+
+``scripts/decap_regions.tcl`` (``make decap-regions``) counts the fill of
+the closing layout by region. A spacer cell counts for the clock leaf
+buffers when it lies within 2 um of one of the 504 buffers that drive
+register or SRAM clock pins, else for the SRAM pin channels when it lies
+in the band of 8.64 um in front of a pin edge, else for the unit of the
+nearest logic cell in its row. The share is the decap area over all the
+free area of the region, which the fill takes whole.
+
+=====================  ======  ==========  =======  ===========  =======
+region                 decaps  decap um2   FILLER   FILLER um2   share
+=====================  ======  ==========  =======  ===========  =======
+clock leaf buffers     16,963  3,236.4     13,342   277.0        92.1%
+SRAM pin channels      7,708   1,913.2     2,928    60.6         96.9%
+lane 0                 3,243   708.0       2,022    42.1         94.4%
+lane 1                 2,382   472.8       1,911    39.6         92.3%
+lane 2                 3,575   798.5       2,092    43.2         94.9%
+fit                    10,960  2,747.4     4,610    95.4         96.6%
+capture                6,244   1,875.8     674      14.8         99.2%
+fetch                  4,144   1,091.4     1,326    27.6         97.5%
+ctrl                   802     223.5       146      3.0          98.7%
+APB bridge             79      22.1        20       0.4          98.2%
+top level and buffers  9,331   2,502.0     2,662    56.1         97.8%
+total                  65,431  15,590.9    31,733   659.7        95.9%
+=====================  ======  ==========  =======  ===========  =======
+
+By size: 38,276 DECAPx10, 6,914 DECAPx6, 5,327 DECAPx4, 8,770 DECAPx2 and
+6,144 DECAPx1. The share is lowest around the clock leaf buffers and in
+lane 1, where more of the free area lies in gaps, or ends of gaps, under
+four sites.
+The static drop does not change with decap cells, which draw only
+leakage; they serve the dynamic drop, which the sign-off command does not
+analyse.
+
+Spare cells
+-----------
+
+Spare gates and flops stand ready for metal-only changes. A new flow step
+after global placement (``flow/spares.tcl``, checkpoint ``4_spares``)
+drops them in groups among the placed logic, so that legalization makes
+room for them and every later step works round them. Each group holds
+two INVx2, two NAND2x1, two NOR2x1, one XOR2x1, one XNOR2x1, one AOI21x1,
+one OAI21x1, one BUFx2, two DFFHQNx1 and one TIELOx1, all RVT, the flavor
+of most of the logic: 14 cells, 1.75 um2. The tie cell drives every input
+of the group but the flops' clocks, and every output stays open.
+
+The groups are placed by bins of 15 um. A bin whose logic belongs mostly
+to the control units (``u_ctrl``, ``u_fetch``, ``u_apb`` and ``u_capture``,
+whose write side is its logic) gets a group of its own, at the centroid of
+that logic; datapath bins (lanes and fit) share one group among three by
+three bins. Then, while a register lies more than 35 um (Manhattan) from
+every group, the farthest one gets a group of its own. The closing layout
+has 46 groups and 644 cells, 1.1% of the 57,209 placed cells, with
+80.5 um2:
+
+=============================================  ======  =================
+placed for                                     groups  registers within
+=============================================  ======  =================
+control units, by the bin rule                 20      33.6 um
+capture's tap port registers, by the reach     6       (with the above)
+datapath, by the bin rule                      20      34.5 um
+top level (reset synchronizers, clock mux)     none    21.5 um
+=============================================  ======  =================
+
+The control units hold 3,362 of the 10,487 registers and get 26 of the
+46 groups, 7.7 a thousand registers against 2.8 in the datapath. ``build/flow/reports/spares.rpt`` lists every group
+with its place, and ``make check-spares`` the final places (``spare_g00``
+to ``spare_g45``). By kind: 92 INVx2, 92 NAND2x1, 92 NOR2x1, 46 XOR2x1,
+46 XNOR2x1, 46 AOI21x1, 46 OAI21x1, 46 BUFx2, 92 DFFHQNx1 and 46 TIELOx1.
+
+The gates and the tie nets are ``dont_touch``, which keeps them from
+every repair step. The flops stay free, since the tree builder stops on a
+``dont_touch`` flop; no repair reaches them anyway, as their input is
+constant and they drive nothing. They are plain flops, which the scan
+swap (done before) and the stitching (of SDFH cells alone) do not take, so
+they stay out of the scan chains.
+
+The spare flops hang on the clock tree. A tied clock pin would save their
+clock power, but a later fix that needs a register would then have to route a leaf of the
+tree to it in metal, change that leaf's load and skew, and be timed
+again. On the tree, such a fix rewires only D and Q. The 92 spare flops
+take 0.108 mW in the sign-off run's power by instance, 0.2% of the
+block. The flops are taken
+off the tree builder's sinks and each joins the nearest ungated leaf net
+that clocks registers once the tree stands: as sinks of their own,
+scattered in groups, they came with a tree whose register spread was
+50.4 ps at sign-off, against 41.9 ps on the leaves.
+
+``scripts/check_spares.tcl`` (``make check-spares``, part of ``make
+signoff``) holds each group whole and untouched on the finished layout:
+the mix of cells, every gate input and flop D on the group's tie net and
+nothing else on it, every flop clock reaching ``core_clk`` through the
+tree's buffers, no output driving anything, the ``dont_touch`` marks, no
+scan flop among them, and every register within 40 um of a group. On a
+copy of the closing layout in which one spare inverter drove a net of the
+design and one spare flop's clock was tied to its group's tie net, it
+printed ``check_spares FAIL: spare_g10_invx2_0/Y drives u_ctrl._0493_``
+and ``spare_g20_dffhqnx1_1/CLK does not reach core_clk through the tree's
+buffers``, and exited with 1. ``decap_regions`` failed on the 1.0 layout,
+which has no decap cell.
+
 Checks
 ------
 
@@ -252,7 +381,7 @@ Open items
 ----------
 
 - The global router ends with a few gcell edges on M6 over the adjusted
-  capacity (23 tracks in the closing run), at the capture stack's pin edge
+  capacity (16 tracks in the 1.1 run, 23 in 1.0), at the capture stack's pin edge
   and at the mouth of the gap between lane 1's two SRAMs. Every such edge
   has real tracks free, and the detailed router routes them clean.
 - The SRAM timing rests on its single typical Liberty view, so slack

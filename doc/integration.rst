@@ -9,9 +9,8 @@ places two instances, one for each receive channel. The ports and their
 behaviour are given in :doc:`interface`.
 
 Unless a table names another source, the figures below come from the
-layout of commit ``6167039``, which is the fourth full pass in the run
-records (``runs/full_fourth.rst``), and from the sign-off run on that
-layout.
+layout of commit ``60f2ccb``, release 1.1 in the run records
+(``runs/release_1_1.rst``), and from the sign-off run on that layout.
 
 Views
 -----
@@ -25,12 +24,18 @@ view                file                    contents
 ==================  ======================  ==============================================
 GDS                 ``primula_cde.gds``     the routed layout with the cell layouts
 LEF abstract        ``primula_cde.lef``     outline, signal pins, supply pins, obstructions
-netlist             ``primula_cde.v``       routed netlist, tap and endcap cells kept
+netlist             ``primula_cde.v``       routed netlist, tap, endcap and spare cells kept
 Liberty, slow       ``primula_cde_SS.lib``  SS, 0.63 V, 100 C
 Liberty, fast       ``primula_cde_FF.lib``  FF, 0.77 V, 0 C
 SPEF                ``primula_cde.spef``    parasitics of the routed nets
 SDC                 ``primula_cde.sdc``     functional constraints with the port budgets
 ==================  ======================  ==============================================
+
+The netlist carries the 644 spare cells (46 groups named ``spare_g00`` to
+``spare_g45``, :doc:`floorplan`, section Spare cells) with their tie cells,
+so that a metal-only change can be written against it; their outputs are
+open and they appear in no timing arc. It leaves out the decap and FILLER
+cells, which have no signal pins.
 
 Each Liberty file is a timing model of the routed block at one corner,
 written in a session that has loaded that corner's libraries alone. The
@@ -56,8 +61,8 @@ budgets count from.
 
 Plain OpenSTA reads the SDC without a message. Given the netlist, the
 SPEF, the SDC and the cell libraries, it reports a setup slack of
-+37.6 ps at SS and a hold slack of +10.3 ps at FF, against +38.7 ps and
-+9.9 ps in the sign-off run. Note that it does not stop ``core_clk`` at
++41.4 ps at SS and a hold slack of +11.6 ps at FF, against +44.1 ps and
++11.4 ps in the sign-off run. Note that it does not stop ``core_clk`` at
 the APB clock mux (``u_apb_clock_mux``) when ``scan_mode`` is 0, and
 reports the 89 APB registers as clocked by both clocks. The timer of the
 layout flow stops it there. The extra paths meet timing at both corners.
@@ -76,7 +81,8 @@ section Outline).
 layer      use in the block                              top over the block
 =========  ============================================  ==========================
 M1, M2     cell pins and rails, signals on M2            nothing
-M3 to M7   signals and clock tree                        nothing
+M3 to M7   signals and clock tree; on M3 also VDD and    nothing
+           VSS straps at the row ends beside the stacks
 M8         straps over the SRAMs, 1.6 um every 6.4 um    nothing
 M9         VDD and VSS straps, the supply pins           connections to the straps
 Pad        not used                                      supply straps
@@ -133,18 +139,18 @@ instance with a connection between M9 and Pad.
 
 The static drop limit is 3% per rail. It is shared between the block and
 the top, since their drops add. The sign-off run analysed the block
-statically at TT (0.7 V), with 55.3 mW over the workload and all M9 straps
+statically at TT (0.7 V), with 55.6 mW over the workload and all M9 straps
 held at the ideal supply.
 
 ======  ================================  =============  ======================
 rail    drop in the block                 limit          left for the top
 ======  ================================  =============  ======================
-VDD     2.15% (15.1 mV, at a register)    3% (21.0 mV)   0.85% (5.9 mV)
-VSS     2.08% (14.6 mV, at a clock leaf)  3% (21.0 mV)   0.92% (6.4 mV)
+VDD     1.61% (11.3 mV, at a buffer)      3% (21.0 mV)   1.39% (9.7 mV)
+VSS     1.06% (7.4 mV, at a buffer)       3% (21.0 mV)   1.94% (13.6 mV)
 ======  ================================  =============  ======================
 
-The grid of the top may therefore drop no more than 5.9 mV on VDD and
-6.4 mV on VSS at the M9 straps of the block, at the power above. The SRAM power
+The grid of the top may therefore drop no more than 9.7 mV on VDD and
+13.6 mV on VSS at the M9 straps of the block, at the power above. The SRAM power
 rests on its typical view, and the drop figures are estimates.
 
 Clocks
@@ -159,10 +165,10 @@ registers that talk to them.
 =============  ======  ========================  =======================
 clock          corner  view, pin to sinks (ps)   registers, mean (ps)
 =============  ======  ========================  =======================
-``core_clk``   SS      163.8 to 247.2            239.0
-``core_clk``   FF      108.6 to 149.3            142.4
-``apb_clk``    SS      119.6 to 140.7            134.7
-``apb_clk``    FF      71.0 to 80.8              75.8
+``core_clk``   SS      180.9 to 273.0            252.0
+``core_clk``   FF      110.2 to 162.5            150.3
+``apb_clk``    SS      119.5 to 140.4            135.6
+``apb_clk``    FF      70.9 to 80.0              76.1
 =============  ======  ========================  =======================
 
 The view columns are the minimum and maximum clock-tree paths of the
@@ -170,14 +176,15 @@ Liberty files, at a 20 ps transition on the clock pin, without derate or
 outside driver. The minimum is at the SRAM clock pins, which lead the
 registers by design. The register means are those of the sign-off run,
 midway between the early and late arrivals, with the 5% derate and the
-BUFx4 in front of the pin. The registers at the ports stay within 17 ps
+BUFx4 in front of the pin. The registers at the ports stay within 24 ps
 of that mean (limit 30 ps).
 
-The latest register arrivals, late and derated, are 278.8 ps at SS and
-162.4 ps at FF for ``core_clk``, and 152.8 ps and 85.1 ps for
+The latest register arrivals, late and derated, are 292.7 ps at SS and
+171.3 ps at FF for ``core_clk``, and 152.7 ps and 84.4 ps for
 ``apb_clk``. They come from the clock report of the flow on the routed
 database with the sign-off parasitics, one corner a session. The
-``core_clk`` tree has 10,406 sinks and the ``apb_clk`` tree 89.
+``core_clk`` tree has 10,498 sinks (the 92 spare flops among them) and
+the ``apb_clk`` tree 89.
 
 Port budgets
 ------------
@@ -212,24 +219,24 @@ data pins and 5 fF, the worse of rise and fall.
 ===================  ================  ===============
 input                setup at SS (ps)  hold at FF (ps)
 ===================  ================  ===============
-``tap_data[0]``      24.9              68.8
-``tap_valid``        -7.3              80.9
-``freeze``           -4.9              78.4
-``apb_psel``         225.6             17.2
-``apb_pwdata[0]``    101.3             21.6
+``tap_data[0]``      -1.3              82.6
+``tap_valid``        -50.6             93.3
+``freeze``           -60.0             97.1
+``apb_psel``         228.1             25.6
+``apb_pwdata[0]``    102.6             29.7
 ===================  ================  ===============
 
 ===================  =============================  ==============================
 output               clock-to-output, SS late (ps)  clock-to-output, FF early (ps)
 ===================  =============================  ==============================
-``tap_req``          400.6                          214.4
-``apb_prdata[0]``    293.5                          141.1
-``apb_pready``       417.5                          149.2
-``irq``              306.4                          146.8
+``tap_req``          402.8                          213.7
+``apb_prdata[0]``    290.7                          139.6
+``apb_pready``       477.9                          147.7
+``irq``              307.3                          147.2
 ===================  =============================  ==============================
 
-The late clock-to-output of ``tap_req`` is 231.5 ps in the FF view,
-against 400.6 ps in the SS view.
+The late clock-to-output of ``tap_req`` is 224.7 ps in the FF view,
+against 402.8 ps in the SS view.
 
 Reset and start-up
 ------------------

@@ -324,8 +324,9 @@ Checks of the layout
 The sign-off command does not trace scan chains, look for unknown outputs
 after reset in a netlist, count the SLVT share, report the clock trees by
 clock, time scan capture, hold the freeze fanout free of exceptions or
-read the views as the top will. ``make signoff`` runs seven checks of ours
-after it, and the two long workload runs above. The floorplan check of
+read the views as the top will, or hold the spare cells whole. ``make
+signoff`` runs eight checks of ours after it, and the two long workload
+runs above. The floorplan check of
 ``doc/floorplan.rst`` holds utilization, outline and pin sides. Each check
 failed once on a bad input. The first four were shown on the layout of
 ``runs/full_third.rst``, the last three on the same layout copied for the
@@ -358,17 +359,29 @@ target              holds                            bad input, and what it prin
                     SDC in a plain timer, SPEF and   the slow library in its drivers and the
                     GDS, as the top reads them       slow model named fast:
                                                      ``check_views FAIL: 3 items failed``
+``check-spares``    every spare group whole, tied    the 1.1 layout with a spare inverter
+                    and open, flops on the tree,     driving a net of the design and a spare
+                    out of the chains; every         flop's clock on its tie net:
+                    register within 40 um of a       ``drives u_ctrl._0493_``, ``does not
+                    group                            reach core_clk``, exit 1
 ==================  ===============================  ==========================================
 
+``check-spares`` was shown on the layout of release 1.1
+(``runs/release_1_1.rst``), copied for the purpose.
+
 The clock, hold and path breakdowns (``make clock-groups hold-classes
-worst-paths``) serve the run records and hold no limit. Each fails on a
+worst-paths``), the decap count by region (``make decap-regions``) and the
+map of DRC windows (``scripts/drc_windows.py``) serve the run records and
+hold no limit. ``decap_regions`` failed on the 1.0 layout, which has no
+decap cell, and ``drc_windows`` on a copy of a draw's folder with one
+window's clip taken out (``86 clips, but the deck ran on 87 windows``). Each fails on a
 missing input or an empty result; ``clock_groups`` failed on the database
 before the tree (``73 without a tree``) and ``hold_classes`` on a copy
 whose hold buffers had been renamed.
 
-On the closing layout (``runs/full_fourth.rst``) all of them pass. The
-clock report gives core_clk an insertion delay of 197 to 279 ps at SS over
-10,406 sinks, registers and SRAMs together, so its 81.4 ps spread holds the
-50 ps SRAM lead; over the registers alone the spread is 39.6 ps
-(``make clock-groups``). The report holds no limit of its own, because the
+On the layout of release 1.1 (``runs/release_1_1.rst``) all of them pass.
+The clock report gives core_clk an insertion delay of 201.5 to 292.7 ps at
+SS over 10,498 sinks, registers and SRAMs together, so its 91.3 ps spread
+holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
+92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
