@@ -219,3 +219,44 @@ layout and fixed in the flow.
      - Stacks moved by whole sites until the grid's ends clear the straps.
      - detailed-route violations and sign-off DRC
        (``runs/full_fourth.rst``)
+
+Layout findings of release 1.1
+------------------------------
+
+The layouts built on the way to release 1.1 (``runs/release_1_1.rst``)
+showed these cases. Each was fixed in the flow and judged on the release
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-7
+     - Beside every stack the rows end at the halo and one net's M9 strap
+       passes over the SRAM, so up to 20 um of rail was fed from one end.
+       A second-level clock buffer at such an end took the static drop on
+       VDD to 3.94%.
+     - high
+     - M3 straps of each net at the six row ends beside the stacks tie the
+       rail ends together: 1.61% on VDD and 1.06% on VSS.
+     - sign-off ``ir``; the floorplan check admits the straps only there
+   * - L-8
+     - The spare flops, as sinks of the tree builder, came with a tree whose
+       register spread was 50.4 ps (1.0: 37.1 ps).
+     - low
+     - The spare flops are taken off the sinks and hung on the nearest
+       ungated leaf once the tree stands: 41.9 ps.
+     - sign-off ``clocks`` (register and port register skew) and
+       ``make check-spares``
+   * - L-9
+     - The routed ECO repaired hold only below zero; sign-off's extraction
+       then read +1.7 ps at FF, and scan capture hold at FF was -0.5 ps.
+     - medium
+     - The ECO repairs hold up to the 5 ps margin: +11.4 ps at sign-off,
+       +11.5 ps in scan capture.
+     - sign-off ``slack`` and ``make check-capture``
