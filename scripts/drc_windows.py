@@ -4,10 +4,11 @@ The sign-off command's drc group cuts the die into windows of about 10 um, runs 
 draw of them, and leaves each window's clip in its drc folder as windowN.gds. Its report names
 the draw's size but not the windows, so this script places each clip from its content. The die
 is cut into ceil(width / 10) by ceil(height / 10) equal windows. For each layer whose shapes in
-the clip span no more than 13 um either way, the centre of their extent is taken; the clip goes
-to the window that holds the median of those centres. A clip is marked uncertain where the
-centre of the union of those extents falls in another window: that happens over the SRAMs,
-which have no layout, where a clip holds only straps and a few cells at the stack's edge. The
+the clip span no more than 13 um either way, the extent's centre is taken, weighted by the
+extent's area; the clip goes to the window that holds the weighted mean. Over the SRAMs, which
+have no layout, a clip holds the SRAM grid's straps and one tap cell at the stack's edge, and
+the weights let the straps decide. A clip is marked uncertain where the median of the layers'
+centres falls in another window. The
 placement is the project's reading of the clips, not a statement of the sign-off command.
 
     python3 scripts/drc_windows.py --die 284.58 142.29 --out runs/drc_windows.csv \
@@ -40,18 +41,23 @@ def clip_centres(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = db.DBox()
     centres = []
+    total = sum_x = sum_y = 0.0
     for index in layout.layer_indexes():
         extent = top.dbbox_per_layer(index)
         if extent.empty() or extent.width() > 13.0 or extent.height() > 13.0:
             continue
-        box += extent
-        centres.append(((extent.left + extent.right) / 2, (extent.bottom + extent.top) / 2))
+        x = (extent.left + extent.right) / 2
+        y = (extent.bottom + extent.top) / 2
+        weight = max(extent.area(), 1e-6)
+        total += weight
+        sum_x += weight * x
+        sum_y += weight * y
+        centres.append((x, y))
     if not centres:
         return None, None
     centres.sort()
-    return centres[len(centres) // 2], ((box.left + box.right) / 2, (box.bottom + box.top) / 2)
+    return (sum_x / total, sum_y / total), centres[len(centres) // 2]
 
 
 parser = argparse.ArgumentParser()
@@ -96,12 +102,12 @@ for item in args.draws:
         fail(f"{name}: {len(clips)} clips, but the deck ran on {stated[0]} windows")
     seen = set()
     for clip in clips:
-        centre, union = clip_centres(clip)
+        centre, median = clip_centres(clip)
         if centre is None:
             fail(f"{clip} holds no shape that fits a window")
         column = int(centre[0] // (width / columns))
         row = int(centre[1] // (height / rows))
-        certain = (int(union[0] // (width / columns)), int(union[1] // (height / rows))) == (column, row)
+        certain = (int(median[0] // (width / columns)), int(median[1] // (height / rows))) == (column, row)
         if not (0 <= column < columns and 0 <= row < rows):
             fail(f"{clip} lies outside the die")
         if (column, row) in seen:
