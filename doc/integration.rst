@@ -317,9 +317,11 @@ What sign-off judged
 --------------------
 
 The DRC deck ran on 87 of the 435 windows of the die in each sign-off
-run, a fifth of the die. On the closing layout the default draw and the
-draws of seeds 2 and 3 judged no marker. The draws may overlap, and the
-windows that none of them took were not judged.
+run, a fifth of the die. On the 1.1 layout the default draw and 30 seeded
+draws judged no marker; together they took 333 windows. The other 102,
+76 of them over the SRAMs, 6 on the die's edge and 20 in thinly placed
+logic, were not judged (``runs/release_1_1.rst``). The top's own DRC, with
+the SRAM layout in place, has to cover the windows over the SRAMs.
 
 Checks
 ------

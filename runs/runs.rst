@@ -15,7 +15,11 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``full_second.rst``            49,620      sign-off         +47.5   0     +8.7    0         73     9,182
 ``full_third.rst``             49,620      sign-off         +53.4   0     +6.8    85        0      9,133
 ``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
+``release_1_1.rst``            49,620      sign-off         +44.1   0     +11.4   16        0      8,925
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+
+The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
+cells are not counted.
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires
 estimated by fanout before any repair. Placement slack is with ideal
