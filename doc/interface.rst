@@ -83,9 +83,9 @@ Registers
 =======  ============  ====  ================================================
 offset   register      type  fields
 =======  ============  ====  ================================================
-0x000    ``ID``        RO    31:8 ``0x434445``, 7:4 version (1), 3:0 ``NUM_LANES``
+0x000    ``ID``        RO    31:8 ``0x434445``, 7:4 version (2), 3:0 ``NUM_LANES``
 0x004    ``CTRL``      WO    0 ``START``: write 1 to start a run
-0x008    ``STATUS``    RO    0 ``BUSY``, 1 ``DONE``, 2 ``REFUSED``, 5:4 phase
+0x008    ``STATUS``    RO    0 ``BUSY``, 1 ``DONE``, 2 ``REFUSED``, 5:4 phase, 10:8 ``SATURATED``
 0x00C    ``IRQ``       W1C   0 ``PENDING``: the value of ``irq``, write 1 to clear
 0x010    ``WINDOW``    RW    9:0 ``START`` (s), 23:16 ``LENGTH`` (W)
 0x014    ``FRAMES``    RW    15:0 ``COUNT`` (N), where 0x8000 is 32,768
@@ -101,6 +101,14 @@ offset   register      type  fields
 Every register resets to zero, except ``ID``. ``FRAMES`` bit 16 and above,
 and every other bit not listed, read as zero and ignore writes. The phase
 field reads 0 (idle), 1 (capture), 2 (drain) or 3 (fit).
+
+``STATUS.SATURATED`` bit ``8 + l`` is set when the fit clips a component of
+lane ``l``, that is when ``A >>> sh`` of any of the eight components of any
+window index lies outside -131,072 to 131,071. Bits of lanes at or above
+``NUM_LANES`` read zero. The bits are cleared by an accepted start, kept by
+a refused one, reset to zero, and final while ``DONE`` is set. Release 1.1
+reads zero in bits 10:8 and version 1 in ``ID``. Both changes of release
+1.2 were made by a metal-only ECO (see :doc:`integration`).
 
 Results
 ~~~~~~~
@@ -144,6 +152,10 @@ start during a hold                     accepted, the capture phase begins when 
 freeze during an APB access             the access completes, registers are not held
 freeze in any run phase                 the phase holds, results are unchanged
 ``IRQ`` clear and done at one edge      set wins, ``irq`` stays high
+start while ``SATURATED`` is set        an accepted start clears every flag at its edge
+refused start                           ``SATURATED`` keeps its value
+freeze through the fit phase            no flag is set at a hold edge, and the final flags are those of the same run without freeze
+core reset during the fit               the run is aborted and ``SATURATED`` reads zero
 done seen with a core reset             ``irq`` is not set, and stays clear while the core is in reset
 two tap frames and one empty SRAM       the frame rule in the specification decides
 core reset during an access             the access ends with ``apb_pslverr``

@@ -234,7 +234,10 @@ below is exact, and the reference model follows the same steps.
 1. *Shift and saturate.* Each 32-bit component ``A`` becomes
    ``clamp(A >>> sh, -131072, 131071)``, an 18-bit value. The four complex
    entries are ``a = M[X][X]``, ``b = M[X][Y]``, ``c = M[Y][X]`` and
-   ``d = M[Y][Y]``.
+   ``d = M[Y][Y]``. A component is clipped when ``A >>> sh`` lies outside
+   -131,072 to 131,071. From release 1.2, the first clip of any of the
+   eight components of any window index of lane ``l`` sets
+   ``STATUS.SATURATED`` bit ``l`` (see `Saturation flags`_).
 2. *Determinant and trace.* ``D = a*d - b*c`` as a complex number with
    38-bit real and imaginary parts, and ``T = a + d`` with 19-bit parts.
    Both are exact.
@@ -319,6 +322,29 @@ lanes have written their last word. The fit then starts, clears the sums,
 and when the last lane is done sets ``STATUS.DONE`` and clears
 ``STATUS.BUSY``. ``STATUS.DONE`` stays set until the next start or a core
 reset.
+
+Saturation flags
+----------------
+
+A ``SHIFT`` that is too small for the accumulated matrices clips their
+components, which flattens the determinant and the trace of that lane.
+Release 1.2 shows this to firmware with one flag per lane, ``STATUS`` bit
+``8 + l``. The flags were added by a metal-only ECO on the layout of
+release 1.1, built from its spare cells.
+
+- A flag is set at the edge at which the fit's shift-and-saturate stage
+  registers a window index of its lane with at least one clipped
+  component. It stays set for the rest of the run.
+- An accepted start clears every flag. A refused start leaves them as they
+  are, and so does a start written while busy.
+- A core reset clears them. Freeze never sets them, since the fit does not
+  advance at a hold edge. Like ``DONE`` and ``REFUSED`` they belong to the
+  register file, so a start accepted at a hold edge still clears them.
+- They are final while ``STATUS.DONE`` is set.
+- Bits of lanes at or above ``NUM_LANES`` read zero.
+
+Firmware should read the flags together with the sums, and repeat a run
+with a larger ``SHIFT`` for a lane whose flag is set.
 
 Clocks and resets
 -----------------
