@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/scan_paths.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -216,6 +217,7 @@ result [expr {$bus_order eq $expected}] tap_order "tap_data\[0\] to \[255\] from
 result [expr {[lsort $controls] eq [lsort {tap_valid tap_sof freeze tap_req}]}] tap_order "between bits 127 and 128: [join $controls {, }]"
 
 # Each tap port's register stands in the south band, within 5 um of its pin along the edge.
+# The way from an input pin runs through its port buffer and any hold buffers after it.
 set band_top [expr {[$core yMin] + $port_band_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set strays {}
 set registers 0
@@ -225,15 +227,23 @@ foreach entry $south {
   set net [$bterm getNet]
   set found {}
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [is_buffer $buffer]} {
-        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-          if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getIoType] eq "INPUT"} {
-            lappend found [$load getInst]
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+          }
+          if {$depth > 0 && [[$load getMaster] isSequential]} {
+            lappend found $load
+          } elseif {[is_buffer $load]} {
+            lappend next [[$load findITerm Y] getNet]
           }
         }
       }
+      set nets $next
     }
   } else {
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
@@ -299,6 +309,8 @@ proc over_sram {shape} {
   }
   return 0
 }
+set wire_shapes [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
 set power_wrong {}
 set sram_straps 0
 set edge_straps 0
@@ -320,10 +332,10 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {![regexp {^M[1-7]$} $layer] && ![$shape isVia]} {
-        lappend layers_wrong "[$net getName]:$layer"
+    $wire_shapes begin [$net getWire]
+    while {[$wire_shapes next $wire_shape]} {
+      if {![$wire_shape isVia] && ![regexp {^M[1-7]$} [[$wire_shape getTechLayer] getName]]} {
+        lappend layers_wrong "[$net getName]:[[$wire_shape getTechLayer] getName]"
       }
     }
   }
@@ -343,34 +355,9 @@ result [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq "M9"
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through buffers to SI pins, from QN to the next SI, and ends in
-# scan_out[i]. Hold buffers added later on these nets are followed too.
+# scan_out[i]. Hold buffers added later on these nets are followed too, and so are the
+# spare-gate multiplexers of flops added by a metal-only change.
 # Inverter pairs that repair may put on a QN net are followed too, and an odd count is a fault.
-proc scan_loads {net {inverted 0}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" && [string match SDFH* $master]} {
-      lappend found [list $inst $inverted]
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend found {*}[scan_loads $out [expr {$inverted ^ [string match INV* $master]}]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list [$bterm getName] $inverted]
-    }
-  }
-  return $found
-}
-
 set seen [dict create]
 set lengths {}
 set broken {}
@@ -386,7 +373,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set previous {}
   set members {}
   while 1 {
-    set next [scan_loads $net]
+    set next [chain_loads $net]
     if {[llength $next] != 1} {
       lappend broken "chain $chain forks or stops after $length flops ([llength $next] loads)"
       break
@@ -466,7 +453,10 @@ proc enable_loads {net depth inverted} {
   return $found
 }
 set enables [enable_loads [[$block findBTerm scan_en] getNet] 0 0]
+# Spare cells that a metal-only change took may read scan_en too, in the multiplexers of the
+# flops that it added.
 set enable_pins 0
+set spare_pins 0
 set other_loads {}
 set depths {}
 foreach entry $enables {
@@ -476,6 +466,8 @@ foreach entry $enables {
   if {$pin eq "SE" && [regexp {^(SDFH|ICG)} $master] && !$inverted} {
     incr enable_pins
     lappend depths $depth
+  } elseif {[odb::dbStringProperty_find [$iterm getInst] eco_function] ne "NULL"} {
+    incr spare_pins
   } else {
     lappend other_loads "[[$iterm getInst] getName]/$pin"
   }
@@ -486,7 +478,7 @@ foreach inst $cells {
     incr wanted
   }
 }
-result [expr {$enable_pins == $wanted && [llength $other_loads] == 0}] scan_enable "$enable_pins of $wanted SE pins under scan_en, other loads: [lrange $other_loads 0 3]"
+result [expr {$enable_pins == $wanted && [llength $other_loads] == 0}] scan_enable "$enable_pins of $wanted SE pins under scan_en, $spare_pins pins of spare cells taken by a change, other loads: [lrange $other_loads 0 3]"
 result [expr {[llength $depths] > 0 && [tcl::mathfunc::min {*}$depths] >= 1}] scan_enable "buffer levels [lsort -unique -integer $depths]"
 
 puts "check_floorplan: $failures failures"

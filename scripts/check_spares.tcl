@@ -1,14 +1,16 @@
-# The spare cells of a finished layout: each group whole and untouched, and every register
-# within reach of a group.
+# The spare cells of a finished layout: each group whole, and every register within reach of
+# a group.
 #
 # A group is the cells named spare_gNN_*. It passes when it holds the mix of spare_group_cells
-# and one tie cell; every gate input and flop D is on the group's tie net, which the tie cell
-# alone drives; every flop clock is on a clock net; no output drives anything; the gates and
-# the tie net are dont_touch; and no spare flop is a scan flop. A flop's clock pin must reach
-# spare_clock's port through the tree's buffers and inverters alone. Every register outside the spares (flops, not clock
-# gates or SRAMs) must lie within spare_reach_limit um of a group's centre, measured as the
-# Manhattan distance between centres. The report lists each group, the count and area by kind
-# and the reach found.
+# and one tie cell, and its tie cell alone drives its tie net, which is dont_touch. A spare that
+# a metal-only change took carries the property eco_function: it must no longer be dont_touch,
+# and none of its inputs may stay on the tie net. Every other spare is untouched: each gate
+# input and flop D is on the tie net, no output drives anything, and the gates are dont_touch.
+# No spare flop is a scan flop, and a flop's clock pin must reach spare_clock's port through the
+# tree's buffers and inverters alone. Every register outside the spares (flops, not clock gates
+# or SRAMs) must lie within spare_reach_limit um of a group's centre, measured as the Manhattan
+# distance between centres. The report lists each group with the spares used and left, the
+# count and area by kind, and the reach found.
 #
 #   SPARE_DB=build/flow/13_final.odb SPARE_REPORT=build/checks/spares.rpt laypnr ... check_spares.tcl
 
@@ -74,6 +76,9 @@ foreach {cell count} $spare_group_cells {
   dict set expected $cell $count
 }
 set kinds [dict create]
+set used_kinds [dict create]
+set used_total 0
+set whole 0
 set areas [dict create]
 set centres {}
 set lines {}
@@ -112,6 +117,7 @@ dict for {group members} $groups {
   set class_name {}
   set xs 0.0
   set ys 0.0
+  set used 0
   foreach inst $members {
     set master [$inst getMaster]
     lassign [centre $inst] x y
@@ -123,6 +129,20 @@ dict for {group members} $groups {
     if {[string match ${spare_tie_cell}* [$master getName]]} {
       set property [odb::dbStringProperty_find $inst spare_class]
       set class_name [expr {$property eq "NULL" ? "unknown" : [$property getValue]}]
+      continue
+    }
+    set function [odb::dbStringProperty_find $inst eco_function]
+    if {$function ne "NULL"} {
+      incr used
+      dict incr used_kinds [regsub {_ASAP7_75t_.*$} [$master getName] {}]
+      if {[$inst isDoNotTouch]} {
+        lappend failures "[$inst getName] serves [$function getValue] but is still dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $tie_net} {
+          lappend failures "[$inst getName]/[[$iterm getMTerm] getName] serves [$function getValue] but stays on the tie net"
+        }
+      }
       continue
     }
     if {![$master isSequential] && ![$inst isDoNotTouch]} {
@@ -150,7 +170,12 @@ dict for {group members} $groups {
   }
   set count [llength $members]
   lappend centres [list [expr {$xs / $count}] [expr {$ys / $count}] $group]
-  lappend lines [format "%s %-8s %7.2f %7.2f %d" $group $class_name [expr {$xs / $count / $units}] [expr {$ys / $count / $units}] $count]
+  lappend lines [format "%s %-8s %7.2f %7.2f %d %d %d" $group $class_name [expr {$xs / $count / $units}] [expr {$ys / $count / $units}] \
+    $count $used [expr {$count - $used}]]
+  incr used_total $used
+  if {$used == 0} {
+    incr whole
+  }
 }
 
 # REACH
@@ -183,19 +208,20 @@ set total 0
 set total_area 0.0
 set report [open $report_path w]
 puts $report "# check_spares: $input"
-puts $report "# group class x_um y_um cells"
+puts $report "# group class x_um y_um cells used left"
 foreach line $lines {
   puts $report $line
 }
-puts $report "# kind count area_um2"
+puts $report "# kind count area_um2 used"
 foreach cell [lsort [dict keys $kinds]] {
-  puts $report [format "%s %d %.2f" $cell [dict get $kinds $cell] [dict get $areas $cell]]
+  puts $report [format "%s %d %.2f %d" $cell [dict get $kinds $cell] [dict get $areas $cell] \
+    [expr {[dict exists $used_kinds $cell] ? [dict get $used_kinds $cell] : 0}]]
   incr total [dict get $kinds $cell]
   set total_area [expr {$total_area + [dict get $areas $cell]}]
 }
 puts $report [format "total %d %.2f" $total $total_area]
 set control [llength [lsearch -all -regexp $lines {^\S+ control }]]
-puts $report "# groups: [dict size $groups], $control of them placed for the control units"
+puts $report "# groups: [dict size $groups], $control of them placed for the control units, $whole whole; $used_total spares used"
 foreach class {control datapath top} {
   lassign [dict get $reach $class] worst name
   puts $report [format "# reach %s: %.1f um at most (%s)" $class $worst $name]
@@ -211,6 +237,6 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts [format "check_spares PASS: %d groups (%d control), %d cells, %.1f um2; registers within %.1f um (control), %.1f um (datapath) and %.1f um (top level) of a group, limit %.0f; %s" \
-  [dict size $groups] $control $total $total_area [lindex [dict get $reach control] 0] [lindex [dict get $reach datapath] 0] \
+puts [format "check_spares PASS: %d groups (%d control, %d whole), %d cells (%d used), %.1f um2; registers within %.1f um (control), %.1f um (datapath) and %.1f um (top level) of a group, limit %.0f; %s" \
+  [dict size $groups] $control $whole $total $used_total $total_area [lindex [dict get $reach control] 0] [lindex [dict get $reach datapath] 0] \
   [lindex [dict get $reach top] 0] $spare_reach_limit $report_path]

@@ -1,35 +1,8 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] scan_paths.tcl]
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
-
-# LOADS OF A CHAIN NET
-# Buffers and inverters between two scan flops are followed, and each inverter is counted.
-proc chain_loads {net inverted} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" && [string match SDFH* $master]} {
-      lappend found [list $inst $inverted]
-    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[chain_loads $output [expr {$inverted ^ [string match INV* $master]}]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list [$bterm getName] $inverted]
-    }
-  }
-  return $found
-}
 
 # TRACE
 # Each line gives a flop by its Verilog name and whether its QN carries the inverse of the

@@ -8,6 +8,8 @@ import sys
 import time
 
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\S+)\s*\(", re.M)
+# Plain flops join a chain only through a multiplexer of spare gates, after a metal-only change
+PLAIN_FLOP = re.compile(r"^\s*(DFFHQN\w+)\s+(\\\S+|\S+)\s*\(", re.M)
 
 
 def read_chains(path):
@@ -33,7 +35,9 @@ def read_chains(path):
 
 def netlist_flops(path):
     text = open(path).read()
-    return {name.lstrip("\\") for _, name in SCAN_FLOP.findall(text)}
+    scan = {name.lstrip("\\") for _, name in SCAN_FLOP.findall(text)}
+    plain = {name.lstrip("\\") for _, name in PLAIN_FLOP.findall(text)}
+    return scan, plain
 
 
 def write_chain_list(path, chains, outputs, top):
@@ -81,8 +85,8 @@ def main():
     # CHAIN LIST AGAINST NETLIST
     chains, outputs = read_chains(args.chains)
     listed = {flop[1] for flops in chains.values() for flop in flops}
-    present = netlist_flops(args.netlist)
-    missing = sorted(listed - present)
+    present, plain = netlist_flops(args.netlist)
+    missing = sorted(listed - present - plain)
     unlisted = sorted(present - listed)
     for name in missing[:10]:
         print(f"scan_shift: {name} is listed but not in the netlist")
