@@ -60,36 +60,44 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_final.odb flow/gds_merge.py
 
 # Every hand-off view lands in one folder. The timing models come from one session a corner,
 # and one more session writes the abstract, the netlist, the parasitics and the constraints.
-VIEW_DIR = $(FLOW_DIR)/views
+VIEW_SOURCE ?= $(FLOW_DIR)
+VIEW_DIR = $(VIEW_SOURCE)/views
 VIEW_CORNERS = SS FF
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SHARED = $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .spef .sdc)
 views: $(VIEW_DIR)/$(TOP).gds $(VIEW_SHARED) $(VIEW_MODELS)
 
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_SOURCE)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_SHARED) &: $(FLOW_DIR)/13_final.odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	@echo "views: $(FLOW_DIR)/logs/views.log"
-	@$(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/views.log; exit 1; }
+VIEW_ENV = $(FLOW_ENV) FLOW_BUILD=$(VIEW_SOURCE)
+$(VIEW_SHARED) &: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
+	@echo "views: $(VIEW_SOURCE)/logs/views.log"
+	@$(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/13_final.odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
-	@echo "views $*: $(FLOW_DIR)/logs/views_$*.log"
-	@$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
+	@echo "views $*: $(VIEW_SOURCE)/logs/views_$*.log"
+	@$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views_$*.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views_$*.log; exit 1; }
 
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/primula_cde.toml
 SIGNOFF_DIR ?= build/signoff/primula_cde
 SIGNOFF_FLAGS ?=
-# The sign-off command, then the project's own checks on the routed design. Every part runs,
-# and the target fails if any of them failed.
-signoff: gds views
+# The sign-off command, then the project's own checks on the routed design, first for release
+# 1.1 and then for the ECO of release 1.2 (see the end of this file). Every part runs, and the
+# target fails if any of them failed.
+PROJECT_CHECKS = check-scan check-x check-vt check-clocks check-spares check-freeze check-capture check-views \
+                 workload-sustained workload-largest
+ECO_CHECKS = check-floorplan $(PROJECT_CHECKS)
+signoff: gds views eco-views eco-synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	for check in check-scan check-x check-vt check-clocks check-spares check-freeze check-capture check-views workload-sustained workload-largest; do $(MAKE) $$check || status=1; done; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || status=1; done; \
 	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
@@ -98,9 +106,11 @@ ci-layout: detail_place
 
 # CHECKS AND PICTURE
 CHECK_STAGE ?= 7_placed
-check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
-	FLOW_BUILD=$(FLOW_DIR) CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep -h '^check_floorplan' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+FLOORPLAN_DB ?= $(FLOW_DIR)/$(CHECK_STAGE).odb
+check-floorplan: $(FLOORPLAN_DB)
+	@mkdir -p $(CHECKS_DIR)
+	FLOW_BUILD=$(FLOW_DIR) CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -h '^check_floorplan' $(CHECKS_DIR)/check_floorplan.log; exit $$status
 
 picture: $(FLOW_DIR)/7_placed.png
 $(FLOW_DIR)/7_placed.png: $(FLOW_DIR)/7_placed.odb flow/picture.tcl
@@ -125,7 +135,8 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
-# floorplan check, equivalence of the placed netlist, and the early sign-off of the placed DEF.
+# floorplan check, equivalence of the placed netlist, the early sign-off of the placed DEF, and
+# the function checks of release 1.2's sources.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -138,6 +149,8 @@ ci:
 	run layout $(MAKE) ci-layout; \
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
+	run eco_tree $(MAKE) eco-tree; \
+	run eco_function signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
@@ -170,7 +183,7 @@ check-scan: $(CELL_MODELS)
 check-x: $(CELL_MODELS)
 	@test -f "$(CHECK_NETLIST)" || { echo "check-x FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
 	@status=0; \
-	$(PYTHON) scripts/reset_x_check --rtl --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
+	$(PYTHON) scripts/reset_x_check --rtl --design $(DESIGN_JSON) --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
 	$(PYTHON) scripts/reset_x_check --netlist $(CHECK_NETLIST) --models $(GATE_MODELS) \
 	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/netlist || status=1; \
 	exit $$status
@@ -218,7 +231,7 @@ check-clocks:
 .PHONY: check-views
 check-views: views
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --def $(FLOW_DIR)/final.def \
+	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --def $(VIEW_SOURCE)/final.def \
 	  --config $(SIGNOFF_CONFIG) --platform $(PLATFORM_DIR) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
 	  > $(CHECKS_DIR)/views.log 2>&1; status=$$?; grep -h '^check_views' $(CHECKS_DIR)/views.log; exit $$status
 
@@ -267,9 +280,10 @@ workload-sustained workload-largest:
 	if [ $$status -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "$@ PASS"; \
 	else grep -h '^ERROR' $$log | head -5; echo "$@ FAIL ($$log)"; exit 1; fi
 
-$(LONG_DIR)/%.hex: model/generate_cases.py model/primula_cde_model.py
+MODEL_DIR ?= model
+$(LONG_DIR)/%.hex: $(MODEL_DIR)/generate_cases.py $(MODEL_DIR)/primula_cde_model.py
 	@mkdir -p $(@D)
-	@$(PYTHON) model/generate_cases.py --out $(@D) $(LONG_CASE_FLAGS) $(notdir $*) > $(@D)/model.log 2>&1 || \
+	@$(PYTHON) $(MODEL_DIR)/generate_cases.py --out $(@D) $(LONG_CASE_FLAGS) $(notdir $*) > $(@D)/model.log 2>&1 || \
 	  { tail -5 $(@D)/model.log; rm -f $@; exit 1; }
 	@cat $(@D)/model.log
 
@@ -315,3 +329,93 @@ worst-paths:
 	    $(PNR) scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
 	  grep -h '^worst_paths \(PASS\|FAIL\)' $$log || { tail -12 $$log; status=1; }; \
 	done; exit $$status
+
+# RELEASE 1.2: THE SATURATION ECO
+# The 1.1 database stays as make builds it above. The RTL, model and testbench of 1.2 are the
+# committed files with eco/release_1_2.patch applied to a copy, and the ECO is a scripted
+# stage on the 1.1 database that joins spare cells and routes only the nets it touched.
+ECO_DIR ?= build/eco
+ECO_TREE = $(ECO_DIR)/tree
+ECO_PATCH = eco/release_1_2.patch
+ECO_DESIGN = $(ECO_TREE)/design.json
+ECO_START_DB = $(FLOW_DIR)/13_final.odb
+ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB)
+ECO_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py model/*.sv tests/cases/*)
+
+.PHONY: eco-tree eco-synth eco eco-nets
+eco-tree: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) eco/tree_design.py
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@cp -r rtl tb model tests design.json $(ECO_TREE)/
+	@patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
+	@$(PYTHON) eco/tree_design.py --design $(ECO_TREE)/design.json --tree $(ECO_TREE) --out $@.new && mv $@.new $@
+	@echo "eco-tree: $(ECO_TREE) holds the 1.2 sources"
+
+# Synthesis of the 1.2 RTL, the netlist that equivalence compares the ECO layout with. The tree
+# is copied anew each time, so its synthesis follows the content of its sources.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+$(ECO_DIR)/synth.hash: $(ECO_DESIGN) FORCE
+	@cd $(ECO_TREE) && sha256sum design.json rtl/*.sv > $(CURDIR)/$@.new
+	@sha256sum $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DIR)/synth.hash
+	@rm -f $@
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(ECO_DESIGN)) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# The nets of the 1.1 netlist that the patch joins, found by function; the stage reads the
+# committed copy, and this target writes a fresh one to compare with it.
+eco-nets: $(FLOW_DIR)/final.v
+	@$(PYTHON) eco/find_nets.py --netlist $< $(addprefix --liberty ,$(SLOW_LIBERTY)) --out $(ECO_DIR)/saturation_nets.tcl
+	@cmp -s $(ECO_DIR)/saturation_nets.tcl eco/saturation_nets.tcl && echo "eco-nets: eco/saturation_nets.tcl is current" || \
+	  { echo "eco-nets: eco/saturation_nets.tcl differs from $(ECO_DIR)/saturation_nets.tcl"; exit 1; }
+
+# STAGES
+# Each stage runs again when the content of its inputs changes, as the flow's stages do.
+ECO_COMMON = flow/common.tcl flow/settings.tcl eco/settings.tcl
+define eco_rule
+$(ECO_DIR)/$(1).hash: $(2) FORCE
+	@mkdir -p $(ECO_DIR)/logs
+	@sha256sum $(2) $(ECO_COMMON) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_DIR)/$(3): $(ECO_DIR)/$(1).hash
+	@echo "eco $(1): $(ECO_DIR)/logs/$(1).log"
+	@$(4) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_rule,patch,$(ECO_START_DB) eco/saturation.tcl eco/saturation_nets.tcl,patched.def,$(ECO_ENV) $(PNR) eco/saturation.tcl))
+$(eval $(call eco_rule,route,$(ECO_DIR)/patched.def eco/route_patch.tcl,scratch.def,$(ECO_ENV) $(PNR) eco/route_patch.tcl))
+$(eval $(call eco_rule,splice,$(ECO_DIR)/scratch.def eco/splice_def.py,final.def,$(PYTHON) eco/splice_def.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/scratch.def --touched $(ECO_DIR)/touched_nets.txt --branches $(ECO_DIR)/branches.txt --markers $(ECO_DIR)/route_patch_drc.rpt --out $(ECO_DIR)/final.def))
+$(eval $(call eco_rule,finish,$(ECO_DIR)/final.def eco/finish.tcl,13_final.odb,$(ECO_ENV) $(PNR) eco/finish.tcl))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/13_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/final.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+eco: $(ECO_DIR)/final.gds
+
+eco-views: eco
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR)
+
+# SIGN-OFF OF THE ECO
+# The same locked limits, with the frozen 1.1 layout and the ECO's own goals. The project's
+# checks run on the ECO layout and the 1.2 sources through these settings.
+ECO_SIGNOFF_CONFIG = signoff/primula_cde_eco.toml
+ECO_SIGNOFF_DIR = build/signoff/primula_cde_eco
+ECO_CHECK_VARS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DB=$(ECO_DIR)/13_final.odb SCAN_REFERENCE_DB=$(ECO_DIR)/13_final.odb \
+                 FLOORPLAN_DB=$(ECO_DIR)/13_final.odb \
+                 VT_INPUT=$(ECO_DIR)/13_final.odb SPARE_DB=$(ECO_DIR)/13_final.odb CLOCK_DB=$(ECO_DIR)/13_final.odb \
+                 CLOCK_SPEF=$(ECO_DIR)/final.spef TIMING_DB=$(ECO_DIR)/13_final.odb TIMING_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+                 CHECKS_DIR=build/checks/eco SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+                 VIEW_SOURCE=$(ECO_DIR) DESIGN_JSON=$(abspath $(ECO_DESIGN)) MODEL_DIR=$(ECO_TREE)/model LONG_DIR=build/long/eco
+
+.PHONY: signoff-eco
+signoff-eco: eco-views eco-synth
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || status=1; done; \
+	exit $$status
+
