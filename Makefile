@@ -356,7 +356,7 @@ $(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) eco/tree_design.py
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 $(ECO_DIR)/synth.hash: $(ECO_DESIGN) FORCE
-	@cd $(ECO_TREE) && sha256sum design.json rtl/*.sv > $(CURDIR)/$@.new
+	@cd $(ECO_TREE) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
 	@sha256sum $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -386,7 +386,7 @@ $(ECO_DIR)/$(3): $(ECO_DIR)/$(1).hash
 endef
 
 $(eval $(call eco_rule,patch,$(ECO_START_DB) eco/saturation.tcl eco/saturation_nets.tcl,patched.def,$(ECO_ENV) $(PNR) eco/saturation.tcl))
-$(eval $(call eco_rule,route,$(ECO_DIR)/patched.def eco/route_patch.tcl,scratch.def,$(ECO_ENV) $(PNR) eco/route_patch.tcl))
+$(eval $(call eco_rule,route,$(ECO_DIR)/patched.def eco/route_patch.tcl runs/drc_windows_1_1.csv,scratch.def,$(ECO_ENV) $(PNR) eco/route_patch.tcl))
 $(eval $(call eco_rule,splice,$(ECO_DIR)/scratch.def eco/splice_def.py,final.def,$(PYTHON) eco/splice_def.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/scratch.def --touched $(ECO_DIR)/touched_nets.txt --branches $(ECO_DIR)/branches.txt --markers $(ECO_DIR)/route_patch_drc.rpt --out $(ECO_DIR)/final.def))
 $(eval $(call eco_rule,finish,$(ECO_DIR)/final.def eco/finish.tcl,13_final.odb,$(ECO_ENV) $(PNR) eco/finish.tcl))
 

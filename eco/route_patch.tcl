@@ -89,6 +89,54 @@ dict for {name entry} $touched {
 close $branches
 puts "route_patch: $count branches of extended nets to route"
 
+# WINDOWS THAT NO DRC DRAW REACHED
+# The sign-off DRC judges a draw of windows of about 10 um, and on release 1.1 no draw reached
+# some of them (those with no draw in eco_drc_map). The patch is kept out of each such window
+# by obstructions on its layers, unless a pin of a net to route lies in it.
+set die [$block getDieArea]
+set columns [expr {int(ceil([microns [$die dx]] / 10.0))}]
+set rows [expr {int(ceil([microns [$die dy]] / 10.0))}]
+set step_x [expr {double([$die dx]) / $columns}]
+set step_y [expr {double([$die dy]) / $rows}]
+set pinned [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    dict set pinned [list [expr {int([$box xMin] / $step_x)}] [expr {int([$box yMin] / $step_y)}]] 1
+  }
+}
+set map [open $eco_drc_map]
+set blocked 0
+foreach line [split [read $map] "\n"] {
+  set fields [split $line ,]
+  if {[llength $fields] < 5 || ![string is integer -strict [lindex $fields 0]] || [string trim [lindex $fields 4]] ne ""} {
+    continue
+  }
+  lassign $fields column row
+  if {[dict exists $pinned [list $column $row]]} {
+    continue
+  }
+  set inside 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getName] eq $eco_layer_min} {
+      set inside 1
+    }
+    if {$inside && [$layer getType] eq "ROUTING"} {
+      odb::dbObstruction_create $block $layer [expr {round($column * $step_x)}] [expr {round($row * $step_y)}] \
+        [expr {round(($column + 1) * $step_x)}] [expr {round(($row + 1) * $step_y)}]
+    }
+    if {[$layer getName] eq $eco_layer_max} {
+      set inside 0
+    }
+  }
+  incr blocked
+}
+close $map
+puts "route_patch: $blocked windows that no 1.1 DRC draw reached are closed to the patch"
+
 # ROUTING
 # The patch keeps to the layers planned for it, so that every other layer stays as 1.1 drew it.
 set_routing_layers -signal $eco_layer_min-$eco_layer_max

@@ -119,17 +119,23 @@ def main():
         else:
             entries[name] = routed_entries[name]
 
-    # Router markers: only those within one extended net and its branches may stand, since the
-    # router took the two for different nets
+    # Router markers. One that touches a net routed here fails, unless it lies within one extended
+    # net and its branches, which the router took for different nets. One between held wires and
+    # obstructions alone is no change of the patch, and is only counted.
     family = {}
     for name, names in branches.items():
         for member in [name] + names:
             family[member] = name
+    routed = {name for name, kind in touched.items() if kind != "extended"} | set(parent for parent in family if parent not in branches)
+    held = 0
     text = open(args.markers).read()
     for marker in re.finditer(r"violation type: (\S+(?: \S+)?)\s+srcs: ([^\n]*)\s+bbox = ([^\n]*)", text):
-        sources = [source.split(":", 1)[1] for source in marker.group(2).split() if source.startswith("net:")]
+        sources = [source.split(":", 1)[1] if source.startswith("net:") else source for source in marker.group(2).split()]
+        if not any(source in routed for source in sources):
+            held += 1
+            continue
         owners = {family.get(source) for source in sources}
-        if len(sources) != len(marker.group(2).split()) or None in owners or len(owners) != 1:
+        if None in owners or len(owners) != 1:
             failures.append(f"router marker {marker.group(1)} of {marker.group(2).strip()} at {marker.group(3).strip()}")
 
     if failures:
@@ -144,7 +150,7 @@ def main():
     output = patched[:start + 1] + body + patched[end:]
     with open(args.out, "w") as handle:
         handle.write("\n".join(output))
-    print(f"splice_def PASS: {len(touched)} routes from {args.routed} in {args.out}")
+    print(f"splice_def PASS: {len(touched)} routes from {args.routed} in {args.out}; {held} router markers between held wires and obstructions alone")
 
 
 if __name__ == "__main__":

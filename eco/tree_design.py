@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Point the patched design.json of the ECO tree at the tree's own sources.
 
-The RTL, bench, case and model paths move under the tree; the documents, the flow and the
-constraints are the project's own and stay where they are.
+The RTL, bench, case and model paths move under the tree, and each bench run is pointed at
+the tree's cases; the documents, the flow and the constraints are the project's own and stay
+where they are.
 """
 import argparse
 import json
@@ -25,6 +26,10 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
     design["model"] = moved(design["model"])
+
+    # The bench reads its cases from tests/cases unless told otherwise, so each run names the tree's
+    cases = moved("tests/cases")
+    design["bench"]["plusargs"] = [f"{entry} +cases={cases}" for entry in design["bench"]["plusargs"]]
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
