@@ -360,9 +360,12 @@ $(ECO_DIR)/synth.hash: $(ECO_DESIGN) FORCE
 	@sha256sum $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The inner make names the same file as its synthesis output, and takes that rule, not this one.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DIR)/synth.hash
 	@rm -f $@
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(ECO_DESIGN)) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
 
 # The nets of the 1.1 netlist that the patch joins, found by function; the stage reads the
 # committed copy, and this target writes a fresh one to compare with it.
