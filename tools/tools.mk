@@ -44,11 +44,19 @@ SYNTH_WORDS = files="$(RTL_FILES)" top=$(TOP) params="NUM_LANES=$(NUM_LANES)" sd
               slvt_max=$(SYNTH_SLVT_MAX) derate_late=$(SYNTH_DERATE_LATE) clock_gating=$(SYNTH_CLOCK_GATING) stages=$(SYNTH_STAGES)
 SYNTH = $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json $(CDE_ROOT)/tools/synth.tcl $(SYNTH_WORDS) out=$(SYNTH_DIR)
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(CDE_ROOT)/constraints/*.sdc) $(CDE_ROOT)/tools/synth.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(CDE_ROOT)/constraints/*.sdc) $(CDE_ROOT)/tools/synth.tcl $(CDE_ROOT)/tools/tools.mk
 
-.PHONY: synth synth-lanes
+# Synthesis runs again when the content of its inputs or its settings changes, never for dates
+# alone: the stamp holds a hash of both and is rewritten only when that hash differs.
+.PHONY: synth synth-lanes FORCE
+FORCE:
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(SYNTH_DIR)/synth.hash: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_WORDS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/synth.run.json
 	sha256sum $(RTL_FILES) $(SYNTH_SDC) > $(SYNTH_DIR)/sources.sha256
