@@ -97,7 +97,7 @@ signoff: gds views eco-views eco-synth
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	for check in $(ECO_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || status=1; done; \
+	for check in $(ECO_CHECKS); do $(ECO_CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
@@ -344,28 +344,18 @@ ECO_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py model/*.sv 
 
 .PHONY: eco-tree eco-synth eco eco-nets
 eco-tree: $(ECO_DESIGN)
-$(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) eco/tree_design.py
+$(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) eco/tree_design.py FORCE
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@cp -r rtl tb model tests design.json $(ECO_TREE)/
 	@patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
 	@$(PYTHON) eco/tree_design.py --design $(ECO_TREE)/design.json --tree $(ECO_TREE) --out $@.new && mv $@.new $@
 	@echo "eco-tree: $(ECO_TREE) holds the 1.2 sources"
 
-# Synthesis of the 1.2 RTL, the netlist that equivalence compares the ECO layout with. The tree
-# is copied anew each time, so its synthesis follows the content of its sources.
+# Synthesis of the 1.2 RTL, the netlist that equivalence compares the ECO layout with. Like the
+# 1.1 synthesis, it runs again when the content of its sources changes.
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(ECO_DIR)/synth.hash: $(ECO_DESIGN) FORCE
-	@cd $(ECO_TREE) && sha256sum rtl/*.sv > $(CURDIR)/$@.new
-	@sha256sum $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# The inner make names the same file as its synthesis output, and takes that rule, not this one.
-ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DIR)/synth.hash
-	@rm -f $@
+eco-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(ECO_DESIGN)) SYNTH_DIR=$(ECO_SYNTH_DIR)
-endif
 
 # The nets of the 1.1 netlist that the patch joins, found by function; the stage reads the
 # committed copy, and this target writes a fresh one to compare with it.
@@ -414,11 +404,14 @@ ECO_CHECK_VARS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DB=$(ECO_DIR)/13_final.o
                  CLOCK_SPEF=$(ECO_DIR)/final.spef TIMING_DB=$(ECO_DIR)/13_final.odb TIMING_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
                  CHECKS_DIR=build/checks/eco SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
                  VIEW_SOURCE=$(ECO_DIR) DESIGN_JSON=$(abspath $(ECO_DESIGN)) MODEL_DIR=$(ECO_TREE)/model LONG_DIR=build/long/eco
+# With the 1.2 design description, the 1.1 synthesis would take the 1.2 RTL as its sources and
+# remake the base layout from it; the checks only read what is built, so nothing is remade for them.
+ECO_CHECK_MAKE = $(MAKE) $(ECO_CHECK_VARS) -o $(SYNTH_NETLIST) -o $(ECO_DESIGN) -o $(ECO_DIR)/13_final.odb
 
 .PHONY: signoff-eco
 signoff-eco: eco-views eco-synth
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	for check in $(ECO_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VARS) || status=1; done; \
+	for check in $(ECO_CHECKS); do $(ECO_CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -78,6 +78,7 @@ foreach {cell count} $spare_group_cells {
 set kinds [dict create]
 set used_kinds [dict create]
 set used_total 0
+set used_lines {}
 set whole 0
 set areas [dict create]
 set centres {}
@@ -135,6 +136,7 @@ dict for {group members} $groups {
     if {$function ne "NULL"} {
       incr used
       dict incr used_kinds [regsub {_ASAP7_75t_.*$} [$master getName] {}]
+      lappend used_lines [format "%s %s %s %s" $group [$inst getName] [regsub {_ASAP7_75t_.*$} [$master getName] {}] [$function getValue]]
       if {[$inst isDoNotTouch]} {
         lappend failures "[$inst getName] serves [$function getValue] but is still dont_touch"
       }
@@ -222,6 +224,10 @@ foreach cell [lsort [dict keys $kinds]] {
 puts $report [format "total %d %.2f" $total $total_area]
 set control [llength [lsearch -all -regexp $lines {^\S+ control }]]
 puts $report "# groups: [dict size $groups], $control of them placed for the control units, $whole whole; $used_total spares used"
+puts $report "# used: group instance kind function"
+foreach line $used_lines {
+  puts $report "used $line"
+}
 foreach class {control datapath top} {
   lassign [dict get $reach $class] worst name
   puts $report [format "# reach %s: %.1f um at most (%s)" $class $worst $name]
