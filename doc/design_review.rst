@@ -260,3 +260,114 @@ layout.
      - The ECO repairs hold up to the 5 ps margin: +11.4 ps at sign-off,
        +11.5 ps in scan capture.
      - sign-off ``slack`` and ``make check-capture``
+
+Release 1.2: saturation flags by a metal-only change
+----------------------------------------------------
+
+Release 1.2 adds ``STATUS.SATURATED`` and ID version 2 to the 1.1 layout
+with spare cells and new wiring only (``runs/release_1_2.rst``). These are
+the cases that the change had to meet, each with the test or run that
+covers it on the patched sources or the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - A ``SHIFT`` too small for the accumulated matrices clips their
+       components in the fit's shift-and-saturate step, and flattens the
+       determinant and trace from which firmware derives dispersion and
+       DGD, with no sign at the ports.
+     - high
+     - ``STATUS`` bit ``8 + l`` is set when a component of lane ``l`` is
+       clipped in a run (specification, section Saturation flags); the ID
+       version reads 2.
+     - bench run ``test=saturation``; every case record carries the final
+       flags, which the bench compares in every run, the two long workload
+       runs included
+   * - E-2
+     - A flag off by one count at a bound: set at ``A >>> sh`` equal to
+       131,071 or -131,072, or clear at 131,072 or -131,073.
+     - high
+     - The flag takes the clip conditions of the saturate stage itself,
+       found by function in the 1.1 netlist, not a new comparison.
+     - ``test=saturation``: one component of one window index of one lane
+       at each of the four values, at ``SHIFT`` 1 to 3, in every lane, and
+       a session with no component clipped
+   * - E-3
+     - A flag set at a hold edge, when freeze stops the fit with a clipped
+       word in the saturate register, would set it twice or from a stale
+       word.
+     - medium
+     - The flag's set path is gated by the fit's own advance enable, which
+       is low at a hold edge.
+     - ``test=saturation``: freeze toggled through the fit phase, final
+       flags equal to those of the same run without freeze
+   * - E-4
+     - A core reset during the fit, or a start while a flag is set, or a
+       refused start, leaving a flag of another run.
+     - medium
+     - The flags take the design's synchronous core reset; the accepted
+       start's clear of the register file clears them, and a refused start
+       does not reach that clear.
+     - ``test=saturation``: reset in the fit, flags set and kept by a
+       refused start and cleared by the next accepted one, start while busy
+   * - E-5
+     - The router, on a routed database, moves neighbours and clock trunks
+       whatever their wire type, which would change nets that 1.1 drew.
+     - high
+     - The patch is routed in a scratch session from the DEF in which every
+       other net, the clock nets included, is special wiring, and only the
+       touched nets' wiring is spliced into the patched DEF.
+     - sign-off ``frozen`` and ``goals`` (cells added, removed, resized and
+       moved 0; nets rerouted within the touched-net count)
+   * - E-6
+     - New wiring on a layer that the patch was not planned to use, or a
+       change of the base layers, pins, outline or clock tree.
+     - high
+     - The router keeps to M2 to M5 (M1 only in the enclosures of V1 on
+       cell pins); V5 and above and the M8 and M9 grid are left out.
+     - sign-off ``frozen`` with ``layers`` holding V5 to Pad against the 1.1
+       DEF
+   * - E-7
+     - A new flop outside the scan chains, or a chain whose length or
+       polarity a test program no longer matches.
+     - high
+     - Each flag flop joins a chain of 654 flops through a scan multiplexer
+       of spare gates folded into its set path; those chains become 655.
+       The chain scripts and the floorplan check follow that multiplexer.
+     - ``make check-scan`` (every chain shifted through the routed
+       netlist), ``make check-floorplan`` on the ECO database, sign-off
+       ``structure``
+   * - E-8
+     - New wiring in a window that no DRC draw reaches stays unjudged.
+     - medium
+     - The patch is kept by obstructions out of the windows that no 1.1
+       draw reached, unless a touched pin lies there; seeded draws are
+       chosen to take every window that new or removed wiring crosses.
+     - the seeded DRC draws of ``runs/release_1_2.rst``, section DRC
+       windows, and sign-off ``drc`` and ``lvs``
+   * - E-9
+     - New hold paths at FF: a flag into its own hold multiplexer and into
+       the next flop of its chain, and into the read register.
+     - medium
+     - The read and chain outputs of each flag go through a buffer of their
+       own, and no hold repair was needed.
+     - sign-off ``slack`` at FF in func and shift; the new paths' figures
+       in ``runs/release_1_2.rst``
+   * - E-10
+     - The project's checks of the ECO layout, run with the 1.2 design
+       description, remade the 1.1 synthesis from the 1.2 RTL and the 1.1
+       layout from that netlist, so that the base was no longer 1.1.
+     - high
+     - The checks of the ECO layout take the synthesized netlist, the 1.2
+       sources and the ECO database as built, and the 1.1 synthesis runs
+       again on the content of its inputs, not their dates.
+     - the clean-checkout ``make signoff`` of ``runs/release_1_2.rst``,
+       after which the 1.1 database was the one that the base sign-off had
+       judged

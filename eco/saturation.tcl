@@ -410,8 +410,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 puts "Chain lengths: $lengths"
 
 # The link net loses that flop's SI, so it is routed again and must lie on the patch's layers.
-# A flop on another leaf counts as eco_leaf_penalty um farther, since the clock skew between
-# leaves eats into the hold margin of the short link from the flag to that flop.
+# Both wires of the link count: from the flop ahead of it, whose weak scan output then drives
+# the link to the flag, and from the flag to the flop. A flop on another leaf counts as
+# eco_leaf_penalty um farther, since the clock skew between leaves eats into the hold margin
+# of the short link from the flag to that flop.
 set links [dict create]
 for {set lane 0} {$lane < 3} {incr lane} {
   set flop [dict get $chosen flag_$lane]
@@ -422,10 +424,11 @@ for {set lane 0} {$lane < 3} {incr lane} {
       continue
     }
     set inst [$block findInst $name]
-    if {![within_patch_layers [[$inst findITerm SI] getNet]]} {
+    set link [[$inst findITerm SI] getNet]
+    if {![within_patch_layers $link] || [net_driver $link] eq "NULL"} {
       continue
     }
-    set gap [distance [centre $inst] [centre $flop]]
+    set gap [expr {[distance [centre $inst] [centre $flop]] + [distance [centre [net_driver $link]] [centre $flop]]}]
     if {[[$inst findITerm CLK] getNet] ne $leaf} {
       incr gap [dbu $eco_leaf_penalty]
     }
@@ -438,8 +441,10 @@ for {set lane 0} {$lane < 3} {incr lane} {
   set free_chains [lsearch -all -inline -not -exact $free_chains $chain]
   dict set links $lane [list $chain $next_flop [[$next_flop findITerm SI] getNet]]
   set same [expr {[[$next_flop findITerm CLK] getNet] eq $leaf ? "its own leaf" : "leaf [[[$next_flop findITerm CLK] getNet] getName]"}]
-  puts [format "Flag %d joins chain %d ahead of %s, %.1f um away on %s" $lane $chain [$next_flop getName] \
-    [microns [distance [centre $next_flop] [centre $flop]]] $same]
+  set link [[$next_flop findITerm SI] getNet]
+  puts [format "Flag %d joins chain %d after %s, %.1f um away, and ahead of %s, %.1f um away on %s" $lane $chain \
+    [[net_driver $link] getName] [microns [distance [centre [net_driver $link]] [centre $flop]]] \
+    [$next_flop getName] [microns [distance [centre $next_flop] [centre $flop]]] $same]
 }
 
 # CONNECTIONS
