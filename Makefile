@@ -382,13 +382,14 @@ $(eval $(call eco_rule,patch,$(ECO_START_DB) eco/saturation.tcl eco/saturation_n
 $(eval $(call eco_rule,route,$(ECO_DIR)/patched.def eco/route_patch.tcl runs/drc_windows_1_1.csv,scratch.def,$(ECO_ENV) $(PNR) eco/route_patch.tcl))
 $(eval $(call eco_rule,splice,$(ECO_DIR)/scratch.def eco/splice_def.py,final.def,$(PYTHON) eco/splice_def.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/scratch.def --touched $(ECO_DIR)/touched_nets.txt --branches $(ECO_DIR)/branches.txt --markers $(ECO_DIR)/route_patch_drc.rpt --out $(ECO_DIR)/final.def))
 $(eval $(call eco_rule,finish,$(ECO_DIR)/final.def eco/finish.tcl,13_final.odb,$(ECO_ENV) $(PNR) eco/finish.tcl))
+$(eval $(call eco_rule,timing,$(ECO_DIR)/13_final.odb eco/finish_timing.tcl $(wildcard constraints/*.sdc),final_views.sdc,$(ECO_ENV) $(PNR) eco/finish_timing.tcl))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/13_final.odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/final.def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
-eco: $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final_views.sdc
 
 eco-views: eco
 	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR)

@@ -22,25 +22,4 @@ source $build_dir/attributes.tcl
 save_stage 13_final
 write_verilog -remove_cells [concat $decap_cells $filler_cells] $build_dir/final.v
 
-# PARASITICS AND CONSTRAINTS
-foreach file [liberty_files SS] {
-  read_liberty $file
-}
-set ::clock_tree_built 1
-read_constraints
-set_wire_values
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-write_sdc $build_dir/final.sdc
-set source [open $build_dir/final.sdc]
-set lines [split [read $source] "\n"]
-close $source
-set copy [open $build_dir/final_views.sdc w]
-foreach line $lines {
-  if {![string match set_driving_cell* $line]} {
-    puts $copy $line
-  }
-}
-close $copy
-report_checks -path_delay max -group_path_count 3 > $report_dir/13_final.timing.rpt
-puts "finish: [sta::format_time [sta::worst_slack_cmd max] 1] ps of setup slack at SS on the finish step's own extraction"
+# The parasitics and constraints follow in a session of their own (eco/finish_timing.tcl).

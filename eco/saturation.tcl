@@ -294,6 +294,9 @@ set flag_groups {}
 # A flop's set path is its critical one, so the flops go as near the clip logic's last gates
 # as free groups allow.
 foreach {name kind} $order {
+  if {[string match scan_in_* $name]} {
+    continue
+  }
   set target [home_of $name]
   if {[string match DFF* $kind]} {
     set target [mean [list [centre [dict get $chosen clip_low]] [centre [dict get $chosen clip_high]]]]
@@ -445,6 +448,30 @@ for {set lane 0} {$lane < 3} {incr lane} {
   puts [format "Flag %d joins chain %d after %s, %.1f um away, and ahead of %s, %.1f um away on %s" $lane $chain \
     [[net_driver $link] getName] [microns [distance [centre [net_driver $link]] [centre $flop]]] \
     [$next_flop getName] [microns [distance [centre $next_flop] [centre $flop]]] $same]
+}
+
+# The scan input inverter of each flag stands by the flop ahead of it in the chain: the 1.1 net
+# there gains only a short wire and one inverter input, which leaves the functional loads of
+# that net as they were, and the inverter drives the link to the flag.
+for {set lane 0} {$lane < 3} {incr lane} {
+  set target [centre [net_driver [lindex [dict get $links $lane] 2]]]
+  set best {}
+  foreach inst [dict get $spares INVx2] {
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    set gap [distance [centre $inst] $target]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap $inst]
+    }
+  }
+  if {$best eq {}} {
+    fail "no free spare INVx2 for scan_in_$lane"
+  }
+  lassign $best gap inst
+  dict set used [$inst getName] scan_in_$lane
+  dict set chosen scan_in_$lane $inst
+  puts [format "Scan input of flag %d: %s, %.1f um from the flop ahead" $lane [$inst getName] [microns $gap]]
 }
 
 # CONNECTIONS

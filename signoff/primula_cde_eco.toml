@@ -38,7 +38,7 @@ max = 0
 # The nets that the patch touched (build/eco/touched_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 99
+max = 101
 
 [[macro]]
 name = "fakeram7_64x256"
