@@ -14,3 +14,18 @@ primula_cde,setup_slack_ns,0.044133
 primula_cde,synth_cells,49612
 primula_cde,timed_endpoints,44476
 primula_cde,wire_length_um,522484
+primula_cde-eco,bench_frame_interval_cycles,256
+primula_cde-eco,cell_area_um2,8925.03
+primula_cde-eco,core_area_um2,38667.5
+primula_cde-eco,die_area_um2,40492.9
+primula_cde-eco,die_aspect_ratio,2
+primula_cde-eco,excepted_endpoints,166
+primula_cde-eco,exceptions,18
+primula_cde-eco,hold_slack_ns,0.011443
+primula_cde-eco,max_delays_ns,1
+primula_cde-eco,period_ns,1
+primula_cde-eco,power_mw,55.5962
+primula_cde-eco,setup_slack_ns,0.03082
+primula_cde-eco,synth_cells,49794
+primula_cde-eco,timed_endpoints,44482
+primula_cde-eco,wire_length_um,524604
