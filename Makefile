@@ -394,6 +394,20 @@ eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final_views.sdc
 eco-views: eco
 	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR)
 
+# For the records only: the slack at the nets that the patch joins, on 1.1 and on 1.2, each on its
+# own sign-off run's parasitics, one corner a session (setup at SS, hold at FF).
+JOINED_DIR ?= $(CHECKS_DIR)/joined
+.PHONY: eco-joined-slack
+eco-joined-slack: PNR_THREADS = $(CHECK_THREADS)
+eco-joined-slack:
+	@mkdir -p $(JOINED_DIR)
+	@status=0; for run in 1_1,$(FLOW_DIR)/13_final.odb,$(SIGNOFF_DIR) 1_2,$(ECO_DIR)/13_final.odb,$(ECO_SIGNOFF_DIR); do \
+	  set -- $$(echo $$run | tr , ' '); for corner in SS FF; do log=$(JOINED_DIR)/joined_$${1}_$$corner.log; \
+	  FLOW_BUILD=$(JOINED_DIR) FLOW_SDC=constraints/func.sdc JOINED_DB=$$2 JOINED_SPEF=$$3/parasitics/$$corner.spef \
+	    JOINED_CORNER=$$corner JOINED_TABLE=$(JOINED_DIR)/joined_$${1}_$$corner.tsv $(PNR) eco/joined_slack.tcl > $$log 2>&1 || status=1; \
+	  grep -h '^joined_slack' $$log || { tail -5 $$log; status=1; }; \
+	done; done; exit $$status
+
 # SIGN-OFF OF THE ECO
 # The same locked limits, with the frozen 1.1 layout and the ECO's own goals. The project's
 # checks run on the ECO layout and the 1.2 sources through these settings.

@@ -2,7 +2,8 @@
 # before the patch and again on the ECO layout. One corner a session, on the sign-off
 # command's extracted parasitics: setup at SS, hold at FF. Each row is a role of
 # eco/saturation_nets.tcl, the net the patch takes for it (the first entry of the polarity it
-# asks for), and the worst slack of the paths through that net's driver pin.
+# asks for, true for every role here), and the worst slack of the paths through that net's
+# driver pin, on the project's own timer, which is not the sign-off command's.
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] saturation_nets.tcl]
 
@@ -37,7 +38,17 @@ foreach role $roles {
   if {![dict exists $eco_nets $role] || [llength [dict get $eco_nets $role]] == 0} {
     stop "role $role has no net in eco/saturation_nets.tcl"
   }
-  lassign [lindex [dict get $eco_nets $role] 0] net_name polarity driver
+  # Every role here is joined in its true polarity (eco/saturation.tcl)
+  set net_name ""
+  foreach entry [dict get $eco_nets $role] {
+    lassign $entry name polarity driver
+    if {$polarity eq "true" && $net_name eq ""} {
+      set net_name $name
+    }
+  }
+  if {$net_name eq ""} {
+    stop "role $role has no net of true polarity in eco/saturation_nets.tcl"
+  }
   set net [get_nets -quiet $net_name]
   if {$net eq ""} {
     stop "net $net_name of role $role is not in the database"
