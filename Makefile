@@ -391,6 +391,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/13_final.odb flow/gds_merge.py
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final_views.sdc
 
+# The routed 1.2 layout with its wires, as doc/layout.png shows it.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.png
+$(ECO_DIR)/final.png: $(ECO_DIR)/13_final.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/logs/routed_picture.log 2>&1
+
 eco-views: eco
 	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR)
 

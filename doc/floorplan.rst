@@ -359,6 +359,20 @@ and ``spare_g20_dffhqnx1_1/CLK does not reach core_clk through the tree's
 buffers``, and exited with 1. ``decap_regions`` failed on the 1.0 layout,
 which has no decap cell.
 
+Release 1.2 took 55 spares for the saturation flags (``runs/release_1_2.rst``).
+A spare that a change takes carries the property ``eco_function``, the
+name of what it does, and the check holds it to its new role instead: it
+must no longer be ``dont_touch``, and none of its inputs may stay on the
+tie net. The report lists the spares used and left in each group, and
+each spare used with its group, kind and function; every group that the
+change did not use is still held whole by the rules above. On the 1.2
+layout, 55 spares in 13 groups are used and 33 groups are whole. On a copy
+of the 1.2 layout in which a used NOR2 was marked ``dont_touch`` again
+and an input of an unused group's NAND2 was moved from its tie to that
+NOR2's output, it printed ``check_spares FAIL: spare_g15_nor2x1_0 serves
+clip_high_a but is still dont_touch`` and ``spare_g30_nand2x1_0/A is not
+on the tie net``, and exited with 1.
+
 Checks
 ------
 

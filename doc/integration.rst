@@ -8,9 +8,12 @@ other, and it contains eight fakeram7_64x256 SRAMs. The dual-channel DSP
 places two instances, one for each receive channel. The ports and their
 behaviour are given in :doc:`interface`.
 
-Unless a table names another source, the figures below come from the
-layout of commit ``60f2ccb``, release 1.1 in the run records
-(``runs/release_1_1.rst``), and from the sign-off run on that layout.
+Release 1.2 is the layout of release 1.1 with per-lane saturation flags
+and ID version 2 added by a metal-only change (section Release 1.2 below,
+``runs/release_1_2.rst``). Unless a table names another source, the
+figures below come from the layout of commit ``60f2ccb``, release 1.1 in
+the run records (``runs/release_1_1.rst``), and from the sign-off run on
+that layout; section Release 1.2 gives those that the change moved.
 
 Views
 -----
@@ -69,6 +72,46 @@ layout flow stops it there. The extra paths meet timing at both corners.
 
 The SPEF is the extraction of the routed block by the layout flow. The
 extraction rules have one corner, and the same file serves SS and FF.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every base layer of 1.1: the cells, their places, the
+pins, the outline, the clock tree and the layers from V5 up are those of
+1.1. Of the 644 spare cells, 55 now carry the saturation flags and the ID
+version, and 101 nets were routed again on M2 to M5 with vias V1 to V4
+(``runs/release_1_2.rst``). ``make eco eco-views`` builds the 1.2 layout
+in ``build/eco`` and its views in ``build/eco/views``, with the same
+files and names as the 1.1 views above.
+
+The DSP top takes anew:
+
+- the GDS: the same base layers, new wiring on M2 to M5 and V1 to V4;
+- the netlist: the 55 spares are joined to the design, the other 589 stay
+  tied, and the three flag flops stand in scan chains 11, 12 and 14;
+- both Liberty files: the arcs at the ports are those of 1.1 to within
+  0.1 ps (``make check-views`` prints them for both releases), since no
+  path from or to a port changed;
+- the SPEF, with the 55 new nets and the rerouted ones;
+- the SDC: the same constraints; it names another ``core_clk`` register
+  as the reference of the port budgets, the one nearest the mean arrival
+  on the 1.2 tree, which the three flag flops moved by less than 0.1 ps.
+
+The LEF abstract has the same outline, pins, pin shapes, supply straps
+and obstructions as that of 1.1; only the order of its entries differs
+(the supply pins come first), since the 1.2 database is read from its
+DEF. A top that compares the abstract as text sees that change alone.
+
+Firmware reads two things differently:
+
+- ``ID`` bits 7:4, the version field, read 2 (1.1: 1).
+- ``STATUS`` bits 10:8 are ``SATURATED``, one bit a lane, set when the
+  fit's shift-and-saturate step clipped a component of that lane in the
+  run, cleared by an accepted start and kept by a refused one
+  (:doc:`specification`, section Saturation flags; :doc:`interface`,
+  section Registers). In 1.1 these bits read zero. A firmware that
+  repeats a run with a larger ``SHIFT`` for a lane whose bit is set does
+  not need to derive the clip from the sums.
 
 Outline, layers and pins
 ------------------------
@@ -274,18 +317,31 @@ at 250 MHz (4.0 ns) while ``scan_en`` is 1. Chain ``i`` runs from
 only, and a chain of odd length returns the complement of what was
 shifted in.
 
-===========  =====  ========================================
-chains       flops  ``scan_out[i]`` gives
-===========  =====  ========================================
-0 to 10      655    the complement of the bit shifted in
-11 to 15     654    the bit shifted in
-===========  =====  ========================================
+In release 1.2 the three flag flops join chains 11, 12 and 14, one each,
+which had 654 flops, so that the lengths stay within one of each other:
 
-The 10,475 flops include the 81 flops of the APB domain, which form one
-segment of one chain. ``scan_en`` reaches the 10,546 scan enables of
-flops and clock gates through a buffer tree. The chain lengths and
+=================  =====  ========================================
+chains (1.2)       flops  ``scan_out[i]`` gives
+=================  =====  ========================================
+0 to 12, 14        655    the complement of the bit shifted in
+13, 15             654    the bit shifted in
+=================  =====  ========================================
+
+In release 1.1, chains 0 to 10 had 655 flops and chains 11 to 15 had
+654, so ``scan_out`` of chains 11, 12 and 14 now gives the complement of
+the bit shifted in where it gave the bit itself. A test program written
+for 1.1 must add one shift to each pattern of those chains and invert
+what it compares there.
+
+The 10,478 flops of 1.2 include the 81 flops of the APB domain, which
+form one segment of one chain, and the three flag flops. A flag flop is a
+plain flop with an inverting output; its scan multiplexer is built of
+spare gates, and in shift its D takes the chain bit (the flop ahead's
+output, inverted by a spare inverter beside that flop). ``scan_en``
+reaches the 10,546 scan enables of flops and clock gates through a buffer
+tree, and ten spare gate inputs of the patch. The chain lengths and
 inversions are those of the scan shift check of the project, which
-shifted through all chains of the routed netlist.
+shifted through all chains of the routed netlist of each release.
 
 The sign-off command times the functional mode and the shift mode, in
 which ``scan_en`` is held at 1, at SS and FF. The capture cycle
@@ -320,8 +376,12 @@ The DRC deck ran on 87 of the 435 windows of the die in each sign-off
 run, a fifth of the die. On the 1.1 layout the default draw and 30 seeded
 draws judged no marker; together they took 333 windows. The other 102,
 76 of them over the SRAMs, 6 on the die's edge and 20 in thinly placed
-logic, were not judged (``runs/release_1_1.rst``). The top's own DRC, with
-the SRAM layout in place, has to cover the windows over the SRAMs.
+logic, were not judged (``runs/release_1_1.rst``). On the 1.2 layout
+nine draws judged 253 windows with no marker, all 71 windows that the new
+wiring crosses among them, and the change keeps its wiring out of the 102
+windows that no draw reached (``runs/release_1_2.rst``). The top's own
+DRC, with the SRAM layout in place, has to cover the windows over the
+SRAMs.
 
 Checks
 ------

@@ -385,3 +385,65 @@ SS over 10,498 sinks, registers and SRAMs together, so its 91.3 ps spread
 holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
+
+Release 1.2
+-----------
+
+The 1.2 sources are the committed RTL, model, bench and cases with
+``eco/release_1_2.patch`` applied to a copy (``make eco-tree``, in
+``build/eco/tree``, with its own design description). The patched model
+computes the flags as the specification gives them, each case record
+carries them in word 56 (``F_SATURATED``), and the bench compares
+``STATUS`` bits 10:8 with them after every run, in every case, and
+``ID`` with version 2. A new run covers the change:
+
+=================  ==================================================================  ===================
+run                covers                                                              finding or case
+=================  ==================================================================  ===================
+``saturation``     14 sessions: no component clipped; one component of one window      E-1 to E-4
+                   index of one lane at ``A >>> sh`` equal to 131,071 and 131,072,
+                   and to -131,072 and -131,073, at ``SHIFT`` 1 to 3 in each lane
+                   (two bounds at ``SHIFT`` 0); every lane clipped; flags set in one
+                   run, kept by a refused start and by a start while busy, and
+                   cleared by the next accepted start; freeze toggled through the
+                   fit phase, with the final flags of the same run without freeze;
+                   a core reset during the fit
+=================  ==================================================================  ===================
+
+The sign-off command's function checks on the 1.2 configuration
+(``signoff/primula_cde_eco.toml``), in its sign-off run of commit
+``577f98b`` (``runs/release_1_2.rst``): all ten runs pass, lines 100%
+(659 of 659) and branches 97.8% (225 of 230), mutants 30 of 30 caught
+(one more proved equivalent) and 19 of 20 in control logic, with the
+same survivor as in 1.1 (section Results above). Every figure is at or
+above 1.1's. Gate simulation passed all ten runs on the synthesized and
+the routed 1.2 netlist. Both long workload runs pass on the 1.2 sources
+and check the flags: ``SATURATED`` 000 in the sustained run and 111 in
+the largest run, whose shift of 13 against accumulators up to 2^30 clips
+every lane.
+
+Mutations of the flag logic were made by hand in copies of the patched
+RTL, while the saturation case was written, and each was run with the
+bench; every one failed it but two, which survive and are listed as
+misses:
+
+- The flag set not gated by the hold: at a hold edge the fit does not
+  advance and the clip inputs hold still, so the flag takes the same
+  value one edge later, and the final flags are the same in every case
+  that was run.
+- The lane select taken from copy 0 of the fit's select register in
+  place of copy 15: both copies hold the same value at every edge at
+  which the set enable is on, so the mutant is equivalent.
+
+Weaknesses of these tests: ``SHIFT`` 0 is tested at two bounds only;
+few of the other cases set a flag, so the flags are mostly seen clear
+there; the checks in the middle of the fit depend on the bench's polling
+time; and the freeze pulses through the fit are drawn at random, so that
+not every hold edge of the fit is met.
+
+The checks of the layout above ran on the 1.2 layout as well (``make
+signoff-eco``, ``build/checks/eco``): scan shift through the 16 chains
+with the three flags, unknown outputs after reset on the patched RTL and
+the routed 1.2 netlist, the SLVT share, the clock report, freeze and
+capture timing, the spare groups with the 55 used, the views and the
+floorplan check, all passing (``runs/release_1_2.rst``).
