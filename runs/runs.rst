@@ -16,10 +16,14 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``full_third.rst``             49,620      sign-off         +53.4   0     +6.8    85        0      9,133
 ``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
 ``release_1_1.rst``            49,620      sign-off         +44.1   0     +11.4   16        0      8,925
+``release_1_2.rst``            49,794      sign-off         +30.8   0     +11.4   n/a       0      8,925
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
-cells are not counted.
+cells are not counted. 1.2 is the metal-only change on the 1.1 layout:
+its netlist count is the sign-off count of the 1.2 synthesis, its cells
+are those of 1.1, and its patch was routed in a scratch session with no
+global-route overflow figure.
 
 Synthesis slacks are the synthesis tool's own, with ideal clocks and wires
 estimated by fanout before any repair. Placement slack is with ideal
