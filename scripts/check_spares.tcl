@@ -12,7 +12,7 @@
 # distance between centres. The report lists each group with the spares used and left, the
 # count and area by kind, and the reach found.
 #
-#   SPARE_DB=build/flow/13_final.odb SPARE_REPORT=build/checks/spares.rpt laypnr ... check_spares.tcl
+#   make check-spares [SPARE_DB=build/flow/13_final.odb], which runs it in the layout tool
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow units.tcl]

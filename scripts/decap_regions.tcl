@@ -12,7 +12,7 @@
 # area of the region, which is all its spacer area. Fails when an input is missing, when a
 # spacer cell has no logic within 40 rows, or when a spacer cell is neither decap nor FILLER.
 #
-#   DECAP_DB=build/flow/13_final.odb FLOW_BUILD=... laypnr ... scripts/decap_regions.tcl
+#   make decap-regions [DECAP_DB=build/flow/13_final.odb], which runs it in the layout tool
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
