@@ -287,6 +287,22 @@ $(LONG_DIR)/%.hex: $(MODEL_DIR)/generate_cases.py $(MODEL_DIR)/primula_cde_model
 	  { tail -5 $(@D)/model.log; rm -f $@; exit 1; }
 	@cat $(@D)/model.log
 
+# POWER BUDGET
+# For the records only: the power of a sign-off run by group, and the saving that each planned
+# measure would give on it. The budget of release 1.2 came from its sign-off run of the ECO
+# layout: make power-budget POWER_SIGNOFF_DIR=build/signoff/primula_cde_eco POWER_NETLIST=build/eco/final.v
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_RUN ?= sign-off run $(notdir $(POWER_SIGNOFF_DIR))
+POWER_DIR ?= build/power
+.PHONY: power-budget
+power-budget:
+	@mkdir -p $(POWER_DIR)
+	@$(PYTHON) scripts/power_budget.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	  --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --netlist $(POWER_NETLIST) \
+	  --sram-liberty $(POWER_SIGNOFF_DIR)/power/macro0.lib --report $(POWER_SIGNOFF_DIR)/report.json \
+	  --run "$(POWER_RUN)" --out $(POWER_DIR)/budget.rst --tsv $(POWER_DIR)/budget.tsv
+
 # CLOCK TREE, HOLD AND WORST PATHS
 # For the records only. The tree by sink group, hold repair by endpoint class and the worst
 # paths, one corner a session. The stage of the clock tree is timed on placement estimates,

@@ -374,6 +374,47 @@ clocks the ``apb_clk`` domain from ``core_clk``, so that all 16 scan chains
 shift on ``core_clk``. ``scan_en`` drives the test enable of every clock
 gate.
 
+Power
+-----
+
+Power is judged at TT over the workload run, with the activity of the
+simulation. The sign-off command adds the specification's 2.5 mW for each
+SRAM to the power of the cells and the SRAMs' Liberty view, so 20 mW of
+every figure is fixed. Release 1.2 signs off at 55.6 mW. Its budget by
+group is in the run record Power budget of release 1.2, made by ``make
+power-budget`` from the 1.2 sign-off run.
+
+The SRAM's view charges 1.345 pJ at every rise and every fall of its clock
+pin, whether ``ce_in`` is high or not. In 1.2 each of the eight clock pins
+hangs on a free-running leaf of the tree, and the eight take 21.5 mW of the
+55.6. A lane bank is enabled in 0.395 of the workload's cycles (the cycles
+in which its lane streams) and a capture SRAM in 0.15 of them, so each SRAM
+gets a clock gate of its own (section Clocks and resets). The other
+measures of the budget, with the saving that each should give on the 1.2
+run:
+
+=======================================  ================  =======================================
+measure                                  planned saving    in release 2.0
+=======================================  ================  =======================================
+SRAM clock gating                        14.29 mW          taken
+clock gates for free-running registers   0.49 mW           not taken
+operand isolation of the lanes           none              not needed
+hold buffers removed at their cause      at most 0.33 mW   measured after the SRAM clock change
+threshold voltage and cell size          at most 0.03 mW   not taken
+=======================================  ================  =======================================
+
+Of the 831 registers on free-running leaves, the fit's copies of the run
+settings and the capture's counters hold in most cycles. Gates on them
+would save 0.49 mW, 1% of the block, and would add enables whose faults
+show at no port. We leave them as they are. The lanes need no operand
+isolation, because their input registers, and with them the product trees
+and the lead broadcast, are already behind clock gates that open only
+while bins stream. The hold buffers on the SRAM inputs (592 of the 2,228)
+are set by the SRAM's 50 ps hold and the SRAM clock lead at FF, which the
+gated SRAM clock path changes, so that saving is measured after the
+change. The standard cells leak 35 uW at TT, and the SRAMs 1.03 mW, which
+no cell swap reaches.
+
 Reference model
 ---------------
 
