@@ -66,7 +66,8 @@
       "+test=freeze_phases",
       "+test=irq",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,8 +107,10 @@ lane ``l``, that is when ``A >>> sh`` of any of the eight components of any
 window index lies outside -131,072 to 131,071. Bits of lanes at or above
 ``NUM_LANES`` read zero. The bits are cleared by an accepted start, kept by
 a refused one, reset to zero, and final while ``DONE`` is set. Release 1.1
-reads zero in bits 10:8 and version 1 in ``ID``. Both changes of release
-1.2 were made by a metal-only ECO (see :doc:`integration`).
+reads zero in bits 10:8 and version 1 in ``ID``. Release 1.2 made both
+changes by a metal-only ECO built from spare cells, and release 2.0 builds
+the same function in its RTL, so firmware sees no difference between 1.2
+and 2.0 (see :doc:`integration`).
 
 Results
 ~~~~~~~

@@ -328,9 +328,10 @@ Saturation flags
 
 A ``SHIFT`` that is too small for the accumulated matrices clips their
 components, which flattens the determinant and the trace of that lane.
-Release 1.2 shows this to firmware with one flag per lane, ``STATUS`` bit
-``8 + l``. The flags were added by a metal-only ECO on the layout of
-release 1.1, built from its spare cells.
+The block shows this to firmware with one flag per lane, ``STATUS`` bit
+``8 + l``. Release 1.2 added the flags by a metal-only ECO on the layout of
+release 1.1, built from its spare cells. Release 2.0 builds the same flags
+in the RTL, with the same behaviour at every port and register.
 
 - A flag is set at the edge at which the fit's shift-and-saturate stage
   registers a window index of its lane with at least one clipped

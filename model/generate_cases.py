@@ -46,6 +46,7 @@ F_FREEZE_GAP = 29
 F_QUIET_FIRST = 30
 F_QUIET_LAST = 31
 F_RESULTS = 32
+F_SATURATED = 56
 F_PROBE_LIST = 64
 F_INTERVAL_LIST = 128
 
@@ -169,20 +170,26 @@ class Session:
         if self.refusal:
             return text + ", refused (%s)" % self.refusal
         capture = self.capture
-        return text + ", kept %s, offered %d, last decision %d" % (
+        return text + ", kept %s, offered %d, last decision %d, saturated %s" % (
             capture.kept_frames if len(capture.kept_frames) < 12 else "%d frames" % capture.kept,
-            capture.offered, capture.last_decision)
+            capture.offered, capture.last_decision, format(capture.saturated, "03b"))
 
 
 def write_cases(path, sessions, result_offset=0):
+    # A refused start records the flags that the session before it left.
+    flags = model.SaturationFlags()
     with open(path, "w") as out:
         out.write(HEADER + "\n")
         for index, session in enumerate(sessions):
             out.write("// session %d, %s\n" % (index, session.summary()))
             out.write("@%x\n" % (index * RECORD_WORDS))
+            flags.start(session.config)
+            if not session.refusal:
+                flags.fit(session.capture.saturated)
             words = session.record()
             words[F_RESULTS] = (words[F_RESULTS] + result_offset) & 0xFFFFFFFF
-            used = max(i for i, word in enumerate(words) if word) + 1
+            words[F_SATURATED] = flags.value
+            used = max([F_SATURATED] + [i for i, word in enumerate(words) if word]) + 1
             for line in range(0, used, 8):
                 out.write(" ".join("%08x" % word for word in words[line:line + 8]) + "\n")
 
@@ -416,6 +423,77 @@ def apb_reset():
     return [session.evaluate() for session in sessions]
 
 
+# SATURATION FLAGS
+
+def clip_extremes(session):
+    """The shifted component of greatest magnitude in each lane."""
+    shift = session.config.shift
+    extremes = []
+    for words in session.capture.accumulators:
+        values = [model.signed(value, 32) >> shift for word in words for value in word]
+        extremes.append(max(values, key=abs))
+    return extremes
+
+
+def freeze_train(generator, first, last):
+    intervals = []
+    edge = first
+    while edge < last:
+        length = generator.randint(1, 6)
+        intervals.append((edge, edge + length - 1))
+        edge += length + generator.randint(3, 14)
+    return intervals
+
+
+def saturation():
+    quiet = Session("no component clipped", RunConfig(48, 128, 16, 2, [300, 301, 302]), seed=111).evaluate()
+    assert quiet.capture.saturated == 0
+
+    # Frames, shift and each lane's shifted component of greatest magnitude, for the slots of table 4
+    slot_runs = [
+        (9, 1, [131071, -131072, 131071]),
+        (13, 1, [131072, -131073, 131066]),
+        (8, 0, [131064, -131072, 131072]),
+        (26, 2, [131072, -131073, 131072]),
+        (18, 2, [131071, -131072, 131071]),
+        (41, 3, [-131072, -131072, 131071]),
+        (37, 3, [-131068, -131073, 131072]),
+    ]
+    bounds = []
+    for slot, (frames, shift, extremes) in enumerate(slot_runs):
+        config = RunConfig(model.SLOT_BINS * slot, model.SLOT_LENGTH, frames, shift, model.SLOT_OFFSETS)
+        session = Session("%d frames at a shift of %d, lane extremes %s" % (frames, shift, extremes), config,
+                          mask=0, table=4).evaluate()
+        assert clip_extremes(session) == extremes, clip_extremes(session)
+        flags = sum(1 << lane for lane, value in enumerate(extremes) if not -131072 <= value <= 131071)
+        assert session.capture.saturated == flags
+        bounds.append(session)
+    assert [session.capture.saturated for session in bounds] == [0, 3, 4, 7, 0, 0, 6]
+
+    refused = Session("refused after lanes 1 and 2 clipped", RunConfig(model.SLOT_BINS * 6, 0, 37, 3,
+                                                                       model.SLOT_OFFSETS), mask=0, table=4)
+    assert refused.refusal
+    every = Session("every lane clipped", RunConfig(8, 128, 4, 0, [300, 304, 308]), mask=0, table=1).evaluate()
+    assert every.capture.saturated == 7
+
+    # The wide run clips the last window index of lane 0 and the first of lane 2, once without freeze,
+    # once with freeze toggled from the last keep decision to past the end of the fit, and once cut by a
+    # core reset in the fit.
+    def wide(name, **options):
+        config = RunConfig(model.WIDE_START, 128, 4, 0, model.WIDE_OFFSETS)
+        return Session(name, config, mask=0, table=4, **options).evaluate()
+
+    plain = wide("lanes 0 and 2 clipped at k = 127 and k = 0")
+    frozen = wide("the same with freeze through the drain and fit",
+                  post_freeze=freeze_train(random.Random(112), 3, 1500))
+    cut = wide("the same cut by a core reset in the fit")
+    after = wide("the same after the core reset")
+    for session in (plain, frozen, cut, after):
+        assert session.capture.saturated == 5 and session.capture.results == plain.capture.results
+        assert clip_extremes(session) == [131072, -65536, 131072]
+    return [quiet] + bounds + [refused, every, plain, frozen, cut, after]
+
+
 # LONG WORKLOAD RUNS
 # These take minutes in the model and the simulator, so they are written only when named.
 
@@ -486,6 +564,7 @@ class LongSession(Session):
         self.extremes = (min(components), max(components))
         capture.sums = model.fit(self.config, acc)
         capture.results = model.result_words(capture.sums)
+        capture.saturated = model.saturation(self.config, acc)
         self.take_probes(capture)
         return self
 
@@ -557,6 +636,7 @@ RUNS = {
     "irq": interrupt,
     "core_reset": core_reset,
     "apb_reset": apb_reset,
+    "saturation": saturation,
 }
 
 

@@ -190,6 +190,10 @@ def cordic(x, y):
     return signed(z, 16), (x >> 3) & 0xFFFF
 
 
+def clipped(value, shift):
+    return not -131072 <= signed(value, 32) >> shift <= 131071
+
+
 def fit_bin(word, shift):
     """Per-bin fit values: phase, magnitude, exponent and trace power."""
     parts = [clamp(signed(value, 32) >> shift, -131072, 131071) for value in word]
@@ -236,6 +240,32 @@ def fit_lane(words, shift):
 
 def fit(config, acc):
     return [fit_lane(acc[lane], config.shift)[0] for lane in range(NUM_LANES)]
+
+
+def saturation(config, acc):
+    """STATUS.SATURATED of a run: bit l when a component of lane l clips in the fit."""
+    flags = 0
+    for lane in range(NUM_LANES):
+        if any(clipped(value, config.shift) for word in acc[lane] for value in word):
+            flags |= 1 << lane
+    return flags
+
+
+class SaturationFlags:
+    """STATUS.SATURATED across starts, fits and core resets."""
+
+    def __init__(self):
+        self.value = 0
+
+    def start(self, config):
+        if config.refusal() is None:
+            self.value = 0
+
+    def fit(self, flags):
+        self.value |= flags
+
+    def core_reset(self):
+        self.value = 0
 
 
 def result_words(sums):
@@ -457,6 +487,61 @@ def quiet(changes, first, last):
     return all(not first <= change_edge <= last for change_edge, _ in changes)
 
 
+# SATURATION OPERANDS
+
+def pack(x, y):
+    """Bin word of the Jones pair (x, y), each a complex number with integer parts."""
+    fields = [int(x.real), int(x.imag), int(y.real), int(y.imag)]
+    return sum((field & 0xFF) << (8 * i) for i, field in enumerate(fields))
+
+
+# Table 4 serves the saturation case. Slot n fills bins 64n to 64n+50 for a run with s = 64n,
+# W = 3 and the offsets below. Window index l pairs lead bin 64n+l with partner bin 64n+32+9l,
+# which no other lane reads, so lane l has a single nonzero matrix entry M[row][column], the
+# lead value times the conjugated partner value. The comments give the entry of each lane a frame.
+SLOT_BINS = 64
+SLOT_LENGTH = 3
+SLOT_OFFSETS = [32, 40, 48]
+SATURATION_SLOTS = [
+    # Re a 29,127, Im c -29,127, Im b 29,127
+    [("X", "X", -127 - 123j, -117 - 116j), ("Y", "X", -127 - 123j, 116 - 117j), ("X", "Y", -127 - 123j, -116 + 117j)],
+    # Re a 20,165, Im c -20,165, Im b 20,164
+    [("X", "X", -118 - 79j, -118 - 79j), ("Y", "X", -118 - 79j, 79 - 118j), ("X", "Y", -122 - 90j, -79 + 107j)],
+    # Re c 16,383, Im b -16,384, Re d 16,384
+    [("Y", "X", -93 - 90j, -91 - 88j), ("X", "Y", -128 - 128j, 64 - 64j), ("Y", "Y", -128 - 128j, -64 - 64j)],
+    # Im a 20,165, Im b -20,165, Im d 20,165
+    [("X", "X", -118 - 79j, -79 + 118j), ("X", "Y", -118 - 79j, 79 - 118j), ("Y", "Y", -118 - 79j, -79 + 118j)],
+    # Im a 29,127, Im b -29,127, Im d 29,127
+    [("X", "X", -127 - 123j, -116 + 117j), ("X", "Y", -127 - 123j, 116 - 117j), ("Y", "Y", -127 - 123j, -116 + 117j)],
+    # Im d -25,575, Re b -25,575, Re c 25,575
+    [("Y", "Y", -123 - 117j, 104 - 109j), ("X", "Y", -123 - 117j, 109 + 104j), ("Y", "X", -123 - 117j, -109 - 104j)],
+    # Im d -28,339, Re b -28,340, Re c 28,340
+    [("Y", "Y", -128 - 125j, 111 - 113j), ("X", "Y", -122 - 116j, 122 + 116j), ("Y", "X", -122 - 116j, -122 - 116j)],
+]
+
+# Bins 512 to 1015 serve a 128-bin window at s = 512 with the offsets below. Every field is 64,
+# except in lead bins 512 and 639 and in partner bins 767 and 888, where it is -128. Lane 0
+# meets -128 on both sides only at k = 127 and lane 2 only at k = 0, the last window index of
+# the first lane and the first of the last lane. A flag that took its lane from the window index
+# before or after would land on lane 1.
+WIDE_START = 512
+WIDE_OFFSETS = [128, 250, 376]
+WIDE_PEAKS = [512, 639, 767, 888]
+
+
+def saturation_table():
+    words = [0] * FRAME_BINS
+    for slot, lanes in enumerate(SATURATION_SLOTS):
+        for lane, (row, column, lead, partner) in enumerate(lanes):
+            lead_pair = (lead, 0) if row == "X" else (0, lead)
+            partner_pair = (partner, 0) if column == "X" else (0, partner)
+            words[SLOT_BINS * slot + lane] = pack(*lead_pair)
+            words[SLOT_BINS * slot + SLOT_OFFSETS[0] + 9 * lane] = pack(*partner_pair)
+    for index in range(WIDE_START, WIDE_START + WIDE_OFFSETS[-1] + 128):
+        words[index] = 0x80808080 if index in WIDE_PEAKS else 0x40404040
+    return words
+
+
 # WHOLE RUN
 
 def table_words(kind):
@@ -477,10 +562,12 @@ def table_words(kind):
     if kind == 3:
         pattern = [0x80, 0x7F, 0x80, 0x80, 0x7F, 0x7F, 0x80, 0x7F]
         return [sum(pattern[(index + i) % 8] << (8 * i) for i in range(4)) for index in range(FRAME_BINS)]
+    if kind == 4:
+        return saturation_table()
     raise ValueError(kind)
 
 
-TABLES = [table_words(kind) for kind in range(4)]
+TABLES = [table_words(kind) for kind in range(5)]
 
 
 def run_model(config, schedule, seed, mask, table):
@@ -490,6 +577,8 @@ def run_model(config, schedule, seed, mask, table):
     acc = accumulate(config, frames)
     capture.sums = fit(config, acc)
     capture.results = result_words(capture.sums)
+    capture.saturated = saturation(config, acc)
+    capture.accumulators = acc
     return capture
 
 
@@ -586,6 +675,30 @@ def self_test(inject_fault=False):
         values = fit_bin(big, shift)
         assert values["exponent"] <= 20
     check(fit_bin([0x80000000] * 8, 31)["trace_power"] == 8, "shift of 31 keeps the sign")
+
+    # clip bounds, one count either side
+    for shift in (0, 1, 3, 13):
+        top = (1 << (17 + shift)) - 1
+        check(not clipped(top, shift) and clipped(top + 1, shift), "upper clip bound at a shift of %d" % shift)
+        check(not clipped(-top - 1, shift) and clipped(-top - 2, shift), "lower clip bound at a shift of %d" % shift)
+    check(not any(clipped(value, 14) for value in (MASK32, 0x7FFFFFFF, 0x80000000)), "clip at a shift of 14")
+
+    # flags of -128 everywhere, three and four frames
+    config = RunConfig(0, 8, 4, 0, [300, 304, 308])
+    check(saturation(config, accumulate(config, [TABLES[1]] * 4)) == 7, "-128 over four frames does not clip")
+    check(saturation(config, accumulate(config, [TABLES[1]] * 3)) == 0, "-128 over three frames clips")
+
+    # flags across a run, a refused start, an accepted start and a core reset
+    flags = SaturationFlags()
+    flags.start(config)
+    flags.fit(5)
+    flags.start(RunConfig(0, 0, 4, 0, [300, 304, 308]))
+    kept = flags.value
+    flags.start(config)
+    cleared = flags.value
+    flags.fit(2)
+    flags.core_reset()
+    check((kept, cleared, flags.value) == (5, 0, 0), "flags %d, %d and %d" % (kept, cleared, flags.value))
 
     # -128 in every component
     product = lane_product(0x80808080, 0x80808080)

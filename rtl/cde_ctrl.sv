@@ -42,7 +42,8 @@ module cde_ctrl #(
   input  logic                       datapath_idle,
   output logic                       fit_start,
   input  logic                       fit_done,
-  input  logic [NUM_LANES*4*48-1:0]  result_sums
+  input  logic [NUM_LANES*4*48-1:0]  result_sums,
+  input  logic [NUM_LANES-1:0]       fit_clipped
 );
 
   localparam logic [9:0] WORD_ID      = 10'h000;
@@ -55,7 +56,7 @@ module cde_ctrl #(
   localparam logic [9:0] WORD_KEPT    = 10'h00C;
   localparam logic [9:0] WORD_OFFERED = 10'h00D;
 
-  localparam logic [31:0] ID_VALUE = {24'h434445, 4'd1, 4'(NUM_LANES)};
+  localparam logic [31:0] ID_VALUE = {24'h434445, 4'd2, 4'(NUM_LANES)};
 
   typedef enum logic [1:0] {
     PHASE_IDLE    = 2'd0,
@@ -448,6 +449,8 @@ module cde_ctrl #(
   logic   done_q;
   logic   refused_q;
 
+  logic [NUM_LANES-1:0] saturated_q;
+
   always_comb begin
     state_next = state_q;
     case (state_q)
@@ -499,6 +502,17 @@ module cde_ctrl #(
     end
   end
 
+  // SATURATION FLAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_q <= '0;
+    end else if (start_accept) begin
+      saturated_q <= '0;
+    end else begin
+      saturated_q <= saturated_q | fit_clipped;
+    end
+  end
+
   // Until the capture clears its counters, one edge after the capture phase begins, they still hold the last
   // run. KEPT and OFFERED are trusted again once KEPT reads zero in the capture phase, which always happens
   // before the first frame is kept.
@@ -530,7 +544,7 @@ module cde_ctrl #(
   always_comb begin
     register_word = '0;
     register_word |= {32{is_id}} & ID_VALUE;
-    register_word |= {32{is_status}} & {26'd0, state_q, 1'b0, refused_q, done_q, busy};
+    register_word |= {32{is_status}} & {20'd0, 4'(saturated_q), 2'd0, state_q, 1'b0, refused_q, done_q, busy};
     register_word |= {32{is_window}} & {8'd0, window_length_q, 6'd0, window_start_q};
     register_word |= {32{is_frames}} & {16'd0, frames_q};
     register_word |= {32{is_shift}} & {27'd0, shift_q};

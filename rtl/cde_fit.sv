@@ -13,7 +13,8 @@ module cde_fit #(
   output logic [NUM_LANES-1:0]      fit_read,
   output logic [6:0]                fit_bin,
   input  logic [NUM_LANES*256-1:0]  fit_word,
-  output logic [NUM_LANES*4*48-1:0] result_sums
+  output logic [NUM_LANES*4*48-1:0] result_sums,
+  output logic [NUM_LANES-1:0]      fit_clipped     // a component of this lane saturates at this edge
 );
 
   // Pipeline positions, counted in active edges after the read request
@@ -164,6 +165,7 @@ module cde_fit #(
   logic [1:0][3:0][8:0]  sat_two_q;
   logic [1:0][3:0][8:0]  sat_negative_q;
   tag_t                  sat_tag_q;
+  logic [7:0]            clipped;
 
   for (genvar i = 0; i < 8; i++) begin : g_component
     logic [31:0] raw;
@@ -184,7 +186,11 @@ module cde_fit #(
     assign shifted[17:9] = extended[{1'b0, shift_q[2*i+1]} + 6'd9 +: 9];
     assign overflow      = |((raw[30:17] ^ {14{raw[31]}}) & overflow_mask_q);
     assign entry[i]      = overflow ? {raw[31], {17{~raw[31]}}} : shifted;
+    assign clipped[i]    = overflow;
   end
+
+  // The lane select is the copy of the last component's upper half
+  assign fit_clipped = {NUM_LANES{valid_q[SAT-1] & ~hold_front & (|clipped)}} & wait_select_q[15];
 
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
     cde_fit_booth_digits u_digits (

@@ -121,6 +121,7 @@ module primula_cde #(
   logic                   fit_start;
   logic                   fit_done;
   logic [SUM_BITS-1:0]    result_sums;
+  logic [NUM_LANES-1:0]   fit_clipped;
 
   cde_ctrl #(
     .NUM_LANES (NUM_LANES)
@@ -157,7 +158,8 @@ module primula_cde #(
     .datapath_idle     (datapath_idle),
     .fit_start         (fit_start),
     .fit_done          (fit_done),
-    .result_sums       (result_sums)
+    .result_sums       (result_sums),
+    .fit_clipped       (fit_clipped)
   );
 
   // CAPTURE
@@ -268,7 +270,8 @@ module primula_cde #(
     .fit_read          (fit_read),
     .fit_bin           (fit_bin),
     .fit_word          (fit_word),
-    .result_sums       (result_sums)
+    .result_sums       (result_sums),
+    .fit_clipped       (fit_clipped)
   );
 
   // SCAN

@@ -36,6 +36,7 @@ module primula_cde_tb;
   localparam int F_QUIET_FIRST   = 30;
   localparam int F_QUIET_LAST    = 31;
   localparam int F_RESULTS       = 32;
+  localparam int F_SATURATED     = 56;
   localparam int F_PROBE_LIST    = 64;
   localparam int F_INTERVAL_LIST = 128;
   localparam logic [31:0] MAGIC  = 32'h5E55_0000;
@@ -56,12 +57,13 @@ module primula_cde_tb;
   localparam logic [11:0] REG_KEPT    = 12'h030;
   localparam logic [11:0] REG_OFFERED = 12'h034;
   localparam logic [11:0] REG_RESULTS = 12'h100;
-  localparam logic [31:0] ID_VALUE    = 32'h4344_4513;
+  localparam logic [31:0] ID_VALUE    = 32'h4344_4523;
   localparam int          LANES       = 3;
 
   localparam logic [31:0] STATUS_BUSY    = 32'h1;
   localparam logic [31:0] STATUS_DONE    = 32'h2;
   localparam logic [31:0] STATUS_REFUSED = 32'h4;
+  localparam logic [31:0] STATUS_CAPTURE = 32'h10;
 
   localparam real APB_HALF_NS  = 2.0;
   localparam real APB_PHASE_NS = 1.37;                     // keeps apb_clk edges off the core_clk edges
@@ -144,11 +146,16 @@ module primula_cde_tb;
 
   // CASE DATA
   logic [31:0] case_words   [CASE_WORDS];
-  logic [31:0] signal_table [4 * 1024];
+  logic [31:0] signal_table [5 * 1024];
   string       test_name;
 
   function automatic logic [31:0] field(int session, int index);
     return case_words[session * RECORD_WORDS + index];
+  endfunction
+
+  // STATUS.SATURATED that the model gives for the end of a session
+  function automatic logic [31:0] saturated(int session);
+    return (field(session, F_SATURATED) & 32'h7) << 8;
   endfunction
 
   function automatic logic [31:0] xorshift(logic [31:0] state);
@@ -193,6 +200,7 @@ module primula_cde_tb;
   endtask
 
   task automatic finish_bench();
+    $display("run %s ends at %0.3f us", test_name, $realtime / 1000.0);
     $display("%0d errors in run %s", errors, test_name);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -579,7 +587,7 @@ module primula_cde_tb;
 
   task automatic check_results(int id);
     logic [31:0] expected;
-    apb_check(REG_STATUS, STATUS_DONE, 32'hFFFF_FFFF, $sformatf("STATUS after session %0d", id));
+    apb_check(REG_STATUS, STATUS_DONE | saturated(id), 32'hFFFF_FFFF, $sformatf("STATUS after session %0d", id));
     apb_check(REG_KEPT, field(id, F_KEPT), 32'hFFFF_FFFF, $sformatf("KEPT of session %0d", id));
     apb_check(REG_OFFERED, field(id, F_OFFERED), 32'hFFFF_FFFF, $sformatf("OFFERED of session %0d", id));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -612,8 +620,8 @@ module primula_cde_tb;
     if (irq !== 1'b0) fail($sformatf("session %0d: irq set again after the clear", id));
     if (irq_rises != rises_before + 1)
       fail($sformatf("session %0d: %0d irq rises", id, irq_rises - rises_before));
-    $display("session %0d of %s: %0d frames offered, %0d kept, %0d errors so far", id, test_name,
-             field(id, F_OFFERED), field(id, F_KEPT), errors);
+    $display("session %0d of %s: %0d frames offered, %0d kept, SATURATED %03b, %0d errors so far", id, test_name,
+             field(id, F_OFFERED), field(id, F_KEPT), field(id, F_SATURATED) & 32'h7, errors);
   endtask
 
   task automatic run_session(int id);
@@ -674,10 +682,37 @@ module primula_cde_tb;
 
   // TEST: LONG WORKLOAD RUNS
   // STATUS is polled from the last keep decision on, so the drain and fit are told apart to within one read.
-  task automatic watch_phases(int id);
+  // The flags read zero until the fit. In the fit the lanes before the current one show their final flags,
+  // the current lane its own or none, and the later lanes none. A partial read is one that shows some of
+  // the final flags but not all.
+  localparam int WATCH_ONLY  = 0;
+  localparam int WATCH_START = 1;   // a start while busy, once a flag shows in the fit
+  localparam int WATCH_RESET = 2;   // a core reset, once a flag shows in the fit
+
+  int  watch_partial = 0;
+  bit  watch_acted   = 1'b0;
+
+  function automatic bit flags_possible(logic [2:0] flags, logic [2:0] final_flags, logic [1:0] phase);
+    logic [2:0] done_lanes;
+    if (phase != 2'd3) return flags == 3'b000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      done_lanes = 3'((1 << lane) - 1);
+      if ((flags & ~final_flags) == 0 && (flags & done_lanes) == (final_flags & done_lanes)
+          && (flags >> (lane + 1)) == 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic watch_phases(int id, int action = WATCH_ONLY);
     logic [31:0] status;
+    logic [2:0] flags, final_flags, previous;
     bit error;
-    int polls;
+    int polls, attempts;
+    final_flags = 3'(field(id, F_SATURATED));
+    previous = 3'b000;
+    watch_partial = 0;
+    watch_acted = 1'b0;
     wait (session_timeline);
     run_phase = PHASE_CAPTURE;
     while (core_edge < session_e0 + int'(field(id, F_LAST_DECISION))) @(negedge core_clk);
@@ -691,6 +726,32 @@ module primula_cde_tb;
       if (status[1] || polls > 10000) break;
       if (status[5:4] == 2'd3) run_phase = PHASE_FIT;
       else if (status[5:4] != 2'd2) fail($sformatf("STATUS 0x%08h after the last keep decision", status));
+
+      // flags in the drain and fit
+      flags = status[10:8];
+      if (!flags_possible(flags, final_flags, status[5:4]) || (previous & ~flags) != 0)
+        fail($sformatf("session %0d: STATUS 0x%08h after flags %03b, model %03b at the end", id, status, previous,
+                       final_flags));
+      if (flags != 0 && flags != final_flags) watch_partial++;
+      previous = flags;
+
+      // actions once a flag shows
+      if (flags != 0 && action == WATCH_START) begin
+        $display("session %0d: start while busy after STATUS 0x%08h", id, status);
+        apb_write(REG_CTRL, 32'h1, 1'b1);
+        action = WATCH_ONLY;
+        watch_acted = 1'b1;
+      end
+      if (flags != 0 && action == WATCH_RESET) begin
+        $display("session %0d: core reset after STATUS 0x%08h", id, status);
+        fork
+          expect_tap_req_low_after_reset();
+        join_none
+        pulse_core_reset(20.0 * core_period_ns);
+        wait_core_ready(attempts);
+        watch_acted = 1'b1;
+        break;
+      end
     end
     run_phase = PHASE_OTHER;
   endtask
@@ -709,8 +770,8 @@ module primula_cde_tb;
     join
     cycles = irq_rise_core_edge - start_edge;
     outcome = (errors == errors_before) ? "match" : "do not match";
-    $display("%s: %0d frames offered, %0d kept, counts and %0d result words %s the model", test_name,
-             field(0, F_OFFERED), field(0, F_KEPT), 8 * LANES, outcome);
+    $display("%s: %0d frames offered, %0d kept, SATURATED %03b, counts, flags and %0d result words %s the model",
+             test_name, field(0, F_OFFERED), field(0, F_KEPT), field(0, F_SATURATED) & 32'h7, 8 * LANES, outcome);
     $display("%s: %0d freeze toggles, %0d in capture, %0d in drain, %0d in fit, %0d outside the run", test_name,
              freeze_toggles.sum(), freeze_toggles[PHASE_CAPTURE], freeze_toggles[PHASE_DRAIN],
              freeze_toggles[PHASE_FIT], freeze_toggles[PHASE_OTHER]);
@@ -747,7 +808,8 @@ module primula_cde_tb;
     program_run(id);
     tap_req_expect = TAP_LOW;
     apb_write(REG_CTRL, 32'h1);
-    apb_check(REG_STATUS, STATUS_DONE | STATUS_REFUSED, 32'hFFFF_FFFF, $sformatf("STATUS after refused start %0d", id));
+    apb_check(REG_STATUS, STATUS_DONE | STATUS_REFUSED | saturated(id), 32'hFFFF_FFFF,
+              $sformatf("STATUS after refused start %0d", id));
     apb_check(REG_KEPT, field(reference, F_KEPT), 32'hFFFF_FFFF, $sformatf("KEPT after refused start %0d", id));
     apb_check(REG_OFFERED, field(reference, F_OFFERED), 32'hFFFF_FFFF,
               $sformatf("OFFERED after refused start %0d", id));
@@ -1353,10 +1415,68 @@ module primula_cde_tb;
     #(0.5);
     apb_rst_n = 1'b1;
     apb_check(REG_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ after an APB reset");
-    apb_check(REG_STATUS, STATUS_DONE, 32'hFFFF_FFFF, "STATUS after an APB reset");
+    apb_check(REG_STATUS, STATUS_DONE | saturated(1), 32'hFFFF_FFFF, "STATUS after an APB reset");
     wait_apb_edges(100);
     if (irq !== 1'b0 || irq_rises != rises_before) fail("irq set again by a DONE that outlasted an APB reset");
     run_session(1);
+  endtask
+
+  // TEST: SATURATION FLAGS
+  task automatic test_saturation();
+    logic [31:0] status;
+    bit error;
+    int rises_before;
+
+    // no clip, then each clip bound and one count past it at shifts of 0 to 3
+    for (int id = 0; id < 8; id++) run_session(id);
+
+    // a refused start keeps the flags of session 7, and the next accepted start clears them at once
+    check_refused(8, 7);
+    session_check_req = 1'b1;
+    start_run(9);
+    apb_read_raw(REG_STATUS, status, error);
+    if (error || (status !== STATUS_BUSY && status !== (STATUS_BUSY | STATUS_CAPTURE)))
+      fail($sformatf("STATUS 0x%08h right after a start that follows flags %03b", status, field(8, F_SATURATED)));
+
+    // every lane clipped at every window index, so the flags fill up lane by lane
+    fork
+      complete_run(9);
+      watch_phases(9);
+    join
+    $display("session 9: %0d reads in the fit caught part of the flags", watch_partial);
+    if (watch_partial == 0) fail("session 9: no read in the fit caught part of the flags");
+
+    // Lane 0 clips only at its last window index, so a start while busy after its flag shows must
+    // leave it set. The same run follows with freeze toggled through the drain and the fit.
+    for (int id = 10; id < 12; id++) begin
+      freeze_toggles = '{0, 0, 0, 0};
+      session_check_req = 1'b1;
+      start_run(id);
+      fork
+        complete_run(id);
+        watch_phases(id, (id == 10) ? WATCH_START : WATCH_ONLY);
+      join
+      $display("session %0d: %0d reads in the fit caught part of the flags", id, watch_partial);
+      if (watch_partial == 0) fail($sformatf("session %0d: no read in the fit caught part of the flags", id));
+      if (id == 10 && !watch_acted) fail("session 10: no flag seen in the fit, so no start was written while busy");
+    end
+    $display("session 11: %0d freeze toggles in the drain and %0d in the fit", freeze_toggles[PHASE_DRAIN],
+             freeze_toggles[PHASE_FIT]);
+    if (freeze_toggles[PHASE_FIT] < 10) fail("freeze toggled fewer than 10 times in the fit of session 11");
+
+    // a core reset once a flag shows in the fit, then the same run to the end
+    rises_before = irq_rises;
+    session_check_req = 1'b1;
+    start_run(12);
+    fork
+      complete_run_cut(12);
+      watch_phases(12, WATCH_RESET);
+    join
+    if (!watch_acted) fail("session 12: no flag seen in the fit, so no core reset fell in it");
+    check_reset_values("after a core reset in the fit");
+    wait_apb_edges(40);
+    if (irq_rises != rises_before) fail("irq after a run cut by a core reset in the fit");
+    run_session(13);
   endtask
 
   // MAIN
@@ -1411,6 +1531,7 @@ module primula_cde_tb;
       "irq":           test_irq();
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
+      "saturation":    test_saturation();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
