@@ -86,18 +86,14 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 SIGNOFF_CONFIG ?= signoff/primula_cde.toml
 SIGNOFF_DIR ?= build/signoff/primula_cde
 SIGNOFF_FLAGS ?=
-# The sign-off command, then the project's own checks on the routed design, first for release
-# 1.1 and then for the ECO of release 1.2 (see the end of this file). Every part runs, and the
-# target fails if any of them failed.
+# The sign-off command, then the project's own checks on the routed design. Every part runs,
+# and the target fails if any of them failed.
 PROJECT_CHECKS = check-scan check-x check-vt check-clocks check-spares check-freeze check-capture check-views \
                  workload-sustained workload-largest
-ECO_CHECKS = check-floorplan $(PROJECT_CHECKS)
-signoff: gds views eco-views eco-synth
+signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	for check in $(ECO_CHECKS); do $(ECO_CHECK_MAKE) $$check || status=1; done; \
 	exit $$status
 
 # CI stops after legal placement and stitching, and checks that database.
@@ -135,8 +131,7 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
-# floorplan check, equivalence of the placed netlist, the early sign-off of the placed DEF, and
-# the function checks of release 1.2's sources.
+# floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -149,8 +144,6 @@ ci:
 	run layout $(MAKE) ci-layout; \
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
-	run eco_tree $(MAKE) eco-tree; \
-	run eco_function signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
@@ -346,110 +339,5 @@ worst-paths:
 	  grep -h '^worst_paths \(PASS\|FAIL\)' $$log || { tail -12 $$log; status=1; }; \
 	done; exit $$status
 
-# RELEASE 1.2: THE SATURATION ECO
-# The 1.1 database stays as make builds it above. The RTL, model and testbench of 1.2 are the
-# committed files with eco/release_1_2.patch applied to a copy, and the ECO is a scripted
-# stage on the 1.1 database that joins spare cells and routes only the nets it touched.
-ECO_DIR ?= build/eco
-ECO_TREE = $(ECO_DIR)/tree
-ECO_PATCH = eco/release_1_2.patch
-ECO_DESIGN = $(ECO_TREE)/design.json
-ECO_START_DB = $(FLOW_DIR)/13_final.odb
-ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB)
-ECO_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py model/*.sv tests/cases/*)
-
-.PHONY: eco-tree eco-synth eco eco-nets
-eco-tree: $(ECO_DESIGN)
-$(ECO_DESIGN): $(ECO_PATCH) $(ECO_SOURCES) eco/tree_design.py FORCE
-	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	@cp -r rtl tb model tests design.json $(ECO_TREE)/
-	@patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
-	@$(PYTHON) eco/tree_design.py --design $(ECO_TREE)/design.json --tree $(ECO_TREE) --out $@.new && mv $@.new $@
-	@echo "eco-tree: $(ECO_TREE) holds the 1.2 sources"
-
-# Synthesis of the 1.2 RTL, the netlist that equivalence compares the ECO layout with. Like the
-# 1.1 synthesis, it runs again when the content of its sources changes.
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-eco-synth: $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(ECO_DESIGN)) SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-# The nets of the 1.1 netlist that the patch joins, found by function; the stage reads the
-# committed copy, and this target writes a fresh one to compare with it.
-eco-nets: $(FLOW_DIR)/final.v
-	@$(PYTHON) eco/find_nets.py --netlist $< $(addprefix --liberty ,$(SLOW_LIBERTY)) --out $(ECO_DIR)/saturation_nets.tcl
-	@cmp -s $(ECO_DIR)/saturation_nets.tcl eco/saturation_nets.tcl && echo "eco-nets: eco/saturation_nets.tcl is current" || \
-	  { echo "eco-nets: eco/saturation_nets.tcl differs from $(ECO_DIR)/saturation_nets.tcl"; exit 1; }
-
-# STAGES
-# Each stage runs again when the content of its inputs changes, as the flow's stages do.
-ECO_COMMON = flow/common.tcl flow/settings.tcl eco/settings.tcl
-define eco_rule
-$(ECO_DIR)/$(1).hash: $(2) FORCE
-	@mkdir -p $(ECO_DIR)/logs
-	@sha256sum $(2) $(ECO_COMMON) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(ECO_DIR)/$(3): $(ECO_DIR)/$(1).hash
-	@echo "eco $(1): $(ECO_DIR)/logs/$(1).log"
-	@$(4) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(1).log; exit 1; }
-endef
-
-$(eval $(call eco_rule,patch,$(ECO_START_DB) eco/saturation.tcl eco/saturation_nets.tcl,patched.def,$(ECO_ENV) $(PNR) eco/saturation.tcl))
-$(eval $(call eco_rule,route,$(ECO_DIR)/patched.def eco/route_patch.tcl runs/drc_windows_1_1.csv,scratch.def,$(ECO_ENV) $(PNR) eco/route_patch.tcl))
-$(eval $(call eco_rule,splice,$(ECO_DIR)/scratch.def eco/splice_def.py,final.def,$(PYTHON) eco/splice_def.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/scratch.def --touched $(ECO_DIR)/touched_nets.txt --branches $(ECO_DIR)/branches.txt --markers $(ECO_DIR)/route_patch_drc.rpt --out $(ECO_DIR)/final.def))
-$(eval $(call eco_rule,finish,$(ECO_DIR)/final.def eco/finish.tcl,13_final.odb,$(ECO_ENV) $(PNR) eco/finish.tcl))
-$(eval $(call eco_rule,timing,$(ECO_DIR)/13_final.odb eco/finish_timing.tcl $(wildcard constraints/*.sdc),final_views.sdc,$(ECO_ENV) $(PNR) eco/finish_timing.tcl))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/13_final.odb flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DIR)/final.def --top $(TOP) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
-
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final_views.sdc
-
-# The routed 1.2 layout with its wires, as doc/layout.png shows it.
-.PHONY: eco-picture
-eco-picture: $(ECO_DIR)/final.png
-$(ECO_DIR)/final.png: $(ECO_DIR)/13_final.odb flow/picture.tcl
-	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/logs/routed_picture.log 2>&1
-
-eco-views: eco
-	@$(MAKE) --no-print-directory views VIEW_SOURCE=$(ECO_DIR)
-
-# For the records only: the slack at the nets that the patch joins, on 1.1 and on 1.2, each on its
-# own sign-off run's parasitics, one corner a session (setup at SS, hold at FF).
-JOINED_DIR ?= $(CHECKS_DIR)/joined
-.PHONY: eco-joined-slack
-eco-joined-slack: PNR_THREADS = $(CHECK_THREADS)
-eco-joined-slack:
-	@mkdir -p $(JOINED_DIR)
-	@status=0; for run in 1_1,$(FLOW_DIR)/13_final.odb,$(SIGNOFF_DIR) 1_2,$(ECO_DIR)/13_final.odb,$(ECO_SIGNOFF_DIR); do \
-	  set -- $$(echo $$run | tr , ' '); for corner in SS FF; do log=$(JOINED_DIR)/joined_$${1}_$$corner.log; \
-	  FLOW_BUILD=$(JOINED_DIR) FLOW_SDC=constraints/func.sdc JOINED_DB=$$2 JOINED_SPEF=$$3/parasitics/$$corner.spef \
-	    JOINED_CORNER=$$corner JOINED_TABLE=$(JOINED_DIR)/joined_$${1}_$$corner.tsv $(PNR) eco/joined_slack.tcl > $$log 2>&1 || status=1; \
-	  grep -h '^joined_slack' $$log || { tail -5 $$log; status=1; }; \
-	done; done; exit $$status
-
-# SIGN-OFF OF THE ECO
-# The same locked limits, with the frozen 1.1 layout and the ECO's own goals. The project's
-# checks run on the ECO layout and the 1.2 sources through these settings.
-ECO_SIGNOFF_CONFIG = signoff/primula_cde_eco.toml
-ECO_SIGNOFF_DIR = build/signoff/primula_cde_eco
-ECO_CHECK_VARS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_DB=$(ECO_DIR)/13_final.odb SCAN_REFERENCE_DB=$(ECO_DIR)/13_final.odb \
-                 FLOORPLAN_DB=$(ECO_DIR)/13_final.odb \
-                 VT_INPUT=$(ECO_DIR)/13_final.odb SPARE_DB=$(ECO_DIR)/13_final.odb CLOCK_DB=$(ECO_DIR)/13_final.odb \
-                 CLOCK_SPEF=$(ECO_DIR)/final.spef TIMING_DB=$(ECO_DIR)/13_final.odb TIMING_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
-                 CHECKS_DIR=build/checks/eco SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-                 VIEW_SOURCE=$(ECO_DIR) DESIGN_JSON=$(abspath $(ECO_DESIGN)) MODEL_DIR=$(ECO_TREE)/model LONG_DIR=build/long/eco
-# With the 1.2 design description, the 1.1 synthesis would take the 1.2 RTL as its sources and
-# remake the base layout from it; the checks only read what is built, so nothing is remade for them.
-ECO_CHECK_MAKE = $(MAKE) $(ECO_CHECK_VARS) -o $(SYNTH_NETLIST) -o $(ECO_DESIGN) -o $(ECO_DIR)/13_final.odb
-
-.PHONY: signoff-eco
-signoff-eco: eco-views eco-synth
-	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	for check in $(ECO_CHECKS); do $(ECO_CHECK_MAKE) $$check || status=1; done; \
-	exit $$status
-
+# METAL-ONLY CHANGES
+include eco/eco.mk

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # DATABASE
-# The spliced DEF is the layout; dont_touch and the spare properties come back from the list
-# that the patch step wrote.
+# The spliced DEF is the layout. dont_touch and the properties come back from the list that
+# the change step wrote.
 read_lefs
 read_def $build_dir/final.def
 set block [ord::get_db_block]
@@ -12,8 +12,8 @@ proc inst_dont_touch {name} {
 proc net_dont_touch {name} {
   [[ord::get_db_block] findNet $name] setDoNotTouch 1
 }
-proc inst_property {name property value} {
-  odb::dbStringProperty_create [[ord::get_db_block] findInst $name] $property $value
+proc inst_property {name type property value} {
+  odb::db${type}Property_create [[ord::get_db_block] findInst $name] $property $value
 }
 proc block_property {type name value} {
   odb::db${type}Property_create [ord::get_db_block] $name $value

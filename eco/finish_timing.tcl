@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # TIMING OF THE ECO LAYOUT
 # In a session of its own, as the flow's finish stage has it: every mode and corner on
 # parasitics extracted from the routes before the constraints are read, so that the reference
-# pins of the port budgets are chosen on the routed clock tree, as for 1.1.
+# pins of the port budgets are chosen on the routed clock tree, as for the base layout.
 set ::clock_tree_built 1
 load_scenes 13_final $timing_modes $timing_corners
 file copy -force $build_dir/13_final.spef $build_dir/final.spef

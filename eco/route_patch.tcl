@@ -56,8 +56,8 @@ puts "route_patch: $held nets held as special wiring ($boxes boxes)"
 
 # BRANCHES
 # The new pins of an extended net are reached by a branch: a net of this session alone that
-# joins them to the 1.1 net's driver. The splice adds its wires to the 1.1 net, which keeps its
-# own. The router sees the driver pin's 1.1 wires as another net's, and the markers that it
+# joins them to the base net's driver. The splice adds its wires to the base net, which keeps
+# its own. The router sees the driver pin's base wires as another net's, and the markers that it
 # leaves between a branch and its own net are no violation once the two are one net again.
 set branches [open $build_dir/branches.txt w]
 set count 0
@@ -90,9 +90,13 @@ close $branches
 puts "route_patch: $count branches of extended nets to route"
 
 # WINDOWS THAT NO DRC DRAW REACHED
-# The sign-off DRC judges a draw of windows of about 10 um, and on release 1.1 no draw reached
-# some of them (those with no draw in eco_drc_map). The patch is kept out of each such window
-# by obstructions on its layers, unless a pin of a net to route lies in it.
+# The sign-off DRC judges a draw of windows of about 10 um, and the map of the base layout's
+# draws (ECO_DRC_MAP, written by scripts/drc_windows.py) leaves the draws empty for the windows
+# that none reached. The patch is kept out of each such window by obstructions on its layers,
+# unless a pin of a net to route lies in it.
+if {![info exists ::env(ECO_DRC_MAP)] || $::env(ECO_DRC_MAP) eq ""} {
+  error "route_patch: no DRC window map is given (ECO_DRC_MAP)"
+}
 set die [$block getDieArea]
 set columns [expr {int(ceil([microns [$die dx]] / 10.0))}]
 set rows [expr {int(ceil([microns [$die dy]] / 10.0))}]
@@ -108,15 +112,21 @@ foreach net [$block getNets] {
     dict set pinned [list [expr {int([$box xMin] / $step_x)}] [expr {int([$box yMin] / $step_y)}]] 1
   }
 }
-set map [open $eco_drc_map]
+set map [open $::env(ECO_DRC_MAP)]
+set windows [dict create]
 set blocked 0
 foreach line [split [read $map] "\n"] {
-  set fields [split $line ,]
-  if {[llength $fields] < 5 || ![string is integer -strict [lindex $fields 0]] || [string trim [lindex $fields 4]] ne ""} {
+  if {[string match #* $line] || [string match column,* $line] || [string trim $line] eq ""} {
     continue
   }
+  set fields [split $line ,]
   lassign $fields column row
-  if {[dict exists $pinned [list $column $row]]} {
+  if {[llength $fields] != 7 || ![string is integer -strict $column] || ![string is integer -strict $row] ||
+      $column < 0 || $column >= $columns || $row < 0 || $row >= $rows || [dict exists $windows [list $column $row]]} {
+    error "route_patch: $::env(ECO_DRC_MAP) has a line that is no window of the $columns x $rows grid: $line"
+  }
+  dict set windows [list $column $row] 1
+  if {[string trim [lindex $fields 4]] ne "" || [dict exists $pinned [list $column $row]]} {
     continue
   }
   set inside 0
@@ -135,10 +145,13 @@ foreach line [split [read $map] "\n"] {
   incr blocked
 }
 close $map
-puts "route_patch: $blocked windows that no 1.1 DRC draw reached are closed to the patch"
+if {[dict size $windows] != $columns * $rows} {
+  error "route_patch: $::env(ECO_DRC_MAP) lists [dict size $windows] of the die's [expr {$columns * $rows}] windows"
+}
+puts "route_patch: $blocked windows that no DRC draw reached are closed to the patch ($::env(ECO_DRC_MAP))"
 
 # ROUTING
-# The patch keeps to the layers planned for it, so that every other layer stays as 1.1 drew it.
+# The patch keeps to the layers planned for it, so that every other layer stays as the base has it.
 set_routing_layers -signal $eco_layer_min-$eco_layer_max
 set_global_routing_layer_adjustment $eco_layer_min-$eco_layer_max 0.1
 global_route -guide_file $build_dir/route_patch.guide -congestion_report_file $build_dir/route_patch_congestion.rpt

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Splice the routes of the touched nets from the scratch session into the patched DEF.
 
-Every other net keeps its 1.1 entry of the patched DEF, word for word. The run fails if a
+Every other net keeps its entry of the patched DEF, word for word. The run fails if a
 touched net is missing from either DEF, if the scratch DEF left one unrouted, or if the two
 DEFs differ in their vias, rules or components.
 """
@@ -50,7 +50,7 @@ def route_lines(entry):
 
 
 def extend(entry, branch_entries, name, failures):
-    """The 1.1 entry of an extended net with its branches' wires added as NEW statements"""
+    """The base entry of an extended net with its branches' wires added as NEW statements"""
     added = []
     for branch in branch_entries:
         lines = route_lines(branch) if branch else []
@@ -60,7 +60,7 @@ def extend(entry, branch_entries, name, failures):
     text = "\n".join(entry)
     position = text.find("+ ROUTED")
     if position < 0:
-        failures.append(f"{name} has no 1.1 route to extend")
+        failures.append(f"{name} has no base route to extend")
         return entry
     end = re.search(r"\n\s*\+ (?:USE|SOURCE|WEIGHT|PROPERTY)\b|\s*;\s*$", text[position:])
     cut = position + end.start()
