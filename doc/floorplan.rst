@@ -173,18 +173,33 @@ release 1.1, 504 buffers drive register or SRAM clock pins (counted by
 ``scripts/decap_regions.tcl``). Clock nets are
 routed on M4 to M7, and the upper levels get a double-spacing rule.
 
-The design's 69 clock gates (ICGx1) are placed with their registers, and
-a subtree behind each gate reaches them. About nine registers in ten are
-behind a gate, and the tree builder balances the gated branches against
-the free ones. Each SRAM's clock pin
-hangs alone on a leaf buffer of its own. After the tree, that leaf is fed
-from a net of the tree that drives tree buffers alone, within 80 um, with
-the leaf halfway between its tap and the SRAM so that neither wire is
-longer than 40 um. The tap and the leaf's size are chosen so that the SRAM
-sees the clock ``sram_clock_lead`` (50 ps) ahead of the mean register
-arrival at SS. The lead gives the SRAM's read data time and pays for part
-of the SRAM's 50 ps hold at its inputs. It costs the paths into the SRAMs
-the same 50 ps, and those had about 267 ps of setup slack at SS.
+The design's 71 register clock gates (ICGx1) are placed with their
+registers, and a subtree behind each gate reaches them. About nine
+registers in ten are behind a gate, and the tree builder balances the
+gated branches against the free ones.
+
+From release 2.0 each SRAM's clock pin sits behind a clock gate of its own
+(``cde_sram``), which the tree builder does not see. After the tree, the
+tree stage places the gate in front of the SRAM's clock pin with a leaf
+buffer between gate and pin, since the ICGx1 alone gives about 360 ps of
+edge at SS on the pin's 25 fF, against the 227 ps that the SRAM's view
+allows. The gate is then fed from a net of the tree that drives tree
+buffers alone: directly within 80 um, or through a branch buffer (BUFx12f)
+halfway to a tap within 230 um. The tap, the branch and the leaf's size
+are chosen by timing, so that the SRAM sees the clock ``sram_clock_lead``
+(50 ps) ahead of the mean register arrival at SS. Gate, leaf and wires take
+about 65 ps, so the tap must run about 115 ps ahead of the mean, and only
+the root's net and the first level are that early. The six lane banks,
+the end stacks of lane 0 and lane 2 among them, therefore take branches
+from the root's net, and the capture SRAMs in the centre hang directly on
+a first-level buffer. In release 1.1 the lane 2 stack found no such tap
+within reach and got only 14 and 32 ps. The gate samples its enable at its
+own edge, about 115 ps ahead of the register mean, which the paths into
+``ce_in`` can spare.
+
+The lead gives the SRAM's read data time and pays for part of the SRAM's
+50 ps hold at its inputs. It costs the paths into the SRAMs the same 50
+ps, and those had about 267 ps of setup slack at SS.
 
 ``apb_clk`` reaches its 89 registers through the test clock mux
 (``cde_clock_mux``) by a small tree of its own beside the bridge. In
@@ -196,6 +211,7 @@ sink group             aim at SS                         what is held to it
 =====================  ================================  ========================
 registers              one insertion delay               skew 25 ps at the tree
 clock gates            ahead of their registers          set by the tree builder
+SRAM clock gates       about 115 ps before the mean      set by the SRAM lead
 SRAM clock pins        50 ps before the register mean    lead within about 25 ps
 tap port registers     the register mean                 within 30 ps (port skew)
 APB registers          their own tree                    skew under 15 ps

@@ -370,10 +370,23 @@ A reset of one domain alone leaves the other running:
   reaches every gated register. SRAM contents are not cleared.
 - An APB reset clears the bridge and ``irq``. A run in progress goes on.
 
+Clock gating is used throughout. Each gate is a ``cde_clock_gate``, whose
+enable is sampled while the clock is low. Besides the register groups,
+every SRAM has a gate of its own in ``cde_sram``, enabled by the SRAM's
+``ce_in`` or by the core reset. The SRAM's clock therefore runs only in the
+cycles in which it reads or writes, while the core reset lasts, and while
+``scan_en`` is high. ``rd_out`` changes only on a clocked read, so it still
+holds until the next read. ``ce_in`` carries the local freeze copy, so a
+hold edge stops the SRAM's clock as well, within the same three-edge bound.
+
 ``scan_mode`` is a static test input. When it is high, ``cde_clock_mux``
 clocks the ``apb_clk`` domain from ``core_clk``, so that all 16 scan chains
 shift on ``core_clk``. ``scan_en`` drives the test enable of every clock
-gate.
+gate. In shift it opens every gate, the SRAMs' included, so that every
+register behind a gate shifts at each edge. The SRAMs are not in the
+chains and their contents are not defined after a shift. In capture
+``scan_en`` is low and each gate follows its functional enable, so the
+capture edge tests the enable logic of the gates like any other logic.
 
 Power
 -----

@@ -6,29 +6,15 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+
 # TREE
 # core_clk enters at the north centre, and the tree builder places its root in the centre channel.
 # The apb_clk registers sit behind the test clock mux and get their tree there, beside the bridge.
-# Each SRAM gets a leaf buffer of its own, balanced with the registers.
 # The spare flops are left out of the tree builder's sinks, and join the nearest leaf once the
 # tree stands. As sinks of their own, in 46 groups over the die, they came with a tree whose
 # register spread was 50.4 ps at sign-off; on the leaves, 41.9 ps.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend spare_flops $inst
-    [$inst findITerm CLK] disconnect
-  }
-}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
-
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
-# SRAM CLOCK LEAVES
-# Each SRAM's leaf buffer is then fed from an ungated net of the tree nearby, and sized, so
-# that the SRAM's edge comes closest to sram_clock_lead ahead of the mean register arrival.
+# Each SRAM's clock gate is left out as well. The tree builder would hang it on a leaf with
+# registers, 50 ps too late, so it is fed from a tap of its own once the tree stands.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -37,6 +23,30 @@ proc net_driver {net} {
   }
   return {}
 }
+
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops $inst
+    [$inst findITerm CLK] disconnect
+  }
+}
+
+set sram_gates {}
+foreach sram [sram_instances] {
+  set net [[$sram findITerm clk] getNet]
+  set gate [expr {$net eq "NULL" ? {} : [net_driver $net]}]
+  if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "[$sram getName]/clk is not driven by a clock gate of its own"
+  }
+  lappend sram_gates [list $sram $gate]
+  [$gate findITerm CLK] disconnect
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 
 proc ungated {inst} {
   while {1} {
@@ -89,98 +99,171 @@ foreach flop $spare_flops {
 puts "Spare flops: [llength $spare_flops] on [llength $leaves] leaf nets"
 estimate_parasitics -placement
 
-# A tap is a net between tree buffers alone. A net that feeds a clock gate or a register would
-# carry the SRAM leaf's load into their arrivals.
+# SRAM CLOCKS
+# Each SRAM's clock runs from a tap of the tree through a branch buffer where the tap is far,
+# its clock gate and a leaf buffer that drives the pin, since the gate alone gives too slow an
+# edge on the SRAM's 25 fF. Gate and leaf stand in front of the pin. Taps, the branch and the leaf
+# size are chosen by timing, so that the SRAM's edge comes closest to sram_clock_lead ahead of the
+# mean register arrival. The gate's enable then meets its setup at the gate's own, earlier, edge.
+# A tap is a net between tree buffers alone, or these branch and gate inputs. A net that feeds
+# registers would carry the SRAM's load into their arrivals.
+proc sram_clock_cell {inst} {
+  global clock_buffers sram_clock_cells
+  return [expr {[[$inst getMaster] getName] in $clock_buffers || [$inst getName] in $sram_clock_cells}]
+}
+
 proc inner_net {net} {
-  global clock_buffers
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
+    if {![$iterm isOutputSignal] && ![sram_clock_cell [$iterm getInst]]} {
       return 0
     }
   }
   return 1
 }
 
-# A leaf buffer stands halfway between its tap and its SRAM's clock pin, so that neither of its
-# wires is longer than the reach. A long wire slows less from FF to SS than the tree's cells do,
-# and the lead would then differ between the corners. The tree's own driver stays a candidate.
-proc tree_taps {leaf reach} {
-  global clock_buffers leaf_home
-  lassign [dict get $leaf_home $leaf] home_x home_y
-  set taps [list [net_driver [[$leaf findITerm A] getNet]]]
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Candidate taps for one gate: the tree's own buffers on ungated inner nets, direct within twice
+# the reach and through a branch buffer within sram_branch_reach.
+proc gate_taps {gate} {
+  global sram_clock_reach sram_branch_reach clock_buffers sram_clock_cells
+  lassign [centre $gate] x y
+  set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {$inst in [concat $leaf $taps] || [[$inst getMaster] getName] ni $clock_buffers} {
+    if {[[$inst getMaster] getName] ni $clock_buffers || [$inst getName] in $sram_clock_cells} {
       continue
     }
-    set other [$inst getBBox]
-    set distance [microns [expr {abs([$other xMin] - $home_x) + abs([$other yMin] - $home_y)}]]
-    if {$distance <= 2 * $reach && [ungated $inst] && [inner_net [[$inst findITerm Y] getNet]]} {
-      lappend taps $inst
+    if {![ungated $inst] || ![inner_net [[$inst findITerm Y] getNet]]} {
+      continue
+    }
+    lassign [centre $inst] tap_x tap_y
+    set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance <= 2 * $sram_clock_reach} {
+      lappend taps [list $inst direct]
+    }
+    if {$distance <= $sram_branch_reach} {
+      lappend taps [list $inst branch]
     }
   }
   return $taps
 }
 
-proc feed_leaf {leaf tap} {
-  global leaf_home
-  lassign [dict get $leaf_home $leaf] home_x home_y
-  set box [$tap getBBox]
-  $leaf setLocation [expr {($home_x + [$box xMin]) / 2}] [expr {($home_y + [$box yMin]) / 2}]
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect [[$tap findITerm Y] getNet]
-  estimate_parasitics -placement
-}
-
-proc size_leaf {leaf master} {
-  $leaf swapMaster [[ord::get_db] findMaster $master]
-  estimate_parasitics -placement
-}
-
-set target [expr {[mean_clock_arrival core_clk] - $sram_clock_lead}]
-set leaves {}
-foreach sram [sram_instances] {
-  set net [[$sram findITerm clk] getNet]
-  set leaf [net_driver $net]
-  if {$leaf eq {} || [llength [$net getITerms]] != 2 || ![ungated $leaf]} {
-    error "[$sram getName]/clk is not alone on an ungated leaf of the tree"
+# One choice of tap for the gate of entry, as {tap direct} or {tap branch}
+proc feed_gate {entry choice} {
+  lassign $entry sram gate leaf branch
+  lassign $choice tap route
+  set tap_net [[$tap findITerm Y] getNet]
+  [$gate findITerm CLK] disconnect
+  [$branch findITerm A] disconnect
+  if {$route eq "direct"} {
+    [$gate findITerm CLK] connect $tap_net
+  } else {
+    lassign [centre $tap] tap_x tap_y
+    lassign [centre $gate] gate_x gate_y
+    $branch setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+    [$branch findITerm A] connect $tap_net
+    [$gate findITerm CLK] connect [[$branch findITerm Y] getNet]
   }
-  lappend leaves [list $sram $leaf]
+  estimate_parasitics -placement
 }
 
-# Every candidate is tried and timed: first the taps at the present size, then the sizes on
-# the best tap, then the taps once more. The SRAMs share taps, so a second sweep settles them.
-set leaf_home [dict create]
-foreach pair $leaves {
-  lassign $pair sram leaf
+proc size_leaf {entry master} {
+  [lindex $entry 2] swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+}
+
+set sram_clock_cells {}
+set entries {}
+set index 0
+foreach pair $sram_gates {
+  lassign $pair sram gate
   set pin_box [[$sram findITerm clk] getBBox]
   set outward [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-  set leaf_x [expr {($outward > 0 ? [$pin_box xMax] : [$pin_box xMin] - [[$leaf getMaster] getWidth]) + $outward * [dbu [expr {$macro_halo + 0.5}]]}]
-  dict set leaf_home $leaf [list $leaf_x [$pin_box yMin]]
-  $leaf setLocation $leaf_x [$pin_box yMin]
+  set leaf_master [lindex $sram_clock_buffers 2]
+  set leaf_width [[$db findMaster $leaf_master] getWidth]
+  set gate_width [[$gate getMaster] getWidth]
+  set leaf_x [expr {($outward > 0 ? [$pin_box xMax] : [$pin_box xMin] - $leaf_width) + $outward * [dbu [expr {$macro_halo + 0.5}]]}]
+  set gate_x [expr {$outward > 0 ? $leaf_x + $leaf_width + [dbu 0.5] : $leaf_x - $gate_width - [dbu 0.5]}]
+  $gate setLocation $gate_x [$pin_box yMin]
+
+  set leaf [new_cell $leaf_master sram_clock_leaf_$index $leaf_x [$pin_box yMin]]
+  set gated [clock_net sram_clock_gated_$index]
+  [$gate findITerm GCLK] disconnect
+  [$gate findITerm GCLK] connect $gated
+  [$leaf findITerm A] connect $gated
+  [$leaf findITerm Y] connect [[$sram findITerm clk] getNet]
+
+  set branch [new_cell $sram_branch_buffer sram_clock_branch_$index $gate_x [$pin_box yMin]]
+  [$branch findITerm Y] connect [clock_net sram_clock_branched_$index]
+  lappend sram_clock_cells [$gate getName] [$branch getName]
+  lappend entries [list $sram $gate $leaf $branch]
+  incr index
 }
+global_connect
+estimate_parasitics -placement
+
+# The branches load the tree's upper nets, so the registers' mean is taken again each sweep.
+set choices [dict create]
 foreach sweep {1 2} {
-  foreach pair $leaves {
-    lassign $pair sram leaf
+  set target [expr {[mean_clock_arrival core_clk] - $sram_clock_lead}]
+  foreach entry $entries {
+    lassign $entry sram gate leaf branch
     set sram_pin [get_pins [$sram getName]/clk]
-    set taps [tree_taps $leaf $sram_clock_reach]
-    foreach {choices action} [list $taps feed_leaf $sram_clock_buffers size_leaf $taps feed_leaf] {
+    set taps [gate_taps $gate]
+    if {![llength $taps]} {
+      error "no tap of the tree within $sram_branch_reach um of [$gate getName]"
+    }
+    foreach {options action} [list $taps feed_gate $sram_clock_buffers size_leaf $taps feed_gate] {
       set best {}
-      foreach choice $choices {
-        $action $leaf $choice
+      foreach option $options {
+        $action $entry $option
         set miss [expr {abs([clock_arrival $sram_pin] - $target)}]
+        # A branch costs a buffer and its power: it is taken only where it gains 2 ps
+        if {[lindex $option 1] eq "branch"} {
+          set miss [expr {$miss + 2.0}]
+        }
         if {$best eq {} || $miss < [lindex $best 0]} {
-          set best [list $miss $choice]
+          set best [list $miss $option]
         }
       }
-      $action $leaf [lindex $best 1]
+      $action $entry [lindex $best 1]
+      if {$action eq "feed_gate"} {
+        dict set choices [$sram getName] [lindex $best 1]
+      }
     }
   }
 }
-foreach pair $leaves {
-  lassign $pair sram leaf
-  puts [format "SRAM %s: %.1f ps, aim %.1f ps, leaf %s (%s) fed by %s" [$sram getName] [clock_arrival [get_pins [$sram getName]/clk]] \
-    $target [$leaf getName] [[$leaf getMaster] getName] [[net_driver [[$leaf findITerm A] getNet]] getName]]
+
+set target [expr {[mean_clock_arrival core_clk] - $sram_clock_lead}]
+foreach entry $entries {
+  lassign $entry sram gate leaf branch
+  lassign [dict get $choices [$sram getName]] tap route
+  if {$route eq "direct"} {
+    set branch_net [[$branch findITerm Y] getNet]
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $branch_net
+  }
+  puts [format "SRAM %s: %.1f ps, aim %.1f ps, gate %s, leaf %s (%s), fed %s by %s" [$sram getName] \
+    [clock_arrival [get_pins [$sram getName]/clk]] $target [$gate getName] [$leaf getName] [[$leaf getMaster] getName] \
+    [expr {$route eq "direct" ? "directly" : "through a branch buffer"}] [$tap getName]]
 }
+estimate_parasitics -placement
 
 # SCAN ORDER BY LEAF
 # The chains were stitched by location before the tree existed, and most links joined flops on

@@ -82,6 +82,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_lead 50                   ;# ps ahead of the mean register arrival, at SS
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_reach 40                  ;# um from an SRAM clock pin to the tree buffers it may hang on
+set sram_branch_reach 230               ;# um to a tap that feeds an SRAM's clock gate through a branch buffer
+set sram_branch_buffer BUFx12f_ASAP7_75t_L
 set port_skew_max 30                     ;# ps from the mean arrival, at the port registers
 
 # TIMING REPAIR AFTER THE TREE

@@ -311,6 +311,8 @@ module cde_capture (
 
     cde_sram u_sram (
       .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
       .enable     (sram_enable[i]),
       .write      (write_select[i]),
       .address    (address),

@@ -261,6 +261,8 @@ module cde_lane (
 
     cde_sram u_bank (
       .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (write_select[b]),
       .address    (address),

@@ -65,3 +65,57 @@ foreach clock [all_clocks] {
     [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [dict get $skew setup] [dict get $skew hold]]
 }
 puts $details
+
+# CLOCK GATING
+# A sink is behind a gate when a clock gate stands between it and the port, through buffers and
+# inverters of the tree. Every SRAM clock pin must be.
+proc behind_gate {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+set registers 0
+set gated_registers 0
+set srams 0
+set gated_srams 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $sram_master} {
+    incr srams
+    incr gated_srams [behind_gate [$inst findITerm clk]]
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr registers
+        incr gated_registers [behind_gate $iterm]
+      }
+    }
+  }
+}
+puts [format "clock_report %s %s gating registers %d of %d behind a clock gate, SRAM clock pins %d of %d" \
+  $mode $corner $gated_registers $registers $gated_srams $srams]
+if {$srams == 0 || $gated_srams != $srams} {
+  puts "clock_report FAIL: $gated_srams of $srams SRAM clock pins are behind a clock gate"
+  exit 1
+}

@@ -263,6 +263,50 @@ if {[dict size $enabled] != [llength $srams] || ![llength $srams]} {
   fail "freeze reaches the chip enable of [dict size $enabled] of [llength $srams] SRAMs"
 }
 
+# And so must each SRAM's own clock gate, found from its clock pin through the leaf buffer.
+proc sram_gate {sram} {
+  set iterm [$sram findITerm clk]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [get_full_name [get_cells [$driver getName]]]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+  }
+  return {}
+}
+
+set held_gates [dict create]
+if {[dict exists $reached "clock-gate enable"]} {
+  foreach entry [dict get $reached "clock-gate enable"] {
+    foreach pin [lindex $entry 2] {
+      dict set held_gates [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set gated 0
+foreach inst $srams {
+  set gate [sram_gate $inst]
+  if {$gate ne {} && [dict exists $held_gates $gate]} {
+    incr gated
+  }
+}
+puts "freeze_paths SRAM clock gates held: $gated of [llength $srams]"
+if {$gated != [llength $srams]} {
+  fail "freeze reaches the clock gate of $gated of [llength $srams] SRAMs"
+}
+
 # LEAD-VECTOR BROADCAST
 # The capture stack and the lanes are found from the hierarchy in the instance names, as the
 # floorplan finds its stacks. Register stages are followed from the capture SRAMs' read data until

@@ -8,6 +8,12 @@ synth = "build/synth/primula_cde.v"       # make synth (tools/tools.mk)
 def = "build/flow/final.def"              # the flow's routed layout, as DEF
 gds = "build/flow/final.gds"              # the flow's GDS
 
+# ---------------------------------------------------------------- release 2.0 power goal
+# 17% below release 1.2's 55.6 mW, on the workload run and window of the locked limits
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
