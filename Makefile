@@ -88,8 +88,8 @@ SIGNOFF_DIR ?= build/signoff/primula_cde
 SIGNOFF_FLAGS ?=
 # The sign-off command, then the project's own checks on the routed design. Every part runs,
 # and the target fails if any of them failed.
-PROJECT_CHECKS = check-scan check-x check-vt check-clocks check-spares check-freeze check-capture check-views \
-                 workload-sustained workload-largest
+PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-freeze check-capture \
+                 check-views workload-sustained workload-largest
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
@@ -107,6 +107,11 @@ check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(CHECKS_DIR)
 	FLOW_BUILD=$(FLOW_DIR) CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h '^check_floorplan' $(CHECKS_DIR)/check_floorplan.log; exit $$status
+
+# The same rules on the finished layout, after the tree and every repair
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final
 
 picture: $(FLOW_DIR)/7_placed.png
 $(FLOW_DIR)/7_placed.png: $(FLOW_DIR)/7_placed.odb flow/picture.tcl

@@ -229,24 +229,24 @@ foreach sweep {1 2} {
     if {![llength $taps]} {
       error "no tap of the tree within $sram_branch_reach um of [$gate getName]"
     }
-    foreach {options action} [list $taps feed_gate $sram_clock_buffers size_leaf $taps feed_gate] {
-      set best {}
-      foreach option $options {
-        $action $entry $option
+    set best {}
+    foreach choice $taps {
+      feed_gate $entry $choice
+      foreach master $sram_clock_buffers {
+        size_leaf $entry $master
         set miss [expr {abs([clock_arrival $sram_pin] - $target)}]
         # A branch costs a buffer and its power: it is taken only where it gains 2 ps
-        if {[lindex $option 1] eq "branch"} {
+        if {[lindex $choice 1] eq "branch"} {
           set miss [expr {$miss + 2.0}]
         }
         if {$best eq {} || $miss < [lindex $best 0]} {
-          set best [list $miss $option]
+          set best [list $miss $choice $master]
         }
       }
-      $action $entry [lindex $best 1]
-      if {$action eq "feed_gate"} {
-        dict set choices [$sram getName] [lindex $best 1]
-      }
     }
+    feed_gate $entry [lindex $best 1]
+    size_leaf $entry [lindex $best 2]
+    dict set choices [$sram getName] [lindex $best 1]
   }
 }
 

@@ -228,7 +228,7 @@ foreach entry $south {
   set found {}
   if {[$bterm getIoType] eq "INPUT"} {
     set nets [list $net]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {

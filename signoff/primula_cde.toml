@@ -14,6 +14,14 @@ gds = "build/flow/final.gds"              # the flow's GDS
 figure = "power_mw"
 max = 46.0
 
+# ---------------------------------------------------------------- own benches
+# The SRAM models count clock edges without an access. A core reset forces every SRAM gate open
+# for about 38 cycles, twice here, and the rest of the 2,040 idle cycles must pass no edge.
+[[extra_bench]]
+top = "sram_clock_tb"
+files = ["tests/sram_clock_tb.sv"]
+plusargs = ["+sram_idle_edges=100"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
