@@ -132,6 +132,16 @@ sim:
 	  if [ $$rc -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
 	done; exit $$status
 
+# The own bench of the SRAM clock gates on the RTL, with the idle edges that it allows each SRAM.
+SRAM_IDLE_EDGES ?= 100
+.PHONY: sim-sram-clock
+sim-sram-clock:
+	@mkdir -p $(SIM_DIR)
+	@$(SIM) $(RTL_FILES) $(SIM_MODELS) $(CDE_ROOT)/tests/sram_clock_tb.sv --top sram_clock_tb --seed $(SIM_SEED) \
+	  --timescale 1ns/1ps +sram_idle_edges=$(SRAM_IDLE_EDGES) > $(SIM_DIR)/sram_clock.log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && tail -1 $(SIM_DIR)/sram_clock.log | grep -q '^BENCH PASS'; then echo "PASS sram_clock_tb"; \
+	  else grep -m3 ERROR $(SIM_DIR)/sram_clock.log; echo "FAIL sram_clock_tb ($(SIM_DIR)/sram_clock.log)"; exit 1; fi
+
 # PROJECT CHECKS (POPPY)
 # $(call SIM_LIST,TOP) runs the file list given after it in four states from X, for the scan
 # shift and reset checks. Netlists and some RTL files carry no timescale, so one is given.
