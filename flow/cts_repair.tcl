@@ -8,12 +8,19 @@ estimate_parasitics -placement
 read_constraints
 
 # SETUP, THEN HOLD AT BOTH CORNERS
+# The hold buffers that the repair adds are counted by their names, since the slew repair after
+# it may add buffers of its own.
+proc hold_buffer_count {} {
+  return [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] {^hold[0-9]+$}]]
+}
+
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [[ord::get_db_block] getInsts]]
+set hold_before [hold_buffer_count]
 repair_hold -hold_margin $hold_margin
-set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_after_setup}]
-puts "Hold repair added $hold_cells cells, setup repair [expr {$cells_after_setup - $cells_before}]"
+set hold_cells [expr {[hold_buffer_count] - $hold_before}]
+puts "Hold repair added $hold_cells hold buffers and [expr {[llength [[ord::get_db_block] getInsts]] - $cells_after_setup - $hold_cells}] other cells, setup repair [expr {$cells_after_setup - $cells_before}]"
 odb::dbIntProperty_create [ord::get_db_block] flow_hold_cells $hold_cells
 
 detailed_placement

@@ -236,25 +236,31 @@ foreach clock $clocks {
   foreach item $srams {
     set lead [expr {$register_mean - [dict get $item late]}]
     lappend leads $lead
+    # From the pin up: the leaf buffer, the SRAM's own clock gate, a branch buffer where the
+    # gate's tap is far, and the tap.
     set cells [dict get $item cells]
     set leaf [lindex $cells 0]
-    set tap [lindex $cells 1]
     if {$leaf eq {}} {
       fail "[dict get $item pin] hangs on no tree cell"
     }
+    set gate [lindex $cells 1]
+    if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+      fail "[dict get $item pin] is behind no clock gate of its own"
+    }
+    set feed [lindex $cells 2]
     set tap_gates 0
     set reach 0.0
-    if {$tap ne {}} {
-      foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {$feed ne {}} {
+      foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
           incr tap_gates
         }
       }
-      set reach [microns [expr {abs([lindex [$tap getLocation] 0] - [lindex [$leaf getLocation] 0]) + abs([lindex [$tap getLocation] 1] - [lindex [$leaf getLocation] 1])}]]
+      set reach [microns [expr {abs([lindex [$feed getLocation] 0] - [lindex [$gate getLocation] 0]) + abs([lindex [$feed getLocation] 1] - [lindex [$gate getLocation] 1])}]]
     }
-    puts [format "  SRAM %-45s %6.1f ps, lead %5.1f, leaf %s (%s) %.0f um from %s, which also feeds %d clock gates" [dict get $item pin] \
-      [dict get $item late] $lead [$leaf getName] [[$leaf getMaster] getName] $reach \
-      [expr {$tap eq {} ? "the port" : [$tap getName]}] $tap_gates]
+    puts [format "  SRAM %-45s %6.1f ps, lead %5.1f, leaf %s (%s), gate %s, fed %.0f um from %s, which feeds %d clock gates" [dict get $item pin] \
+      [dict get $item late] $lead [$leaf getName] [[$leaf getMaster] getName] [$gate getName] $reach \
+      [expr {$feed eq {} ? "the port" : [$feed getName]}] $tap_gates]
   }
   if {[llength $leads]} {
     set lead_text [format "SRAM lead %.1f to %.1f ps (aim %d)" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_clock_lead]

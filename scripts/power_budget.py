@@ -1114,7 +1114,9 @@ def write_outputs(args, figures, instances, table_sum, sums, group_names, srams,
     rows = []
     saving_a = 0.0
     for row in srams:
-        saving = row["clock_w"] * (1.0 - row["ce_duty"]) - gate_w - leaf_w
+        # A clock pin that misses edges already sits behind a gate of its own.
+        gated = row["clock_rate"] < 1.999 * CYCLE_RATE
+        saving = 0.0 if gated else row["clock_w"] * (1.0 - row["ce_duty"]) - gate_w - leaf_w
         saving_a += saving
         row["saving_w"] = saving
         rows.append([f"``{row['name'].replace('.u_macro', '')}``", fraction(row["ce_duty"]), fraction(row["we_duty"]),
@@ -1368,7 +1370,8 @@ def write_outputs(args, figures, instances, table_sum, sums, group_names, srams,
         f"{gate_load * 1e15:.1f} fF (the buffer's input and {WIRE_UM:.0f} um of wire) and {leaf_w * 1e6:.2f} uW for the "
         f"buffer into {leaf_load * 1e15:.1f} fF (the SRAM's clock pin and {WIRE_UM:.0f} um of wire), with the run's mean "
         f"wire capacitance of {wire_f_per_um * 1e15:.3f} fF/um. The sign-off's locked "
-        f"{SRAM_LOCKED_W * 1e3:.1f} mW per SRAM does not change.",
+        f"{SRAM_LOCKED_W * 1e3:.1f} mW per SRAM does not change. An SRAM whose clock pin misses edges is "
+        f"already behind a gate of its own and saves nothing more.",
         "- Measure b, clock gates for free-running registers. For each bank of free-running registers, ``P_clk * (1 - d_en)``, where P_clk is the clock pin power of "
         "its registers and ``d_en = 1 - prod(1 - t)`` over its bits, t being the toggles of Q or QN per clock cycle. "
         f"The busiest bit alone gives d_en at least ``max(t)`` and the saving at most {milliwatts(bound_b)}.",
