@@ -371,3 +371,121 @@ covers it on the patched sources or the ECO layout.
      - the clean-checkout ``make signoff`` of ``runs/release_1_2.rst``,
        after which the 1.1 database was the one that the base sign-off had
        judged
+
+Release 2.0: SRAM clock gating on new base layers
+-------------------------------------------------
+
+Release 2.0 gates each SRAM's clock by the SRAM's own access enable and
+builds the 1.2 flags into the RTL (``runs/release_2_0.rst``). The plan of
+the change was read against the requirements, the 1.2 design and the
+SRAM's Liberty view by a reviewer who had no part in it, who found two
+faults (PR-01 and PR-02). The other rows are the hazards of the change,
+each with the test or run that covers it on the 2.0 RTL or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-01
+     - An ICGx1 on an SRAM clock pin gives about 360 ps of edge at SS on
+       the pin's 25 fF, against the 227 ps that the SRAM's view allows, on
+       all eight pins; a gate shared by two banks exceeds its load, and the
+       50 ps lead through the slow gate would need a tap at the root.
+     - high
+     - Each SRAM has a gate of its own, placed in front of the pin with a
+       leaf buffer, sized by timing, that drives the pin. The gate hangs
+       on a tap about 115 ps ahead of the register mean, through a branch
+       buffer from the root's net for every lane bank, the end stacks of
+       lane 0 and lane 2 among them.
+     - sign-off ``electrical`` and ``clocks``; ``make check-clocks`` (8 of
+       8 SRAM clock pins behind a gate) and ``make clock-groups`` (SRAM
+       lead at SS and FF)
+   * - PR-02
+     - The fallback for a missed power goal contradicted the release bars:
+       a goal row in the list of open items makes sign-off end SIGNOFF
+       OPEN and fails ``--release``, so the release could not both go on
+       and pass.
+     - medium
+     - After three well-founded attempts that miss the goal, 2.0 is
+       released from the best routed database without ``--release``, and
+       the README says that it is not signed off at its power goal.
+     - the README's Status section and ``runs/release_2_0.rst``, section
+       Release bars
+   * - G-1
+     - A read whose data the fetch or a bank consumes after a hold would
+       lose its data if a gated SRAM changed ``rd_out`` in a cycle without
+       a read.
+     - high
+     - The gate's enable is ``ce_in`` itself (or the core reset), and
+       ``rd_out`` changes only on a clocked read with ``ce_in`` high, so it
+       holds until the next read as before.
+     - every bench run on RTL, on the synthesized and on the routed
+       netlist (sign-off ``bench`` and ``gatesim``), ``test=freeze_phases``
+       and ``test=freeze_sweep`` among them; both long workload runs
+   * - G-2
+     - Freeze must stop every SRAM access within three edges of the port;
+       a gate enable outside the freeze stages would clock an SRAM at a
+       hold edge.
+     - high
+     - ``ce_in`` already carries the local freeze copy, so the gate closes
+       at the same edge, with no multicycle or false path.
+     - ``make check-freeze`` (freeze reaches the chip enable and the clock
+       gate of 8 of 8 SRAMs, three stages, no exception); sign-off
+       ``slack`` in func at SS
+   * - G-3
+     - A core reset inside a hold must still reach every gated register
+       and SRAM, and the bank read-add-write spacing must stay odd.
+     - medium
+     - The SRAM gate is forced open by the core reset like every other
+       gate, and its enable is the bank's own ``ce_in``, whose timing is
+       that of 1.2.
+     - ``test=core_reset`` and ``test=windows``; ``make check-x`` on RTL and
+       the routed netlist
+   * - G-4
+     - The gate samples its enable at its own edge, about 115 ps ahead of
+       the register mean, so the paths into ``ce_in`` lose that time at
+       the gate.
+     - medium
+     - The bank and capture enables leave the registers of 1.2 unchanged;
+       sign-off times the gates' enables at their own clock arrival.
+     - sign-off ``slack`` at SS, func and shift
+   * - G-5
+     - In shift, a gate that stays closed would stop the registers behind
+       it from shifting; in capture, a gate held open would leave its
+       enable logic untested.
+     - medium
+     - ``scan_en`` drives every gate's test pin, the SRAM gates' too: open
+       in shift, functional in capture (specification, section Clocks and
+       resets). The SRAMs are not in the chains.
+     - ``make check-scan`` through all 16 chains of the routed netlist;
+       sign-off ``slack`` in shift; ``make check-capture``
+   * - G-6
+     - A fault of the SRAM gate's forced reset enable (the core reset
+       inverted at one gate) shows at no port: the SRAM then runs its clock
+       in every idle cycle, which only the power shows.
+     - low
+     - The project's SRAM model counts clock edges without ``ce_in``, and
+       the own bench ``tests/sram_clock_tb.sv`` idles the block between two
+       core resets with at most 100 such edges allowed.
+     - sign-off ``mutants`` with the own bench (``[[extra_bench]]``); the
+       hand mutant ``enable | ~rst`` fails that bench
+   * - G-7
+     - Branches from the root's net add load to it, so every register
+       arrives later, and the tap port registers could leave their 30 ps
+       window.
+     - low
+     - The aim is taken again from the register mean on each sweep of the
+       tree stage, and port skew is held as before.
+     - sign-off ``slack`` (port skew) and ``make check-clocks``
+   * - G-8
+     - Timing repair moved the ``tap_sof`` port register 9.5 um from its
+       pin on the first 2.0 layout, against the floorplan's 5 um.
+     - medium
+     - The tap port cells are held in place during timing repair after
+       placement.
+     - ``make check-floorplan`` on the placed and the final database

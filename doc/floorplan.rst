@@ -189,11 +189,11 @@ halfway to a tap within 230 um. The tap, the branch and the leaf's size
 are chosen by timing, so that the SRAM sees the clock ``sram_clock_lead``
 (50 ps) ahead of the mean register arrival at SS. Gate, leaf and wires take
 about 65 ps, so the tap must run about 115 ps ahead of the mean, and only
-the root's net and the first level are that early. The six lane banks,
-the end stacks of lane 0 and lane 2 among them, therefore take branches
-from the root's net, and the capture SRAMs in the centre hang directly on
-a first-level buffer. In release 1.1 the lane 2 stack found no such tap
-within reach and got only 14 and 32 ps. The gate samples its enable at its
+the first two levels of the tree are that early. On the 2.0 layout the
+end stacks of lane 0 and lane 2 and the capture stack take branches from
+first- and second-level buffers, and the lane 1 stack hangs directly on a
+second-level buffer beside it (``runs/release_2_0.rst``). In release 1.1
+the lane 2 stack found no such tap within reach and got only 14 and 32 ps. The gate samples its enable at its
 own edge, about 115 ps ahead of the register mean, which the paths into
 ``ce_in`` can spare.
 
@@ -325,9 +325,12 @@ to the control units (``u_ctrl``, ``u_fetch``, ``u_apb`` and ``u_capture``,
 whose write side is its logic) gets a group of its own, at the centroid of
 that logic; datapath bins (lanes and fit) share one group among three by
 three bins. Then, while a register lies more than 35 um (Manhattan) from
-every group, the farthest one gets a group of its own. The closing layout
-has 46 groups and 644 cells, 1.1% of the 57,209 placed cells, with
-80.5 um2:
+every group, the farthest one gets a group of its own. The 2.0 layout,
+placed anew by the same rule, has 43 groups (22 for control, 21 for the
+datapath) and 602 cells, 1.1% of its 57,110 placed cells, with 75.2 um2,
+and every register within 34.1 um of a group (``make check-spares``). The
+1.1 layout had 46 groups and 644 cells, 1.1% of the 57,209 placed cells,
+with 80.5 um2:
 
 =============================================  ======  =================
 placed for                                     groups  registers within

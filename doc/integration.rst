@@ -8,12 +8,14 @@ other, and it contains eight fakeram7_64x256 SRAMs. The dual-channel DSP
 places two instances, one for each receive channel. The ports and their
 behaviour are given in :doc:`interface`.
 
-Release 1.2 is the layout of release 1.1 with per-lane saturation flags
-and ID version 2 added by a metal-only change (section Release 1.2 below,
-``runs/release_1_2.rst``). Unless a table names another source, the
-figures below come from the layout of commit ``60f2ccb``, release 1.1 in
-the run records (``runs/release_1_1.rst``), and from the sign-off run on
-that layout; section Release 1.2 gives those that the change moved.
+``make`` builds release 2.0, a new layout on the same outline, pins and
+supply straps, in which each SRAM's clock runs only in the cycles that
+access it. The 1.2 saturation flags and ID version 2 are part of its RTL
+(section Release 2.0 below, and the run record Release 2.0: SRAM clock
+gating on new base layers). Unless a table names another source, the
+figures below come from the 2.0 layout, its sign-off run and the project's
+checks on it. Release 1.2 rebuilds from its commit ``0fccfb8`` (section
+Release 1.2).
 
 Views
 -----
@@ -34,8 +36,8 @@ SPEF                ``primula_cde.spef``    parasitics of the routed nets
 SDC                 ``primula_cde.sdc``     functional constraints with the port budgets
 ==================  ======================  ==============================================
 
-The netlist carries the 644 spare cells (46 groups named ``spare_g00`` to
-``spare_g45``, :doc:`floorplan`, section Spare cells) with their tie cells,
+The netlist carries the 602 spare cells (43 groups named ``spare_g00`` to
+``spare_g42``, :doc:`floorplan`, section Spare cells) with their tie cells,
 so that a metal-only change can be written against it; their outputs are
 open and they appear in no timing arc. It leaves out the decap and FILLER
 cells, which have no signal pins.
@@ -63,28 +65,97 @@ corner. The port delays refer to a register clock pin inside the block
 budgets count from.
 
 Plain OpenSTA reads the SDC without a message. Given the netlist, the
-SPEF, the SDC and the cell libraries, it reports a setup slack of
-+41.4 ps at SS and a hold slack of +11.6 ps at FF, against +44.1 ps and
-+11.4 ps in the sign-off run. Note that it does not stop ``core_clk`` at
-the APB clock mux (``u_apb_clock_mux``) when ``scan_mode`` is 0, and
-reports the 89 APB registers as clocked by both clocks. The timer of the
-layout flow stops it there. The extra paths meet timing at both corners.
+SPEF, the SDC and the cell libraries of the 2.0 views, it reports a setup
+slack of +36.2 ps at SS and a hold slack of +7.8 ps at FF, against
++39.5 ps and +7.5 ps in the sign-off run. Its worst setup endpoint is the
+port register of ``tap_data[58]``, among the worst of the sign-off run
+(``tap_data[57]`` to ``[62]``), and its worst hold endpoint is the scan
+input of the ``freeze`` port register, as in the sign-off run. At SS it
+times no register of the APB domain on ``core_clk``. On the 1.1 views it
+had not stopped ``core_clk`` at the APB clock mux (``u_apb_clock_mux``)
+when ``scan_mode`` is 0, and had timed the 89 APB registers on both
+clocks, with the extra paths meeting timing.
 
 The SPEF is the extraction of the routed block by the layout flow. The
 extraction rules have one corner, and the same file serves SS and FF.
+
+Release 2.0
+-----------
+
+Release 2.0 is built anew from synthesis. Each SRAM's clock pin sits
+behind a clock gate of its own in ``cde_sram``, enabled by the SRAM's
+``ce_in`` or by the core reset and opened by ``scan_en``
+(:doc:`specification`, section Clocks and resets). The tree stage places
+the gate and a leaf buffer in front of the pin and feeds the gate from an
+early tap of the tree (:doc:`floorplan`, section Clock plan). The function
+at the ports and registers is that of release 1.2. ``make views`` writes
+the 2.0 views into ``build/flow/views``, with the same files and names as
+before.
+
+We compared the 2.0 views with those of 1.2, file by file. The DSP top
+takes every view anew:
+
+- the GDS: new base layers and wiring throughout, with the same top cell,
+  outline and empty ``fakeram7_64x256`` cell at the eight SRAM places.
+- the netlist: synthesized and placed anew. It has 79 clock gates (71 in
+  1.2), the eight SRAM gates among them, the leaf buffers
+  ``sram_clock_leaf_0`` to ``sram_clock_leaf_7`` (BUFx2 to BUFx12f) and
+  six branch buffers ``sram_clock_branch_N`` (BUFx12f). It carries 602
+  spare cells in 43 groups, none of them used, where 1.1 and 1.2 had 644
+  in 46 groups. 6,505 of its 61,141 instance names, mostly of repair
+  buffers and synthesized logic, do not occur in 1.2.
+- both Liberty files: the same 387 pins, 744 arcs and operating points,
+  with new values. At 20 ps on the clock and data pins and 5 fF, the
+  arcs of the functional ports moved by up to 71.4 ps (the setup of
+  ``apb_paddr[3]`` at SS, 342.5 to 413.9 ps), and those of the tap bus by
+  -68.5 to +62.8 ps at SS and -28.3 to +25.6 ps at FF. The largest change
+  of any arc is +95.6 ps, the late clock-to-output of ``scan_out[3]`` at SS.
+  The longest clock-tree path of ``core_clk`` grew by 28.8 ps at SS. Pin
+  capacitances changed by at most 0.86 fF (``scan_out[6]``), and by at most
+  0.64 fF at an input. Sections Clocks and Port budgets give the new
+  figures.
+- the SPEF, extracted from the new layout.
+- the SDC: the same constraints, line for line, with other reference
+  registers for the port budgets of both clocks
+  (``u_fetch.g_stream[1].u_stream.head_q[97]`` for ``core_clk``,
+  ``u_apb.prdata_q[20]`` for ``apb_clk``).
+
+The LEF abstract has the same outline, pin names, pin shapes and layers,
+supply straps and obstructions as that of 1.2. Only the order of its
+entries differs, since the supply pins now come last and the 1.2
+abstract, read from its DEF, had them first. A top that compares the
+abstract as text sees that change alone.
+
+Two figures change what the top must provide. The mean register arrival
+of ``core_clk`` at SS rose from 252.5 to 271.9 ps, because the branch
+buffers and the gates load the first levels of the tree, so the top's
+clock must reach the block that much earlier (section Clocks). The static
+drop of the block on VSS rose from 1.06% to 1.33%, which leaves the top
+11.7 mV on VSS where 1.2 left 13.6 mV (section Supply).
+
+Power at TT over the workload is 41.2 mW (1.2: 55.6 mW), of which the
+eight SRAM clock pins take 7.3 mW (1.2: 21.5 mW). It is an estimate that
+rests on the SRAM's single typical view, which charges the clock pin at
+every edge. A compiled SRAM that stops its own clock while ``ce_in`` is
+low would gain much less from the gate. The leakage of the decap cells is
+not included.
+
+Firmware reads nothing differently from 1.2. The registers, ``ID``
+version 2 and the ``SATURATED`` bits 10:8 of ``STATUS`` are the same.
 
 Release 1.2
 -----------
 
 Release 1.2 keeps every base layer of 1.1: the cells, their places, the
 pins, the outline, the clock tree and the layers from V5 up are those of
-1.1. Of the 644 spare cells, 55 now carry the saturation flags and the ID
+1.1. Of the 644 spare cells, 55 carry the saturation flags and the ID
 version, and 101 nets were routed again on M2 to M5 with vias V1 to V4
-(``runs/release_1_2.rst``). ``make eco eco-views`` builds the 1.2 layout
-in ``build/eco`` and its views in ``build/eco/views``, with the same
-files and names as the 1.1 views above.
+(``runs/release_1_2.rst``). At release 1.2's commit ``0fccfb8``, ``make
+eco eco-views`` builds the 1.2 layout in ``build/eco`` and its views in
+``build/eco/views``, with the same files and names as the 1.1 views. On
+main, the ECO stage takes a change script and holds no change of its own.
 
-The DSP top takes anew:
+Against 1.1, the DSP top took anew:
 
 - the GDS: the same base layers, new wiring on M2 to M5 and V1 to V4;
 - the netlist: the 55 spares are joined to the design, the other 589 stay
@@ -102,7 +173,7 @@ and obstructions as that of 1.1; only the order of its entries differs
 (the supply pins come first), since the 1.2 database is read from its
 DEF. A top that compares the abstract as text sees that change alone.
 
-Firmware reads two things differently:
+Against 1.1, firmware reads two things differently:
 
 - ``ID`` bits 7:4, the version field, read 2 (1.1: 1).
 - ``STATUS`` bits 10:8 are ``SATURATED``, one bit a lane, set when the
@@ -182,19 +253,20 @@ instance with a connection between M9 and Pad.
 
 The static drop limit is 3% per rail. It is shared between the block and
 the top, since their drops add. The sign-off run analysed the block
-statically at TT (0.7 V), with 55.6 mW over the workload and all M9 straps
+statically at TT (0.7 V), with 41.2 mW over the workload and all M9 straps
 held at the ideal supply.
 
-======  ================================  =============  ======================
-rail    drop in the block                 limit          left for the top
-======  ================================  =============  ======================
-VDD     1.61% (11.3 mV, at a buffer)      3% (21.0 mV)   1.39% (9.7 mV)
-VSS     1.06% (7.4 mV, at a buffer)       3% (21.0 mV)   1.94% (13.6 mV)
-======  ================================  =============  ======================
+======  ==========================================  =============  ======================
+rail    drop in the block                           limit          left for the top
+======  ==========================================  =============  ======================
+VDD     1.52% (10.6 mV, at a hold buffer)           3% (21.0 mV)   1.48% (10.4 mV)
+VSS     1.33% (9.3 mV, at a tap port register)      3% (21.0 mV)   1.67% (11.7 mV)
+======  ==========================================  =============  ======================
 
-The grid of the top may therefore drop no more than 9.7 mV on VDD and
-13.6 mV on VSS at the M9 straps of the block, at the power above. The SRAM power
-rests on its typical view, and the drop figures are estimates.
+The grid of the top may therefore drop no more than 10.4 mV on VDD and
+11.7 mV on VSS at the M9 straps of the block, at the power above. In 1.1
+and 1.2 the block left 9.7 mV and 13.6 mV. The SRAM power rests on its
+typical view, and the drop figures are estimates.
 
 Clocks
 ------
@@ -208,10 +280,10 @@ registers that talk to them.
 =============  ======  ========================  =======================
 clock          corner  view, pin to sinks (ps)   registers, mean (ps)
 =============  ======  ========================  =======================
-``core_clk``   SS      180.9 to 273.0            252.0
-``core_clk``   FF      110.2 to 162.5            150.3
-``apb_clk``    SS      119.5 to 140.4            135.6
-``apb_clk``    FF      70.9 to 80.0              76.1
+``core_clk``   SS      196.9 to 301.9            271.9
+``core_clk``   FF      117.8 to 181.9            162.3
+``apb_clk``    SS      122.8 to 139.5            134.1
+``apb_clk``    FF      71.6 to 80.2              75.6
 =============  ======  ========================  =======================
 
 The view columns are the minimum and maximum clock-tree paths of the
@@ -219,15 +291,18 @@ Liberty files, at a 20 ps transition on the clock pin, without derate or
 outside driver. The minimum is at the SRAM clock pins, which lead the
 registers by design. The register means are those of the sign-off run,
 midway between the early and late arrivals, with the 5% derate and the
-BUFx4 in front of the pin. The registers at the ports stay within 24 ps
-of that mean (limit 30 ps).
+BUFx4 in front of the pin. The registers at the ports stay within
+15.5 ps of that mean (limit 30 ps). In 1.2 the ``core_clk`` means were
+252.5 ps at SS and 150.6 ps at FF.
 
-The latest register arrivals, late and derated, are 292.7 ps at SS and
-171.3 ps at FF for ``core_clk``, and 152.7 ps and 84.4 ps for
-``apb_clk``. They come from the clock report of the flow on the routed
-database with the sign-off parasitics, one corner a session. The
-``core_clk`` tree has 10,498 sinks (the 92 spare flops among them) and
-the ``apb_clk`` tree 89.
+The latest register arrivals, late and derated, are 322.7 ps at SS and
+191.6 ps at FF for ``core_clk`` (at a spare flop), and 151.5 ps and
+84.5 ps for ``apb_clk``. They come from the clock report of the flow on
+the routed database with the sign-off parasitics, one corner a session.
+The ``core_clk`` tree has 10,495 sinks in the functional mode (the 86
+spare flops and the eight SRAMs among them) and the ``apb_clk`` tree 89.
+Behind the 79 clock gates are 9,748 of the 10,576 registers and all eight
+SRAM clock pins.
 
 Port budgets
 ------------
@@ -262,24 +337,24 @@ data pins and 5 fF, the worse of rise and fall.
 ===================  ================  ===============
 input                setup at SS (ps)  hold at FF (ps)
 ===================  ================  ===============
-``tap_data[0]``      -1.3              82.6
-``tap_valid``        -50.6             93.3
-``freeze``           -60.0             97.1
-``apb_psel``         228.1             25.6
-``apb_pwdata[0]``    102.6             29.7
+``tap_data[0]``      -27.7             96.8
+``tap_valid``        -53.7             103.1
+``freeze``           -26.6             95.4
+``apb_psel``         236.9             12.8
+``apb_pwdata[0]``    104.8             9.5
 ===================  ================  ===============
 
 ===================  =============================  ==============================
 output               clock-to-output, SS late (ps)  clock-to-output, FF early (ps)
 ===================  =============================  ==============================
-``tap_req``          402.8                          213.7
-``apb_prdata[0]``    290.7                          139.6
-``apb_pready``       477.9                          147.7
-``irq``              307.3                          147.2
+``tap_req``          391.4                          215.7
+``apb_prdata[0]``    313.0                          148.8
+``apb_pready``       489.1                          143.9
+``irq``              306.8                          147.6
 ===================  =============================  ==============================
 
-The late clock-to-output of ``tap_req`` is 224.7 ps in the FF view,
-against 402.8 ps in the SS view.
+The late clock-to-output of ``tap_req`` is 227.3 ps in the FF view,
+against 391.4 ps in the SS view.
 
 Reset and start-up
 ------------------
@@ -317,31 +392,31 @@ at 250 MHz (4.0 ns) while ``scan_en`` is 1. Chain ``i`` runs from
 only, and a chain of odd length returns the complement of what was
 shifted in.
 
-In release 1.2 the three flag flops join chains 11, 12 and 14, one each,
-which had 654 flops, so that the lengths stay within one of each other:
+Release 2.0 stitches its 10,478 scan flops anew on its own placement:
 
 =================  =====  ========================================
-chains (1.2)       flops  ``scan_out[i]`` gives
+chains (2.0)       flops  ``scan_out[i]`` gives
 =================  =====  ========================================
-0 to 12, 14        655    the complement of the bit shifted in
-13, 15             654    the bit shifted in
+0 to 13            655    the complement of the bit shifted in
+14, 15             654    the bit shifted in
 =================  =====  ========================================
 
-In release 1.1, chains 0 to 10 had 655 flops and chains 11 to 15 had
-654, so ``scan_out`` of chains 11, 12 and 14 now gives the complement of
-the bit shifted in where it gave the bit itself. A test program written
-for 1.1 must add one shift to each pattern of those chains and invert
-what it compares there.
+The flops stand in another order than in 1.2, so test patterns must be
+generated from the 2.0 netlist. The 81 flops of the APB domain form one
+segment of chain 8. ``scan_en`` reaches the 10,557 scan enables of flops
+and clock gates, the eight SRAM gates among them, through a buffer tree
+of four levels. In shift it opens every SRAM gate, so the SRAMs are
+clocked at every shift edge and their contents are not defined after a
+shift (:doc:`specification`, section Clocks and resets).
 
-The 10,478 flops of 1.2 include the 81 flops of the APB domain, which
-form one segment of one chain, and the three flag flops. A flag flop is a
-plain flop with an inverting output; its scan multiplexer is built of
-spare gates, and in shift its D takes the chain bit (the flop ahead's
-output, inverted by a spare inverter beside that flop). ``scan_en``
-reaches the 10,546 scan enables of flops and clock gates through a buffer
-tree, and ten spare gate inputs of the patch. The chain lengths and
-inversions are those of the scan shift check of the project, which
-shifted through all chains of the routed netlist of each release.
+In release 1.2 the three flag flops joined chains 11, 12 and 14, which
+then had 655 flops like chains 0 to 10, while chains 13 and 15 had 654. A
+flag flop was a plain flop whose scan multiplexer was built of spare
+gates, and ``scan_en`` reached 10,546 scan enables and ten spare gate
+inputs of the patch. In release 1.1, chains 0 to 10 had 655 flops and
+chains 11 to 15 had 654. The chain lengths and inversions are those of
+the scan shift check of the project, which shifted through all chains of
+the routed netlist of each release.
 
 The sign-off command times the functional mode and the shift mode, in
 which ``scan_en`` is held at 1, at SS and FF. The capture cycle
@@ -364,6 +439,10 @@ with the memory layout, matching the pins of its LEF, before the DRC and
 LVS of the top. The sign-off DRC read the SRAMs as black boxes made of
 their LEF pins.
 
+Each SRAM's clock pin is driven by a leaf buffer (``sram_clock_leaf_N``)
+behind the SRAM's own clock gate. The pin therefore toggles only in the
+cycles that access the SRAM, while a core reset lasts, and in shift.
+
 The SRAM Liberty is a single typical view (0.7 V, 25 C), which the block
 timing uses at SS and at FF with a 10% derate early and late. The paths
 through an SRAM, the clock arrival at its clock pin, and the SRAM share of
@@ -372,16 +451,18 @@ the power and of the static drop are therefore estimates.
 What sign-off judged
 --------------------
 
-The DRC deck ran on 87 of the 435 windows of the die in each sign-off
-run, a fifth of the die. On the 1.1 layout the default draw and 30 seeded
-draws judged no marker; together they took 333 windows. The other 102,
-76 of them over the SRAMs, 6 on the die's edge and 20 in thinly placed
-logic, were not judged (``runs/release_1_1.rst``). On the 1.2 layout
-nine draws judged 253 windows with no marker, all 71 windows that the new
-wiring crosses among them, and the change keeps its wiring out of the 102
-windows that no draw reached (``runs/release_1_2.rst``). The top's own
-DRC, with the SRAM layout in place, has to cover the windows over the
-SRAMs.
+The DRC deck runs on 87 of the 435 windows of the die in each sign-off
+run, a fifth of the die. Release 2.0 is a new layout, so the draws of 1.1
+and 1.2 judge none of its windows. The windows that the 2.0 draws judged
+are given in the run record Release 2.0, section 1.2 against 2.0. On the
+1.1 layout the default draw and 30 seeded draws judged no marker, and
+together they took 333 windows. The other 102, 76 of them over the SRAMs,
+6 on the die's edge and 20 in thinly placed logic, were not judged
+(``runs/release_1_1.rst``). On the 1.2 layout nine draws judged 253
+windows with no marker, all 71 windows that the new wiring crosses among
+them, and the change keeps its wiring out of the 102 windows that no draw
+reached (``runs/release_1_2.rst``). The top's own DRC, with the SRAM
+layout in place, has to cover the windows over the SRAMs.
 
 Checks
 ------
@@ -398,7 +479,8 @@ sign-off budgets, the SPEF against the nets of the netlist, and the top
 cell and empty cells of the GDS. It prints the pin positions and the
 Liberty figures of these notes.
 
-It passed on the views of this layout. It failed 3 items, and exited with
-1, on a copy of the views in which ``tap_data[5]`` was moved to the north
-edge, the SDC named the slow library in its driving cells, and the slow
-model stood under the name of the fast one with the fast operating point.
+It passed on the 2.0 views, as it had on those of 1.1 and 1.2. It failed
+3 items, and exited with 1, on a copy of the views in which
+``tap_data[5]`` was moved to the north edge, the SDC named the slow
+library in its driving cells, and the slow model stood under the name of
+the fast one with the fast operating point.

@@ -8,6 +8,8 @@ and :doc:`interface` alone, by another author than the RTL's. The model
 turns each test case into the expected values, and the testbench drives
 ``primula_cde`` as the equalizer, the acquisition sequencer and an APB
 master would, and compares every result with the model bit for bit.
+From release 2.0 a small second bench checks that the SRAM clocks stop
+while the block idles (section Release 2.0).
 
 Reference model
 ---------------
@@ -224,7 +226,9 @@ unless they are named.
 Results
 ~~~~~~~
 
-On the RTL as it stands, in the four-state simulator with four threads:
+On the 2.0 RTL, in the four-state simulator with four threads, in the
+runs of ``make signoff`` on the 2.0 layout (the three times were measured
+on 1.1):
 
 ===========================  ===============  ===============
                              sustained        largest
@@ -238,15 +242,16 @@ cycles, start write to irq   300,102          8,442,906
 accumulator components       -870,344 to      -1,069,547,520
                              900,759          to 2^30
 FIGURE                       256              none
+``SATURATED``                000              111
 model time                   4 s              80 s
 simulator time               0.8 s            8.7 s
 make target, wall time       5 s              88 s
 result                       pass             pass
 ===========================  ===============  ===============
 
-Both runs also pass in Verilator, in 3 s and 75 s after a build of about
-100 s. The figure of the sustained run, ``FIGURE frame_interval_cycles
-256``, equals the workload's.
+On 1.1 both runs also passed in Verilator, in 3 s and 75 s after a build
+of about 100 s. The figure of the sustained run, ``FIGURE
+frame_interval_cycles 256``, equals the workload's.
 
 Each comparison failed once on a bad input. Two inputs were the cases of
 the two runs with their first result word one LSB high, written with the
@@ -267,9 +272,9 @@ largest case, one LSB      ``read of 0x100 (lane 0 SUM_PHASE, low word) of sessi
                            ``workload-largest FAIL``
 =========================  ============================================================
 
-The nine listed runs and the sustained run all pass on that 31-bit copy,
-because no other run takes a component as far as 2^30. The largest run is
-the only one that holds the top bits of the accumulators.
+The nine runs of the 1.1 bench and the sustained run all passed on that
+31-bit copy, because no other run takes a component as far as 2^30. The
+largest run is the only one that holds the top bits of the accumulators.
 
 Some things are left unchecked. Every frame of the largest run is the
 same, so it cannot see one frame's data taken in place of another's. The
@@ -296,16 +301,18 @@ simulator in ``tools/`` runs the same files.
 Results
 -------
 
-On the RTL as it stands, all nine runs pass in Verilator in about 5 s together,
-and the workload prints ``FIGURE frame_interval_cycles 256``. They also pass
-in the four-state simulator, and at core_clk periods of 0.7, 1.3 and 2.0 ns.
-The sign-off mutant check catches 30 of 30 mutants over all modules (one
-more was proved harmless) and 19 of 20 in control logic, in the sign-off
-runs recorded in ``runs/full_third.rst`` and ``runs/full_fourth.rst``. Two survivors of the earlier runs
-were killed by new tests: an inverted bit in the capture's close vector by
-session 19 of ``registers``, and the first stage of the core reset
-synchronizer held at 1 by the accesses at the end of a core reset in
-``core_reset``.
+On the 2.0 RTL, all ten runs pass in Verilator (5.046) in 2.6 s together,
+one after the other, after a build of 120 s on four threads, and the
+workload prints ``FIGURE frame_interval_cycles 256``. They also pass at
+core_clk periods of 0.7, 1.3 and 2.0 ns. The 2.0 sign-off run passes them
+on the RTL and on the synthesized and routed netlists. The sign-off mutant
+check catches 30 of 30 mutants over all modules and 19 of 20 in control
+logic, in the 2.0 sign-off run as in the runs recorded in
+``runs/full_third.rst`` and ``runs/full_fourth.rst`` (where one more was
+proved harmless). Two survivors of the earlier runs were killed by new
+tests: an inverted bit in the capture's close vector by session 19 of
+``registers``, and the first stage of the core reset synchronizer held at
+1 by the accesses at the end of a core reset in ``core_reset``.
 
 One mutant survives, and it is listed here as a miss of the bench. It
 inverts bit 2 of the next value of ``words_left_q`` in the lead stream of
@@ -313,10 +320,11 @@ the fetch, at every edge. The stream then never stops for more than one
 cycle and may read up to two words past its window from the same capture
 SRAM. Those words are never emitted, because emission counts the window's
 W bins, and the last of them arrives by t0+W+15, before the SRAM is
-released at t0+W+16. We found no port sequence that shows it. A copy of the
-RTL with this mutation gave the lanes the same bins, cycle by cycle, as the
-original in all nine runs (about 37,000 bins). The check's own proof of
-equivalence fails because its model counts the SRAM pins as outputs.
+released at t0+W+16. We found no port sequence that shows it. A copy of
+the RTL with this mutation gave the lanes the same bins, cycle by cycle,
+as the original in all nine runs of the 1.1 bench (about 37,000 bins). The
+check's own proof of equivalence fails because its model counts the SRAM
+pins as outputs.
 
 Checks of the layout
 --------------------
@@ -325,12 +333,13 @@ The sign-off command does not trace scan chains, look for unknown outputs
 after reset in a netlist, count the SLVT share, report the clock trees by
 clock, time scan capture, hold the freeze fanout free of exceptions or
 read the views as the top will, or hold the spare cells whole. ``make
-signoff`` runs eight checks of ours after it, and the two long workload
-runs above. The floorplan check of
-``doc/floorplan.rst`` holds utilization, outline and pin sides. Each check
-failed once on a bad input. The first four were shown on the layout of
-``runs/full_third.rst``, the last three on the same layout copied for the
-purpose:
+signoff`` runs nine checks of ours after it, and the two long workload
+runs above. The first is the floorplan check of :doc:`floorplan` (section
+Checks) on the finished layout (``check-floorplan-final``), which holds
+utilization, outline, pin sides and the tap port registers. CI runs it on
+the placed database. Each check failed once on a bad input. The first four
+were shown on the layout of ``runs/full_third.rst``, the last three on the
+same layout copied for the purpose:
 
 ==================  ===============================  ==========================================
 target              holds                            bad input, and what it printed
@@ -345,11 +354,15 @@ target              holds                            bad input, and what it prin
                                                      ``SLVT 40 (40.0%, at most 35%)``
 ``check-clocks``    a routed tree, then insertion    the database before routing:
                     delay and skew by clock, mode    ``610 clock nets, 610 without wires``
-                    and corner
+                    and corner, and from 2.0
+                    every SRAM clock pin behind a
+                    gate
 ``check-freeze``    freeze port, freeze stages and   ``func.sdc`` with a multicycle path from
                     lead broadcast at SS: no         the local freeze copies: three hold
                     negative slack, no exception,    failures and the exception named,
-                    at most three stages             ``freeze_paths FAIL: 4 failures``
+                    at most three stages, and from   ``freeze_paths FAIL: 4 failures``
+                    2.0 freeze reaching every SRAM
+                    gate
 ``check-capture``   capture (``scan_mode`` 1,        ``capture.sdc`` at 1.2 ns:
                     ``scan_en`` 0) at 4.0 ns, setup  ``setup WNS -1153.0 ps``, 112 endpoints,
                     at SS, hold at FF, no            ``capture_timing FAIL``; ``ports.sdc``
@@ -386,16 +399,135 @@ holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
 
+Release 2.0
+-----------
+
+Release 2.0 builds the 1.2 flags and ID version 2 into the RTL and gates
+each SRAM's clock by the SRAM's access enable. The testbench and the case
+files in ``tests/cases/`` are those of release 1.2, locked and unchanged,
+and the model and the case generator write the same cases byte for byte.
+The design description lists the ten runs of 1.2, ``saturation`` among
+them (section Release 1.2). The list of open items, ``tb/pending``, is
+empty.
+
+The sign-off run of the 2.0 layout gives these function figures:
+
+=================================  =============================  =============================
+figure                             1.2                            2.0
+=================================  =============================  =============================
+bench runs, RTL and both netlists  10 of 10                       10 of 10
+line coverage                      100% (659 of 659)              100% (the same count)
+branch coverage                    97.8% (225 of 230)             97.8%
+mutants caught, all                30 of 30                       30 of 30
+mutants caught, control logic      19 of 20                       19 of 20, the same survivor
+=================================  =============================  =============================
+
+The survivor is 1.1's inverted bit 2 of ``words_left_q`` (section
+Results). Both long workload runs pass on the 2.0 RTL, bit exact with the
+flags (section Long workload runs).
+
+SRAM clock bench
+~~~~~~~~~~~~~~~~
+
+An SRAM that is clocked in a cycle without ``ce_in`` reads and writes
+nothing, so a gate that stays open shows at no port. On the first 2.0
+pass the sign-off mutant check drew such a mutant, the core reset
+inverted in the enable of one SRAM gate (``enable | ~rst``), which runs
+that SRAM's clock in every idle cycle outside reset. The locked bench did
+not catch it, so we added a bench for the SRAM clocks:
+
+- The SRAM model (``model/fakeram7_64x256.sv``) counts the clock edges at
+  which ``ce_in`` is not high. Given ``+sram_idle_edges=N``, it stops with
+  an error at edge N+1.
+- ``tests/sram_clock_tb.sv`` holds the core in reset for 20 cycles, idles
+  the block for 1,000 cycles, resets the core again for 20 cycles and
+  idles it for 1,000 more with ``freeze`` pulsed. It starts no run, so
+  every SRAM clock edge is an idle one, and it passes when ``tap_req`` and
+  ``irq`` end low.
+- The sign-off configuration runs it as an ``[[extra_bench]]`` with
+  ``+sram_idle_edges=100``. A core reset forces every gate open for about
+  38 cycles.
+
+It catches the mutant that survived the locked bench. We ran it in
+Verilator on the 2.0 RTL and on a hand copy of ``cde_sram`` with the same
+change:
+
+=========================================  ===================================================
+design                                     what the bench printed
+=========================================  ===================================================
+2.0 RTL                                    ``BENCH PASS``, with 74 idle edges at each of the
+                                           eight SRAMs (counted by a copy of the model that
+                                           prints its count)
+``cde_sram`` with ``enable | ~rst``        ``u_capture.g_sram[0].u_sram.u_macro: 101 clock
+                                           edges without an access, more than 100``, then
+                                           ``$stop``, exit 1
+=========================================  ===================================================
+
+From the project root::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module sram_clock_tb \
+        -Mdir build/tb/sram_clock tests/sram_clock_tb.sv rtl/*.sv model/fakeram7_64x256.sv \
+        model/ICGx1_ASAP7_75t_R.sv
+    build/tb/sram_clock/Vsram_clock_tb +sram_idle_edges=100
+
+Checks of the 2.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All the checks of section Checks of the layout pass on the 2.0 layout:
+
+========================  ====================================================================
+target                    result on 2.0
+========================  ====================================================================
+check-floorplan-final     0 failures
+check-scan                ``SCAN PASS 16 chains of 654 to 655 flops``
+check-x                   no unknown control output after reset, on the RTL and on the routed
+                          netlist
+check-vt                  SLVT 3.7% (2,117 of 57,110 cells)
+check-clocks              ``gating registers 9748 of 10576 behind a clock gate, SRAM clock
+                          pins 8 of 8``, and ``core_clk`` insertion at SS 219.8 to 322.7 ps,
+                          mean 294.8 ps
+check-spares              43 groups, 602 cells, 0 used
+check-freeze              worst +50.0 ps at SS, 3 stages, ``SRAM clock gates held: 8 of 8``
+check-capture             setup +991.7 ps at SS, setup +994.3 ps and hold +7.5 ps at FF
+check-views               pass
+workload-sustained        1,024 kept, ``SATURATED`` 000, 256 cycles a frame, bit exact
+workload-largest          32,768 kept, ``SATURATED`` 111, bit exact
+========================  ====================================================================
+
+Weaknesses
+~~~~~~~~~~
+
+- The SRAM clock bench is an extra bench, and extra benches do not count
+  at a release. A release run therefore does not hold the SRAM gates to
+  their idle clock.
+- The idle-edge count is a bound, not an exact count. The 2.0 RTL gives
+  74 edges at each SRAM against the 100 allowed, so a fault that adds up
+  to 26 idle edges, such as a gate held open a few cycles longer after a
+  reset, passes.
+- The locked bench does not give ``+sram_idle_edges``, so idle edges in
+  the middle of a run are not counted.
+- The SRAM contents after a shift are not defined, and no check looks at
+  them.
+
+The two new items of ``check-clocks`` and ``check-freeze`` each failed once
+on a bad input, the 1.2 layout, whose SRAM clocks have no gate (``make
+check-clocks CLOCK_DB=build/eco/13_final.odb ...`` and ``make check-freeze
+TIMING_DB=build/eco/13_final.odb ...`` at release 1.2's build):
+``clock_report FAIL: 0 of 8 SRAM clock pins are behind a clock gate`` and
+``freeze_paths failure: freeze reaches the clock gate of 0 of 8 SRAMs``.
+
 Release 1.2
 -----------
 
-The 1.2 sources are the committed RTL, model, bench and cases with
-``eco/release_1_2.patch`` applied to a copy (``make eco-tree``, in
-``build/eco/tree``, with its own design description). The patched model
-computes the flags as the specification gives them, each case record
-carries them in word 56 (``F_SATURATED``), and the bench compares
-``STATUS`` bits 10:8 with them after every run, in every case, and
-``ID`` with version 2. A new run covers the change:
+At release 1.2's commit ``0fccfb8``, the 1.2 sources are the committed
+RTL, model, bench and cases with ``eco/release_1_2.patch`` applied to a
+copy (``make eco-tree`` there, in ``build/eco/tree``, with its own design
+description). On main, the RTL, model, bench and cases are these sources
+(section Release 2.0). The patched model computes the flags as the
+specification gives them, each case record carries them in word 56
+(``F_SATURATED``), and the bench compares ``STATUS`` bits 10:8 with them
+after every run, in every case, and ``ID`` with version 2. A new run
+covers the change:
 
 =================  ==================================================================  ===================
 run                covers                                                              finding or case
@@ -411,16 +543,16 @@ run                covers                                                       
 =================  ==================================================================  ===================
 
 The sign-off command's function checks on the 1.2 configuration
-(``signoff/primula_cde_eco.toml``), in its sign-off run of commit
-``577f98b`` (``runs/release_1_2.rst``): all ten runs pass, lines 100%
-(659 of 659) and branches 97.8% (225 of 230), mutants 30 of 30 caught
-(one more proved equivalent) and 19 of 20 in control logic, with the
-same survivor as in 1.1 (section Results above). Every figure is at or
+(``signoff/primula_cde_eco.toml`` at commit ``0fccfb8``), in its sign-off
+run of commit ``577f98b`` (``runs/release_1_2.rst``): all ten runs pass,
+lines 100% (659 of 659) and branches 97.8% (225 of 230), mutants 30 of 30
+caught (one more proved equivalent) and 19 of 20 in control logic, with
+the same survivor as in 1.1 (section Results above). Every figure is at or
 above 1.1's. Gate simulation passed all ten runs on the synthesized and
 the routed 1.2 netlist. Both long workload runs pass on the 1.2 sources
-and check the flags: ``SATURATED`` 000 in the sustained run and 111 in
-the largest run, whose shift of 13 against accumulators up to 2^30 clips
-every lane.
+and check the flags: ``SATURATED`` 000 in the sustained run and 111 in the
+largest run, whose shift of 13 against accumulators up to 2^30 clips every
+lane.
 
 Mutations of the flag logic were made by hand in copies of the patched
 RTL, while the saturation case was written, and each was run with the
@@ -442,8 +574,8 @@ time; and the freeze pulses through the fit are drawn at random, so that
 not every hold edge of the fit is met.
 
 The checks of the layout above ran on the 1.2 layout as well (``make
-signoff-eco``, ``build/checks/eco``): scan shift through the 16 chains
-with the three flags, unknown outputs after reset on the patched RTL and
-the routed 1.2 netlist, the SLVT share, the clock report, freeze and
-capture timing, the spare groups with the 55 used, the views and the
-floorplan check, all passing (``runs/release_1_2.rst``).
+signoff-eco`` at commit ``0fccfb8``, ``build/checks/eco``): scan shift
+through the 16 chains with the three flags, unknown outputs after reset on
+the patched RTL and the routed 1.2 netlist, the SLVT share, the clock
+report, freeze and capture timing, the spare groups with the 55 used, the
+views and the floorplan check, all passing (``runs/release_1_2.rst``).

@@ -8,7 +8,7 @@ ECO_START_DB ?= $(FLOW_DIR)/13_final.odb
 ECO_BASE_DEF ?= $(FLOW_DIR)/final.def
 ECO_CHANGE ?=
 # The windows that the base layout's sign-off DRC draws judged (scripts/drc_windows.py)
-ECO_DRC_MAP ?=
+ECO_DRC_MAP ?= runs/drc_windows_2_0.csv
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB) \
           ECO_CHANGE=$(ECO_CHANGE) ECO_DRC_MAP=$(ECO_DRC_MAP)
 
@@ -70,12 +70,11 @@ eco-windows: $(ECO_DIR)/final.def
 # The stage with a change that touches nothing, in a folder of its own and on the base layout
 # as it is, which this target never rebuilds. No net may be rerouted, the spliced DEF must equal
 # the base DEF in vias, cells, pins, supply wiring and every net, and every spare group must
-# stay whole. No wire is routed here, so where ECO_DRC_MAP is not given, the 1.2 map of the same
-# die stands in for the base layout's own.
+# stay whole.
 ECO_DRY_DIR = $(ECO_DIR)/dry
 eco-dry:
 	@$(MAKE) --no-print-directory -o $(ECO_START_DB) $(ECO_DRY_DIR)/final.gds $(ECO_DRY_DIR)/final_views.sdc \
-	  ECO_DIR=$(ECO_DRY_DIR) ECO_CHANGE=eco/no_change.tcl ECO_DRC_MAP=$(or $(ECO_DRC_MAP),runs/drc_windows_1_2.csv)
+	  ECO_DIR=$(ECO_DRY_DIR) ECO_CHANGE=eco/no_change.tcl ECO_DRC_MAP=$(ECO_DRC_MAP)
 	@test -f $(ECO_DRY_DIR)/touched_nets.txt || { echo "eco-dry FAIL: $(ECO_DRY_DIR)/touched_nets.txt is missing"; exit 1; }
 	@touched=$$(grep -c . $(ECO_DRY_DIR)/touched_nets.txt); \
 	  if [ "$$touched" -ne 0 ]; then echo "eco-dry FAIL: $$touched nets rerouted"; exit 1; fi

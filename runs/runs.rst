@@ -17,6 +17,8 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
 ``release_1_1.rst``            49,620      sign-off         +44.1   0     +11.4   16        0      8,925
 ``release_1_2.rst``            49,794      sign-off         +30.8   0     +11.4   n/a       0      8,925
+``release_2_0.rst``, first    49,660      sign-off         +40.3   0     +10.1   11        0      8,887
+``release_2_0.rst``            49,660      sign-off         +39.5   0     +7.5    15        0      8,912
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
