@@ -407,8 +407,10 @@ each SRAM's clock by the SRAM's access enable. The testbench and the case
 files in ``tests/cases/`` are those of release 1.2, locked and unchanged,
 and the model and the case generator write the same cases byte for byte.
 The design description lists the ten runs of 1.2, ``saturation`` among
-them (section Release 1.2). The list of open items, ``tb/pending``, is
-empty.
+them (section Release 1.2). The list of open items, ``tb/pending``, holds
+one row of the project's own, ``mutants_release``: at the sign-off
+command's release bars, which count the design's bench alone, the SRAM
+gate mutant survives and 29 of 30 are caught.
 
 The sign-off run of the 2.0 layout gives these function figures:
 

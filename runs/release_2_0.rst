@@ -12,9 +12,9 @@ access enable, and builds the 1.2 flags and ID version 2 into the RTL.
 The function at the ports and registers is release 1.2's, and the bench
 and its cases are 1.2's as locked.
 
-The figures below come from the layout and sign-off run of the release
-commit's clean checkout (section Release bars), unless a row says
-otherwise. The 1.2 figures are those of its own sign-off run
+The figures below come from the layout of commit ``ff8199c`` and its
+sign-off run; a clean checkout rebuilt that layout byte for byte and
+signed it off (section Release bars), unless a row says otherwise. The 1.2 figures are those of its own sign-off run
 (``runs/release_1_2.rst``).
 
 The change
@@ -225,7 +225,7 @@ SRAM model now counts the clock edges at which ``ce_in`` is low, and the
 own bench ``tests/sram_clock_tb.sv`` idles the block for 2,040 cycles
 between two core resets, allowing 100 such edges (a core reset forces
 every gate open for about 38 cycles). The mutant fails it, as does a hand
-copy of ``cde_sram`` with the same change, and the release run catches 30
+copy of ``cde_sram`` with the same change, and the sign-off run catches 30
 of 30 mutants and 19 of 20 in control logic, the survivor being 1.1's
 (``u_fetch.g_stream[0].u_stream.words_left_q``, verification, section
 Results). The extra bench does not count at a release, where the
@@ -237,9 +237,29 @@ Both long workload runs pass on the 2.0 RTL, bit exact with the flags:
 Release bars
 ------------
 
-The sign-off run of the layout of commit ``10bf992`` with ``--record``
-ended with ``SIGNOFF PASS`` (28 passed; ``runs/signoff.csv``), and every
-project check passed on that layout.
+The sign-off run of the working build's layout with ``--record`` ended
+with ``SIGNOFF PASS`` (28 passed, ``runs/signoff.csv``). Then, from a clean
+clone of commit ``ff8199c`` with ``build`` a link to an empty folder:
+
+==========================================================  ==========  ================================
+step                                                        time        result
+==========================================================  ==========  ================================
+``make signoff SIGNOFF_FLAGS="-j 9"``, from synthesis       1,069 s     ``SIGNOFF PASS``, 29 passed (lock
+to GDS, views, the sign-off command and the project checks              and record included); every
+                                                                        project check passed
+``signoff run signoff/primula_cde.toml --release -j 10``    681 s       ``SIGNOFF PASS``, 29 passed
+``.ci/run`` with an empty ``HOME`` (clone of ``ff8199c``)   256 s       5 of 5 parts passed
+==========================================================  ==========  ================================
+
+The clean checkout's ``13_final.odb`` and ``final.def`` equal the working
+build's byte for byte (SHA-256 ``02e77371...`` and ``e0db9885...``), at the
+Makefile's 6 layout threads. The power goal passed among the goals, and no check of the sign-off
+command was open. The release bars count the design's bench alone, not
+the own bench, so there the SRAM gate mutant of section Function
+survives: 29 of 30 mutants are caught over all modules (1.2: 30 of 30)
+and 19 of 20 in control logic. That misses the target of mutants at or
+above 1.2's, and ``tb/pending`` holds it as the project's own row
+``mutants_release``, which the verdict does not read.
 
 Not checked
 -----------
