@@ -1,4 +1,29 @@
 PNR_THREADS ?= 6
+
+# SPEED GRADES
+# One layout is signed off at two grades, each with its configuration, design description,
+# core_clk period and tap budget (65% of the period, rounded up), in ps. The flow builds and
+# repairs the layout at the faster grade. GRADE picks the grade of a check or a simulation.
+GRADES = 1g0 1g1
+GRADE_CONFIG_1g0 = signoff/primula_cde.toml
+GRADE_DESIGN_1g0 = design.json
+GRADE_PERIOD_1g0 = 1000
+GRADE_TAP_DELAY_1g0 = 650
+GRADE_CONFIG_1g1 = signoff/primula_cde_1g1.toml
+GRADE_DESIGN_1g1 = design_1g1.json
+GRADE_PERIOD_1g1 = 909
+GRADE_TAP_DELAY_1g1 = 591
+FLOW_GRADE = 1g1
+FLOW_PERIOD = $(GRADE_PERIOD_$(FLOW_GRADE))
+FLOW_TAP_DELAY = $(GRADE_TAP_DELAY_$(FLOW_GRADE))
+GRADE ?= $(FLOW_GRADE)
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+DESIGN_JSON ?= $(CURDIR)/$(GRADE_DESIGN_$(GRADE))
+export CDE_CORE_PERIOD = $(GRADE_PERIOD_$(GRADE))
+export CDE_TAP_DELAY = $(GRADE_TAP_DELAY_$(GRADE))
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -7,7 +32,8 @@ OPENROAD ?= openroad
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
-FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS)
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
+           CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY)
 FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/units.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
 
 .PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture units-picture clean-flow FORCE
@@ -26,7 +52,7 @@ checkpoint = $(word $(1),$(CHECKPOINTS))
 define stage_rule
 $(FLOW_DIR)/$(2).hash: $(3) FORCE
 	@mkdir -p $(FLOW_DIR)/logs
-	@sha256sum $(3) flow/$(1).tcl $(FLOW_COMMON) | sha256sum > $$@.new
+	@{ sha256sum $(3) flow/$(1).tcl $(FLOW_COMMON); echo $(FLOW_PERIOD) $(FLOW_TAP_DELAY); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).hash
@@ -64,8 +90,12 @@ VIEW_SOURCE ?= $(FLOW_DIR)
 VIEW_DIR = $(VIEW_SOURCE)/views
 VIEW_CORNERS = SS FF
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
-VIEW_SHARED = $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .spef .sdc)
-views: $(VIEW_DIR)/$(TOP).gds $(VIEW_SHARED) $(VIEW_MODELS)
+VIEW_SHARED = $(addprefix $(VIEW_DIR)/$(TOP),.lef .v .spef)
+# The constraints view of each grade: TOP.sdc at 1.0 GHz, TOP_1g1.sdc at 1.1 GHz.
+GRADE_VIEW_SUFFIX_1g0 =
+GRADE_VIEW_SUFFIX_1g1 = _1g1
+VIEW_SDCS = $(foreach grade,$(GRADES),$(VIEW_DIR)/$(TOP)$(GRADE_VIEW_SUFFIX_$(grade)).sdc)
+views: $(VIEW_DIR)/$(TOP).gds $(VIEW_SHARED) $(VIEW_MODELS) $(VIEW_SDCS)
 
 $(VIEW_DIR)/$(TOP).gds: $(VIEW_SOURCE)/final.gds
 	@mkdir -p $(VIEW_DIR)
@@ -77,24 +107,44 @@ $(VIEW_SHARED) &: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 	@echo "views: $(VIEW_SOURCE)/logs/views.log"
 	@$(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views.log; exit 1; }
 
+define view_sdc_rule
+$(VIEW_DIR)/$(TOP)$(GRADE_VIEW_SUFFIX_$(1)).sdc: $(VIEW_SOURCE)/13_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
+	@echo "views $(1): $(VIEW_SOURCE)/logs/views_sdc_$(1).log"
+	@$(VIEW_ENV) CDE_CORE_PERIOD=$(GRADE_PERIOD_$(1)) CDE_TAP_DELAY=$(GRADE_TAP_DELAY_$(1)) VIEW_SDC=$$@ \
+	  $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views_sdc_$(1).log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views_sdc_$(1).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call view_sdc_rule,$(grade))))
+
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_SOURCE)/logs
 	@echo "views $*: $(VIEW_SOURCE)/logs/views_$*.log"
 	@$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views_$*.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views_$*.log; exit 1; }
 
 # SIGN-OFF
-SIGNOFF_CONFIG ?= signoff/primula_cde.toml
-SIGNOFF_DIR ?= build/signoff/primula_cde
+SIGNOFF_CONFIG ?= $(GRADE_CONFIG_$(GRADE))
+SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
-# The sign-off command, then the project's own checks on the routed design. Every part runs,
-# and the target fails if any of them failed.
-PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-freeze check-capture \
-                 check-views workload-sustained workload-largest
+# The sign-off command at each grade, then the project's own checks on the routed design: once
+# where the period does not matter, and at each grade where it does. Every part runs, and the
+# target fails if any of them failed.
+PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture
+GRADE_CHECKS = check-freeze check-views workload-sustained workload-largest
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	for grade in $(GRADES); do \
+	  echo "sign-off at grade $$grade"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+	  echo "$$check at grade $$grade"; $(MAKE) --no-print-directory $$check GRADE=$$grade || status=1; \
+	done; done; \
 	exit $$status
+
+.PHONY: signoff-grade
+signoff-grade:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # CI stops after legal placement and stitching, and checks that database.
 ci-layout: detail_place
@@ -136,7 +186,8 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
-# floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF.
+# floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF at
+# each grade.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -149,12 +200,13 @@ ci:
 	run layout $(MAKE) ci-layout; \
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
+	run early_1g1 signoff run signoff/primula_cde_1g1.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early_1g1; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
 # The scan shift, unknown outputs after reset, the SLVT share and the clock report, all written
 # to build/checks. A check whose input is missing fails.
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= build/checks/$(GRADE)
 CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
 CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.odb))
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
@@ -230,7 +282,8 @@ check-clocks:
 check-views: views
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --def $(VIEW_SOURCE)/final.def \
-	  --config $(SIGNOFF_CONFIG) --platform $(PLATFORM_DIR) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
+	  --config $(SIGNOFF_CONFIG) --sdc $(VIEW_DIR)/$(TOP)$(GRADE_VIEW_SUFFIX_$(GRADE)).sdc \
+	  --platform $(PLATFORM_DIR) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
 	  > $(CHECKS_DIR)/views.log 2>&1; status=$$?; grep -h '^check_views' $(CHECKS_DIR)/views.log; exit $$status
 
 # FREEZE, BROADCAST AND CAPTURE TIMING
@@ -264,7 +317,7 @@ check-capture:
 # The sustained workload and the largest frame count take seconds to minutes. The mutant check repeats
 # every run that design.json lists, so these two stay out of it and out of CI, and make signoff runs them.
 # The model writes each case into the run's own folder first.
-LONG_DIR ?= build/long
+LONG_DIR ?= build/long/$(GRADE)
 LONG_CASE_FLAGS ?=
 
 .PHONY: workload-sustained workload-largest
@@ -312,6 +365,20 @@ CLOCK_GROUP_RUNS ?= 8_clock_tree,SS,placement 8_clock_tree,FF,placement 9_clock_
                     13_final,SS,$(BREAKDOWN_SPEF)/SS.spef,8_clock_tree_SS 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef,13_final_SS
 HOLD_CLASS_RUNS ?= 8_clock_tree,FF,placement 9_clock_repaired,FF,placement 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef
 WORST_PATH_RUNS ?= 13_final,SS,$(BREAKDOWN_SPEF)/SS.spef 13_final,FF,$(BREAKDOWN_SPEF)/FF.spef
+
+# Every endpoint of func at SS in classes by unit and path type, at the grade's period, on a
+# placed database with placement estimates or on a routed one with sign-off parasitics.
+BUDGET_RUNS ?= 7_placed,placement 13_final,$(BREAKDOWN_SPEF)/SS.spef
+.PHONY: timing-budget
+timing-budget: PNR_THREADS = $(CHECK_THREADS)
+timing-budget:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@status=0; for run in $(BUDGET_RUNS); do \
+	  set -- $$(echo $$run | tr , ' '); log=$(BREAKDOWN_DIR)/budget_$$1.log; \
+	  $(BREAKDOWN_ENV) BUDGET_DB=$(FLOW_DIR)/$$1.odb BUDGET_PARASITICS=$$2 BUDGET_TABLE=$(BREAKDOWN_DIR)/budget_$$1.tsv \
+	    BUDGET_ENDPOINTS=$(BREAKDOWN_DIR)/budget_$$1_endpoints.tsv $(PNR) scripts/timing_budget.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^timing budget/,/^timing_budget/p' $$log | grep . || { tail -12 $$log; status=1; }; \
+	done; exit $$status
 
 .PHONY: clock-groups hold-classes worst-paths
 clock-groups hold-classes worst-paths: PNR_THREADS = $(CHECK_THREADS)

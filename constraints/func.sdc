@@ -1,9 +1,16 @@
 set cde_sdc_dir [file dirname [file normalize [info script]]]
 set cde_mode func
 
+# SPEED GRADE
+# One layout is signed off at two grades. The caller sets the core_clk period and the tap budget
+# outside the block, in ps: 1000 and 650 at 1.0 GHz, 909 and 591 at 1.1 GHz. Neither has a
+# default, so that no stage or check falls back to the slower grade unnoticed.
+set cde_grade_period $::env(CDE_CORE_PERIOD)
+set cde_grade_tap_delay $::env(CDE_TAP_DELAY)
+
 # CLOCKS
-# core_clk: 1.0 GHz, on its port.
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
+# core_clk at the grade's period, on its port.
+create_clock -name core_clk -period $cde_grade_period -waveform [list 0 [expr {$cde_grade_period / 2.0}]] [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

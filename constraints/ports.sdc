@@ -1,10 +1,13 @@
 # INTERFACE CLOCKS
 # The APB domain runs on apb_clk in func and on core_clk (through cde_clock_mux) in shift.
+# The tap budget is 65% of the period in func, and the 1.0 GHz grade's 650 ps in the test modes.
 if {$cde_mode eq "func"} {
-  set cde_core_period 1000
+  set cde_core_period $cde_grade_period
+  set cde_tap_delay $cde_grade_tap_delay
   set cde_apb_clock apb_clk
 } else {
   set cde_core_period 4000
+  set cde_tap_delay 650
   set cde_apb_clock core_clk
 }
 
@@ -20,11 +23,11 @@ set cde_core_outside [at_mean_arrival core_clk]
 set cde_apb_outside [at_mean_arrival $cde_apb_clock]
 
 # EQUALIZER TAP INTERFACE (CORE_CLK)
-# tap_data, tap_valid, tap_sof and freeze in, tap_req out: 650 ps of the period outside.
+# tap_data, tap_valid, tap_sof and freeze in, tap_req out: 65% of the period outside.
 set cde_tap_inputs [get_ports {tap_data[*] tap_valid tap_sof freeze}]
-set_input_delay {*}$cde_core_outside -max 650 $cde_tap_inputs
+set_input_delay {*}$cde_core_outside -max $cde_tap_delay $cde_tap_inputs
 set_input_delay {*}$cde_core_outside -min 0 $cde_tap_inputs
-set_output_delay {*}$cde_core_outside -max 650 [get_ports tap_req]
+set_output_delay {*}$cde_core_outside -max $cde_tap_delay [get_ports tap_req]
 set_output_delay {*}$cde_core_outside -min 0 [get_ports tap_req]
 
 # APB INTERFACE (APB DOMAIN CLOCK)
@@ -55,7 +58,7 @@ set_output_delay {*}$cde_core_outside -min 0 [get_ports {scan_out[*]}]
 # core_rst_n and apb_rst_n are asynchronous at the port. Each reaches only the asynchronous
 # clears of the two first flops of its cde_reset_sync, which assert at once and release through
 # that two-flop chain, so no clock edge relation holds at the port. The bound keeps the
-# assertion within one core_clk period of the pin, clock latency left out.
+# assertion within 1 ns of the pin at either grade, clock latency left out.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # The release is resynchronised by cde_reset_sync, so a removal (hold) check against either clock
 # has no meaning for these asynchronous inputs.

@@ -388,6 +388,35 @@ chains and their contents are not defined after a shift. In capture
 ``scan_en`` is low and each gate follows its functional enable, so the
 capture edge tests the enable logic of the gates like any other logic.
 
+Speed grades
+------------
+
+One layout is signed off at two grades. The 1.0 GHz grade is the
+requirements' own. The 1.1 GHz grade serves a receiver whose DSP runs
+faster, and keeps the same share of the period outside the block on the
+tap interface.
+
+=======================================  ============  ============
+item                                     1.0 GHz       1.1 GHz
+=======================================  ============  ============
+``core_clk`` period in ``func``, SS      1,000 ps      909 ps
+tap and freeze inputs, ``tap_req``       650 ps        591 ps
+inside the block on a tap path           350 ps        318 ps
+=======================================  ============  ============
+
+Shift, ``apb_clk``, the APB, ``irq`` and scan budgets, the uncertainties
+and the power limit are the same at both grades. The ``func``
+constraints take the period and the tap budget from the variables
+``CDE_CORE_PERIOD`` and ``CDE_TAP_DELAY`` (ps), which each sign-off
+configuration sets and the flow sets to the faster grade.
+
+On release 2.0's layout at 909 ps, the fit and the lane product trees
+missed by 47.5 and 23.7 ps, and the tap ports, SRAM reads and the freeze
+port kept +1.8, +9.0 and +18.0 ps. The full budget by class, with the
+cause of each worst path and the measure taken, is in the run record
+Timing budget of the 1.1 GHz grade. Every register stage must hold to
+about 620 ps of logic at SS at the faster grade.
+
 Power
 -----
 

@@ -60,6 +60,14 @@ proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::env(FLOW_SDC)
   set sdc_messages [utl::teeStringEnd]
+  report_grade [file rootname [file tail $::env(FLOW_SDC)]]
+}
+
+# Each stage's log names the period that it timed func at.
+proc report_grade {mode} {
+  if {$mode eq "func"} {
+    puts [format "func constraints: core_clk %.0f ps, tap budget %s ps" [get_property [get_clocks core_clk] period] $::env(CDE_TAP_DELAY)]
+  }
 }
 
 # Every mode at every corner, each a scene of its own, on parasitics extracted from the routes.
@@ -97,6 +105,8 @@ proc load_scenes {name modes corners} {
     utl::teeStringBegin
     read_sdc -mode $mode [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]
     append sdc_messages [utl::teeStringEnd]
+    set_mode $mode
+    report_grade $mode
   }
   foreach mode $modes {
     foreach corner [lrange $corners 1 end] {

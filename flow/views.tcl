@@ -21,6 +21,35 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
+# CONSTRAINTS
+# One session a grade, with the grade's period and tap budget in the environment. The driving
+# cells lose their library, which names the slow corner and stops the file from reading at any
+# other corner.
+if {[info exists ::env(VIEW_SDC)]} {
+  foreach file [liberty_files SS] {
+    read_liberty $file
+  }
+  read_db $build_dir/13_final.odb
+  set ::clock_tree_built 1
+  read_constraints
+  read_spef $build_dir/final.spef
+  set written $::env(VIEW_SDC).written
+  write_sdc $written
+  set source [open $written]
+  set lines [split [read $source] "\n"]
+  close $source
+  set copy [open $::env(VIEW_SDC) w]
+  foreach line $lines {
+    if {[string match set_driving_cell* $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $copy $line
+  }
+  close $copy
+  file delete $written
+  exit
+}
+
 # ABSTRACT AND NETLIST
 read_db $build_dir/13_final.odb
 set top [[ord::get_db_block] getName]
@@ -31,18 +60,3 @@ write_verilog -remove_cells [concat $decap_cells $filler_cells] $view_dir/$top.v
 # A copy keeps the date of its source, which make would take for a stale view.
 file copy -force $build_dir/final.spef $view_dir/$top.spef
 file mtime $view_dir/$top.spef [clock seconds]
-
-# CONSTRAINTS
-# The driving cells lose their library, which names the slow corner and stops the file from
-# reading at any other.
-set source [open $build_dir/final.sdc]
-set lines [split [read $source] "\n"]
-close $source
-set copy [open $view_dir/$top.sdc w]
-foreach line $lines {
-  if {[string match set_driving_cell* $line]} {
-    regsub { -library \S+} $line {} line
-  }
-  puts $copy $line
-}
-close $copy

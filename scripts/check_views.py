@@ -338,22 +338,29 @@ def main():
     parser.add_argument("--sram", default="fakeram7_64x256")
     parser.add_argument("--pin-layer", default="M5")
     parser.add_argument("--supply-layer", default="M9")
+    parser.add_argument("--sdc", help="the grade's constraints view, in place of TOP.sdc")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--scratch", default="/tmp")
     args = parser.parse_args()
 
     files = {kind: os.path.join(args.views, args.top + kind) for kind in [".v", ".lef", ".sdc", ".spef", ".gds"]}
+    if args.sdc:
+        files[".sdc"] = args.sdc
     absent = [path for path in list(files.values()) + [args.def_file, args.config] if not os.path.isfile(path)]
     if absent:
         print(f"check_views FAIL: missing {' '.join(absent)}")
         sys.exit(1)
 
+    # The configuration's includes add up: the locked limits and the part that both grades share.
     config = tomllib.load(open(args.config, "rb"))
     root = os.path.dirname(os.path.dirname(os.path.abspath(args.config)))
-    limits = tomllib.load(open(os.path.join(root, config["include"]), "rb"))
+    includes = config["include"] if isinstance(config["include"], list) else [config["include"]]
+    parts = [config] + [tomllib.load(open(os.path.join(root, path), "rb")) for path in includes]
+    limits = next(part for part in parts[1:] if "timing" in part)
     period = min(1000 * clock["period_ns"] for clock in limits["timing"]["clock"] if "func" in clock["modes"])
     ports, pins = netlist(files[".v"], args.top)
-    allowed = [name for entry in config.get("allow", []) if entry["what"] == "unread_input" for name in entry["names"]]
+    allowed = [name for part in parts for entry in part.get("allow", []) if entry["what"] == "unread_input"
+               for name in entry["names"]]
     unread = {port for port in ports if port in allowed or port.split("[")[0] in allowed}
 
     definition = read_text(args.def_file)
