@@ -46,7 +46,7 @@ SYNTH_WORDS = files="$(RTL_FILES)" top=$(TOP) params="NUM_LANES=$(NUM_LANES)" sd
 SYNTH_GRADE = CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY)
 SYNTH = $(SYNTH_GRADE) $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json $(CDE_ROOT)/tools/synth.tcl $(SYNTH_WORDS) out=$(SYNTH_DIR)
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(CDE_ROOT)/constraints/*.sdc) $(CDE_ROOT)/tools/synth.tcl $(CDE_ROOT)/tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard $(CDE_ROOT)/constraints/*.sdc) $(CDE_ROOT)/tools/synth.tcl $(CDE_ROOT)/tools/tools.mk
 
 # Synthesis runs again when the content of its inputs or its settings changes, never for dates
 # alone: the stamp holds a hash of both and is rewritten only when that hash differs.
