@@ -377,7 +377,7 @@ timing-budget:
 	  set -- $$(echo $$run | tr , ' '); log=$(BREAKDOWN_DIR)/budget_$$1.log; \
 	  $(BREAKDOWN_ENV) BUDGET_DB=$(FLOW_DIR)/$$1.odb BUDGET_PARASITICS=$$2 BUDGET_TABLE=$(BREAKDOWN_DIR)/budget_$$1.tsv \
 	    BUDGET_ENDPOINTS=$(BREAKDOWN_DIR)/budget_$$1_endpoints.tsv $(PNR) scripts/timing_budget.tcl > $$log 2>&1 || status=1; \
-	  sed -n '/^timing budget/,/^timing_budget/p' $$log | grep . || { tail -12 $$log; status=1; }; \
+	  sed -n '/^timing budget/,/^timing_budget/p' $$log | grep . && grep -q '^timing_budget PASS' $$log || { tail -12 $$log; status=1; }; \
 	done; exit $$status
 
 .PHONY: clock-groups hold-classes worst-paths

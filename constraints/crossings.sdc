@@ -59,7 +59,7 @@ set_false_path -hold -from [cde_cells {u_core_reset.rst_q$*}] -to [cde_cells {u_
 # flops. In func scan_en holds every scan input off, and the links are bounded like the crossings
 # above, with no hold check; shift.sdc times them on one clock. Until the chains are stitched
 # no scan input is driven, and there is no link to bound.
-# The flop that drives a scan input, back through the buffers and inverters of the link
+# The flop that drives a scan input, back through the one-input buffers and delay cells of the link
 proc cde_link_start {pin} {
   for {set step 0} {$step < 16} {incr step} {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
@@ -67,12 +67,9 @@ proc cde_link_start {pin} {
       return {}
     }
     set cell [get_cells -of_objects $driver]
-    if {[get_property $cell is_sequential]} {
-      return $cell
-    }
     set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
     if {[llength $pin] != 1} {
-      return {}
+      return $cell
     }
   }
   return {}
@@ -95,6 +92,8 @@ proc cde_domain_links {apb_inward} {
   return $links
 }
 foreach cde_link [concat [cde_domain_links 1] [cde_domain_links 0]] {
+  # A scan link across the two clocks, bounded at one core_clk period.
   set_max_delay $cde_core_period -ignore_clock_latency -from [lindex $cde_link 0] -to [lindex $cde_link 1]
+  # Its scan input is held off in func, so no hold relation holds across the clocks.
   set_false_path -hold -from [lindex $cde_link 0] -to [lindex $cde_link 1]
 }

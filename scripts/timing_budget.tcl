@@ -261,5 +261,29 @@ foreach item $ordered {
 if {$table ne ""} {
   close $table
 }
+
+# SRAM PATHS
+# A class holds an endpoint only where its worst path is of that class, so the worst SRAM read,
+# write and gate enable are also timed on their own.
+set srams [get_cells -quiet [lmap inst [sram_instances] {$inst getName}]]
+set gates [get_pins -quiet -of_objects [get_cells -quiet [lmap inst [sram_instances] {string map {u_macro u_gate.u_icg} [$inst getName]}]] -filter "lib_pin_name == ENA"]
+if {![llength $srams] || ![llength $gates]} {
+  fail "no SRAM or SRAM clock gate found"
+}
+foreach {label from to} [list "SRAM read" $srams {} "SRAM write" {} [get_pins -of_objects $srams -filter "direction == input"] \
+                            "SRAM gate enable" {} $gates] {
+  set options [list -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $from]} {
+    lappend options -from $from
+  } else {
+    lappend options -to $to
+  }
+  set path_end [lindex [find_timing_paths {*}$options] 0]
+  if {$path_end eq ""} {
+    fail "no $label path"
+  }
+  puts [format "worst %-16s %8.1f ps  %s -> %s" $label [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 puts [format "timing_budget PASS %s: %d of %d endpoints under %.0f ps, %d classes, worst %.1f ps" $stage [llength $under] \
   [llength $path_ends] $limit [dict size $classes] [expr {[llength $ordered] ? [lindex $ordered 0 1] : 0.0}]]
