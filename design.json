@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=windows",
       "+test=operands",
-      "+test=registers",
+      "+test=registers +sram_idle_edges=100",
       "+test=freeze_sweep",
       "+test=freeze_phases",
       "+test=irq",

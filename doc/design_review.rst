@@ -489,3 +489,87 @@ each with the test or run that covers it on the 2.0 RTL or layout.
      - The tap port cells are held in place during timing repair after
        placement.
      - ``make check-floorplan`` on the placed and the final database
+
+Release 3.0: the 1.1 GHz speed grade
+------------------------------------
+
+Release 3.0 signs one layout off at 1.0 GHz and at 1.1 GHz
+(:doc:`specification`, section Speed grades; ``runs/release_3_0.rst``).
+The plan of the grade was read against the requirements, both grades'
+limits, the 2.0 records, constraints, testbench, lane and SRAM RTL and the
+flow's scripts by a reviewer who had no part in it, who found four faults
+(SR-01 to SR-04). The rows after them are hazards found while the grade
+was closed. The RTL is unchanged, so no row concerns an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-01
+     - With the 1.1 GHz constraints in a second file, the stages that load
+       each mode's constraints by name, the routed repair and the freeze
+       check would still time ``func`` at 1.0 GHz, so routing losses at
+       909 ps would stay in the layout. The port constraints also held
+       1,000 ps and 650 ps as numbers.
+     - high
+     - One ``func`` file takes the period and the tap budget from
+       ``CDE_CORE_PERIOD`` and ``CDE_TAP_DELAY``, with no default. Each
+       sign-off configuration sets them, make sets the faster grade for
+       synthesis, every flow stage and the ECO stage, and ``GRADE`` for
+       the checks.
+     - every stage log names the period (``func constraints: core_clk 909
+       ps, tap budget 591 ps``); ``make check-freeze`` at both grades; the
+       1.1 GHz sign-off run
+   * - SR-02
+     - A register stage after ``rd_out`` in every bank would add about
+       560 um2 against about 380 um2 of headroom on the fixed outline.
+     - medium
+     - No stage was added: Vt and size repair at 909 ps closed every
+       class. Synthesis at 909 ps grew by 99.9 um2 (19,607.7 to 19,707.6).
+     - ``make check-floorplan`` in CI and on the final layout; the
+       utilization row of the release record
+   * - SR-03
+     - The plan's SRAM read and write slacks came from release 1.0, and
+       the enables into the SRAM clock gates had no row.
+     - low
+     - The budget times SRAM reads, writes and gate enables on the 2.0
+       layout at 909 ps on their own (+9.0, +148.1 and +121.3 ps) before
+       any change. The lead stays as it is.
+     - ``make timing-budget``; run record Timing budget of the 1.1 GHz
+       grade
+   * - SR-04
+     - The tap bus crosses half the DSP in wire, which does not get faster
+       with the clock, so a top that uses its full 650 ps would miss
+       591 ps at 1.1 GHz while the block signs off.
+     - low
+     - The integration note states that the 1.1 GHz grade needs the top
+       to retime or rebuffer its tap bus to 591 ps.
+     - :doc:`integration`, section Speed grades
+   * - SG-1
+     - At 909 and 4,000 ps ``core_clk`` and ``apb_clk`` have no common
+       period in reach, so the timer takes the closest pair of edges. The
+       two scan links between the APB segment of a chain and ``core_clk``
+       flops then missed by up to 484 ps in ``func``, where at 1,000 ps
+       the pair was a whole period apart.
+     - medium
+     - The links are found by query on the stitched netlist and bounded
+       like the other crossings, at one ``core_clk`` period with no hold
+       check, with a written reason. Shift times them on one clock.
+     - sign-off ``constrained`` and ``exceptions`` at both grades
+   * - SG-2
+     - A checker bound into ``cde_sram`` from the testbench's file list
+       would have covered the SRAM gate mutant at the release bars, but
+       the sign-off command's design check refuses a testbench that
+       reaches inside the design, and the mutants are simulated on a
+       flattened netlist in which no ``cde_sram`` remains.
+     - low
+     - The ``registers`` run of the design testbench also counts the SRAM
+       model's clock edges without an access, at most 100 an SRAM, so a
+       gate that runs while idle fails it.
+     - sign-off ``mutants`` at the release bars, whose mutant
+       ``enable | ~rst`` the ``registers`` run catches
