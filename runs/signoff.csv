@@ -1,19 +1,19 @@
 name,figure,value
 primula_cde,bench_frame_interval_cycles,256
-primula_cde,cell_area_um2,8911.6
+primula_cde,cell_area_um2,8968.92
 primula_cde,core_area_um2,38667.5
 primula_cde,die_area_um2,40492.9
 primula_cde,die_aspect_ratio,2
-primula_cde,excepted_endpoints,166
-primula_cde,exceptions,18
-primula_cde,hold_slack_ns,0.007529
+primula_cde,excepted_endpoints,170
+primula_cde,exceptions,20
+primula_cde,hold_slack_ns,0.011673
 primula_cde,max_delays_ns,1
 primula_cde,period_ns,1
-primula_cde,power_mw,41.227
-primula_cde,setup_slack_ns,0.039506
-primula_cde,synth_cells,49660
+primula_cde,power_mw,41.2847
+primula_cde,setup_slack_ns,0.054641
+primula_cde,synth_cells,50093
 primula_cde,timed_endpoints,44504
-primula_cde,wire_length_um,518881
+primula_cde,wire_length_um,523683
 primula_cde-eco,bench_frame_interval_cycles,256
 primula_cde-eco,cell_area_um2,8925.03
 primula_cde-eco,core_area_um2,38667.5
@@ -29,3 +29,18 @@ primula_cde-eco,setup_slack_ns,0.03082
 primula_cde-eco,synth_cells,49794
 primula_cde-eco,timed_endpoints,44482
 primula_cde-eco,wire_length_um,524604
+primula_cde_1g1,bench_frame_interval_cycles,256
+primula_cde_1g1,cell_area_um2,8968.92
+primula_cde_1g1,core_area_um2,38667.5
+primula_cde_1g1,die_area_um2,40492.9
+primula_cde_1g1,die_aspect_ratio,2
+primula_cde_1g1,excepted_endpoints,170
+primula_cde_1g1,exceptions,20
+primula_cde_1g1,hold_slack_ns,0.011673
+primula_cde_1g1,max_delays_ns,1.909
+primula_cde_1g1,period_ns,0.909
+primula_cde_1g1,power_mw,43.205
+primula_cde_1g1,setup_slack_ns,0.022641
+primula_cde_1g1,synth_cells,50093
+primula_cde_1g1,timed_endpoints,44504
+primula_cde_1g1,wire_length_um,523683
