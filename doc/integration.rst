@@ -3,42 +3,46 @@ PRIMULA-CDE integration
 
 PRIMULA-CDE is delivered to the DSP top as one flat ASAP7 macro,
 ``primula_cde``, on a die of 284.58 x 142.29 um. It runs on ``core_clk`` at
-1.0 GHz and on ``apb_clk`` at 250 MHz, which are asynchronous to each
-other, and it contains eight fakeram7_64x256 SRAMs. The dual-channel DSP
-places two instances, one for each receive channel. The ports and their
-behaviour are given in :doc:`interface`.
+1.0 GHz, or at 1.1 GHz in the faster speed grade, and on ``apb_clk`` at
+250 MHz, which are asynchronous to each other. It contains eight
+fakeram7_64x256 SRAMs. The dual-channel DSP places two instances, one for
+each receive channel. The ports and their behaviour are given in
+:doc:`interface`.
 
-``make`` builds release 2.0, a new layout on the same outline, pins and
-supply straps, in which each SRAM's clock runs only in the cycles that
-access it. The 1.2 saturation flags and ID version 2 are part of its RTL
-(section Release 2.0 below, and the run record Release 2.0: SRAM clock
-gating on new base layers). Unless a table names another source, the
-figures below come from the 2.0 layout, its sign-off run and the project's
-checks on it. Release 1.2 rebuilds from its commit ``0fccfb8`` (section
-Release 1.2).
+``make`` builds release 3.0. It is one layout on the outline, pins, pin
+order, SRAM stacks, power grid, decap fill and spare rule of release 2.0,
+built and repaired at 909 ps and signed off at two speed grades, 1.0 GHz
+and 1.1 GHz (sections Speed grades and Release 3.0). Its RTL and function
+are those of 2.0. Unless a table names another source, the figures below
+come from the 3.0 layout, its sign-off runs at both grades (configurations
+``signoff/primula_cde.toml`` and ``signoff/primula_cde_1g1.toml``) and the
+project's checks that ``make signoff`` ran with them. Releases 2.0 and 1.2
+rebuild from their commits ``ff8199c`` and ``0fccfb8``.
 
 Views
 -----
 
 ``make views`` writes all hand-off views into ``build/flow/views``, and
 ``make signoff`` builds them before it runs the sign-off command. The GDS
-is merged by ``make gds`` and copied into the same folder.
+is merged by ``make gds`` and copied into the same folder. The constraints
+view is one file a grade. All other views serve both grades.
 
-==================  ======================  ==============================================
-view                file                    contents
-==================  ======================  ==============================================
-GDS                 ``primula_cde.gds``     the routed layout with the cell layouts
-LEF abstract        ``primula_cde.lef``     outline, signal pins, supply pins, obstructions
-netlist             ``primula_cde.v``       routed netlist, tap, endcap and spare cells kept
-Liberty, slow       ``primula_cde_SS.lib``  SS, 0.63 V, 100 C
-Liberty, fast       ``primula_cde_FF.lib``  FF, 0.77 V, 0 C
-SPEF                ``primula_cde.spef``    parasitics of the routed nets
-SDC                 ``primula_cde.sdc``     functional constraints with the port budgets
-==================  ======================  ==============================================
+==================  =========================  ==============================================
+view                file                       contents
+==================  =========================  ==============================================
+GDS                 ``primula_cde.gds``        the routed layout with the cell layouts
+LEF abstract        ``primula_cde.lef``        outline, signal pins, supply pins, obstructions
+netlist             ``primula_cde.v``          routed netlist, tap, endcap and spare cells kept
+Liberty, slow       ``primula_cde_SS.lib``     SS, 0.63 V, 100 C
+Liberty, fast       ``primula_cde_FF.lib``     FF, 0.77 V, 0 C
+SPEF                ``primula_cde.spef``       parasitics of the routed nets
+SDC, 1.0 GHz        ``primula_cde.sdc``        functional constraints with the 1.0 GHz budgets
+SDC, 1.1 GHz        ``primula_cde_1g1.sdc``    functional constraints with the 1.1 GHz budgets
+==================  =========================  ==============================================
 
-The netlist carries the 602 spare cells (43 groups named ``spare_g00`` to
-``spare_g42``, :doc:`floorplan`, section Spare cells) with their tie cells,
-so that a metal-only change can be written against it; their outputs are
+The netlist carries the 630 spare cells (45 groups named ``spare_g00`` to
+``spare_g44``, :doc:`floorplan`, section Spare cells) with their tie cells,
+so that a metal-only change can be written against it. Their outputs are
 open and they appear in no timing arc. It leaves out the decap and FILLER
 cells, which have no signal pins.
 
@@ -50,34 +54,183 @@ Its setup and hold arcs include the 5% derate of the paths inside the
 block. The clock-to-output and clock-tree arcs do not, and the derate of
 the top applies to them as to any cell delay. There is no typical view.
 
+Both models are written from the constraints of the 1.1 GHz grade
+(``core_clk`` at 909 ps) and serve both grades, because their arcs do not
+depend on the period. To confirm this, we wrote both models again from the
+3.0 routed database and parasitics in the same way, once with those
+constraints and once with the 1.0 GHz ones (1,000 ps, the tap budget at
+650 ps, the scan budget and the crossing bounds at that period). At
+909 ps both came out byte for byte the same as the views. At 1,000 ps the
+SS model was again the same, and the FF model differed in one value only,
+the minimum period of ``core_clk``, by 0.0001 ps (586.72797 against
+586.72784 ps). Every setup, hold, clock-to-output, clock-tree and pulse
+width arc is the same at both periods. The models give ``core_clk`` a
+minimum period of 879.3 ps at SS and 586.7 ps at FF, shorter than the
+period of either grade. The top times the models with its own clock.
+
 The views cover the functional mode only. ``scan_mode`` and ``scan_en``
 are held at 0 there and have no arcs. Neither have the 14 inputs that the
 block does not read: ``apb_paddr[1:0]``, ``apb_pstrb[3]``,
 ``apb_pprot[2:0]`` and ``apb_pwdata[31:24]`` (see :doc:`interface`,
 sections Ports and Registers).
 
-The SDC holds the constraints that the block was signed off with in the
-functional mode: both clocks, the port budgets, a BUFx4_ASAP7_75t_R
-driving each input, 5 fF on each output, the crossing exceptions and the
-5% derate. Its driving cells name no library, so that it reads at either
-corner. The port delays refer to a register clock pin inside the block
-(``-reference_pin``), which stands for the mean clock arrival that the
-budgets count from.
+Each SDC holds the constraints that the block was signed off with in the
+functional mode at its grade: both clocks, the port budgets, a
+BUFx4_ASAP7_75t_R driving each input, 5 fF on each output, the crossing
+exceptions, the bounds of the two scan links between the clocks and the
+5% derate. The two files differ only in the period of ``core_clk``, in the
+budgets that follow from it (the tap inputs and ``tap_req``, the scan
+ports at 40% of the period) and in the bound of the crossings and scan
+links, which is one ``core_clk`` period. Their driving cells name no
+library, so that they read at either corner. The port delays refer to a
+register clock pin inside the block (``-reference_pin``), which stands for
+the mean clock arrival that the budgets count from. In 3.0 these are
+``u_fit.scale_x_q[0]`` for ``core_clk`` and ``u_apb.prdata_q[0]`` for
+``apb_clk``, in both files.
 
-Plain OpenSTA reads the SDC without a message. Given the netlist, the
-SPEF, the SDC and the cell libraries of the 2.0 views, it reports a setup
-slack of +36.2 ps at SS and a hold slack of +7.8 ps at FF, against
-+39.5 ps and +7.5 ps in the sign-off run. Its worst setup endpoint is the
-port register of ``tap_data[58]``, among the worst of the sign-off run
-(``tap_data[57]`` to ``[62]``), and its worst hold endpoint is the scan
-input of the ``freeze`` port register, as in the sign-off run. At SS it
-times no register of the APB domain on ``core_clk``. On the 1.1 views it
+Plain OpenSTA reads both SDC files with the netlist without a message, at
+SS and at FF (``make check-views`` at each grade in the 3.0 sign-off
+runs). We did not repeat the plain OpenSTA timing of the 3.0 views, so
+there is no 3.0 figure to set against the sign-off slacks. On the 2.0
+views, with the netlist, the SPEF, the SDC and the cell libraries, it had
+reported a setup slack of +36.2 ps at SS and a hold slack of +7.8 ps at
+FF, against +39.5 ps and +7.5 ps in the 2.0 sign-off run. Its worst setup
+endpoint was the port register of ``tap_data[58]``, among the worst of
+that run (``tap_data[57]`` to ``[62]``), and its worst hold endpoint was
+the scan input of the ``freeze`` port register, as in that run. At SS it
+timed no register of the APB domain on ``core_clk``. On the 1.1 views it
 had not stopped ``core_clk`` at the APB clock mux (``u_apb_clock_mux``)
 when ``scan_mode`` is 0, and had timed the 89 APB registers on both
 clocks, with the extra paths meeting timing.
 
 The SPEF is the extraction of the routed block by the layout flow. The
 extraction rules have one corner, and the same file serves SS and FF.
+
+Speed grades
+------------
+
+One layout is signed off at two grades (:doc:`specification`, section
+Speed grades). The 1.0 GHz grade is that of the requirements. The
+1.1 GHz grade serves a DSP that runs faster, and gives the tap interface
+the same share of the period outside the block, 65%. The top picks a
+grade by its ``core_clk`` period and reads that grade's SDC. Every other
+view is the same.
+
+Each delay below lies outside the block and counts from the mean register
+arrival (section Clocks).
+
+==============================================================  ========  ==================  ==================
+ports                                                           clock     1.0 GHz, max / min  1.1 GHz, max / min
+==============================================================  ========  ==================  ==================
+``core_clk`` period in the functional mode                      core_clk  1,000 ps            909 ps
+``tap_data``, ``tap_valid``, ``tap_sof``, ``freeze`` (input)    core_clk  650 / 0 ps          591 / 0 ps
+``tap_req`` (output)                                            core_clk  650 / 0 ps          591 / 0 ps
+inside the block on a tap path                                  core_clk  350 ps              318 ps
+APB inputs (``apb_paddr`` to ``apb_pprot``)                     apb_clk   1,800 / 0 ps        1,800 / 0 ps
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``                 apb_clk   1,800 / 0 ps        1,800 / 0 ps
+``irq``                                                         apb_clk   2,000 / 0 ps        2,000 / 0 ps
+``scan_in``, ``scan_en``, ``scan_mode``, 40% of the period      core_clk  400 / 0 ps          363.6 / 0 ps
+``scan_out``, 40% of the period                                 core_clk  400 / 0 ps          363.6 / 0 ps
+==============================================================  ========  ==================  ==================
+
+The 1.1 GHz grade asks more of the top than of the block. The equalizer
+drives its tap bus across half the DSP, and that wire does not get faster
+with the clock. The DSP top must therefore retime or rebuffer the tap bus,
+and the paths to ``tap_valid``, ``tap_sof``, ``freeze`` and from
+``tap_req``, until they fit in 591 ps. A top that uses its full 650 ps
+today will miss at 1.1 GHz, even though the block signs off at that
+grade.
+
+Both grades passed sign-off on the 3.0 layout. The figures that bear on
+the tap interface:
+
+=================================================  ==========  ==========
+3.0 sign-off runs                                  1.0 GHz     1.1 GHz
+=================================================  ==========  ==========
+worst setup slack at SS (``tap_data[207]`` input)  +54.6 ps    +22.6 ps
+setup slack of ``tap_req`` at SS                   +163.2 ps   +131.2 ps
+``freeze`` port register at SS (check-freeze)      +66.8 ps    +34.8 ps
+worst hold slack at FF                             +11.7 ps    +11.7 ps
+power at TT over the workload                      41.3 mW     43.2 mW
+=================================================  ==========  ==========
+
+Power at TT is judged over the workload at each grade's own period, with
+the activity of the simulation at that period. The 1.0 GHz run gives
+41.3 mW and the 1.1 GHz run 43.2 mW, against a goal of 46.0 mW at both.
+Shift, ``apb_clk``, the clock uncertainties and the IR-drop limit are the
+same at both grades.
+
+Release 3.0
+-----------
+
+Release 3.0 is built anew from synthesis, with the functional constraints
+at 909 ps in every stage that repairs timing. The outline, pins and pin
+order, SRAM stacks, power grid, decap fill and spare rule are those of
+2.0, and so are the RTL and the function at the ports and registers. The
+repair at 909 ps took faster cells. Of the 57,229 placed cells 11,872 are
+LVT and 2,569 (4.5%) SLVT, where the 2.0 netlist had 8,401 and 2,117.
+
+We compared the 3.0 views with those of 2.0, file by file. The DSP top
+takes anew:
+
+- the GDS: a new layout, with new base layers and wiring throughout, and
+  the same top cell, outline and empty ``fakeram7_64x256`` cell at the
+  eight SRAM places.
+- the netlist: synthesized, placed and routed anew. It has 61,260
+  instances (2.0: 61,141). The 10,490 functional registers and the 79
+  clock gates, the eight SRAM gates among them, keep their names. The
+  SRAM clocks have the leaf buffers ``sram_clock_leaf_0`` to
+  ``sram_clock_leaf_7`` (BUFx2 to BUFx12f) and three branch buffers
+  (``sram_clock_branch_0``, ``_4`` and ``_5``, BUFx12f) where 2.0 had six.
+  The spare rule placed 45 groups with 630 cells on the new placement
+  (2.0: 43 groups, 602 cells), none of them used. 4,366 of the instance
+  names, mostly of repair buffers and synthesized logic in the fit and
+  the lanes, do not occur in 2.0, and 4,247 names of 2.0 are gone.
+- both Liberty files: the same 387 pins, 744 arcs and operating points,
+  with new values. At 20 ps on the clock and data pins and 5 fF, the arcs
+  of the tap bus moved by -45.4 to +56.8 ps at SS (the setup of
+  ``tap_data[174]``, -80.5 to -23.8 ps) and by -14.5 to +20.4 ps at FF.
+  The clock-to-output of ``tap_req`` grew by 31.4 ps at SS (late, 391.4 to
+  422.9 ps). Among the other functional ports the largest change is the
+  setup of ``apb_penable`` at SS, 212.2 to 173.9 ps. The largest change
+  of any port arc is -82.9 ps, the late clock-to-output of ``scan_out[3]``
+  at SS (510.0 to 427.1 ps). The longest clock-tree path of ``core_clk``
+  at SS fell from 301.9 to 294.9 ps, and the shortest rose from 196.9 to
+  199.9 ps. The minimum period of ``core_clk`` fell from 970.0 to
+  879.3 ps at SS, and from 619.7 to 586.7 ps at FF. Pin capacitances
+  changed by up to 2.65 fF at an output (``scan_out[6]``, 0.17 to 2.81 fF)
+  and by up to 0.74 fF at an input (``apb_psel``, 1.58 to 0.84 fF at FF).
+  Sections Clocks and Port budgets give the new figures.
+- the SPEF, extracted from the new layout.
+- the SDC, now two files. ``primula_cde.sdc`` holds the 2.0 constraints
+  at 1.0 GHz with other reference registers (``u_fit.scale_x_q[0]`` for
+  ``core_clk``, where 2.0 had ``u_fetch.g_stream[1].u_stream.head_q[97]``,
+  and ``u_apb.prdata_q[0]`` for ``apb_clk``, where 2.0 had
+  ``u_apb.prdata_q[20]``). It adds the bounds of the two scan links
+  between the clocks (from ``u_apb.req_q`` to the scan input of
+  ``u_ctrl.access_word_q[1]``, and from ``u_ctrl.ack_read_data[15]`` to
+  the scan input of ``u_apb.req_write_data[11]``), each at one ``core_clk``
+  period with no hold check, like the other crossings. Those links carry
+  nothing in the functional mode. ``primula_cde_1g1.sdc`` is the same
+  file with ``core_clk`` at 909 ps, the tap inputs and ``tap_req`` at
+  591 ps, the scan ports at 363.6 ps and the crossing and scan link bounds
+  at 909 ps. A comment line that lists the libraries of the session that
+  wrote the file now names the SS libraries alone.
+
+The LEF abstract is the same file as that of 2.0, byte for byte. The
+outline, pin names, pin shapes and layers, supply straps, obstructions and
+the order of the entries are unchanged. The die and the pin section of the
+routed DEF are also the same as in 2.0.
+
+Two figures change what the top must provide at 1.0 GHz, both in its
+favour. The mean register arrival of ``core_clk`` at SS fell from 271.9 to
+267.1 ps (section Clocks). The static drop of the block fell to 1.25% on
+both rails, which leaves the top 12.25 mV on each, where 2.0 left 10.4 mV
+on VDD and 11.7 mV on VSS (section Supply). At 1.1 GHz the block draws
+more, and leaves the top 11.4 mV on each rail.
+
+Firmware reads nothing differently from 2.0. The registers, ``ID``
+version 2 and the ``SATURATED`` bits 10:8 of ``STATUS`` are the same.
 
 Release 2.0
 -----------
@@ -112,8 +265,7 @@ takes every view anew:
   of any arc is +95.6 ps, the late clock-to-output of ``scan_out[3]`` at SS.
   The longest clock-tree path of ``core_clk`` grew by 28.8 ps at SS. Pin
   capacitances changed by at most 0.86 fF (``scan_out[6]``), and by at most
-  0.64 fF at an input. Sections Clocks and Port budgets give the new
-  figures.
+  0.64 fF at an input.
 - the SPEF, extracted from the new layout.
 - the SDC: the same constraints, line for line, with other reference
   registers for the port budgets of both clocks
@@ -133,7 +285,7 @@ clock must reach the block that much earlier (section Clocks). The static
 drop of the block on VSS rose from 1.06% to 1.33%, which leaves the top
 11.7 mV on VSS where 1.2 left 13.6 mV (section Supply).
 
-Power at TT over the workload is 41.2 mW (1.2: 55.6 mW), of which the
+Power at TT over the workload was 41.2 mW (1.2: 55.6 mW), of which the
 eight SRAM clock pins take 7.3 mW (1.2: 21.5 mW). It is an estimate that
 rests on the SRAM's single typical view, which charges the clock pin at
 every edge. A compiled SRAM that stops its own clock while ``ce_in`` is
@@ -252,21 +404,29 @@ same net. In OpenROAD's grid generator this is a macro grid over the
 instance with a connection between M9 and Pad.
 
 The static drop limit is 3% per rail. It is shared between the block and
-the top, since their drops add. The sign-off run analysed the block
-statically at TT (0.7 V), with 41.2 mW over the workload and all M9 straps
-held at the ideal supply.
+the top, since their drops add. Each 3.0 sign-off run analysed the block
+statically at TT (0.7 V), with the power of the workload at its grade and
+all M9 straps held at the ideal supply. The 1.0 GHz run drew 41.3 mW and
+the 1.1 GHz run 43.2 mW.
 
-======  ==========================================  =============  ======================
-rail    drop in the block                           limit          left for the top
-======  ==========================================  =============  ======================
-VDD     1.52% (10.6 mV, at a hold buffer)           3% (21.0 mV)   1.48% (10.4 mV)
-VSS     1.33% (9.3 mV, at a tap port register)      3% (21.0 mV)   1.67% (11.7 mV)
-======  ==========================================  =============  ======================
+=======  ====  ===============================================  =============  ======================
+grade    rail  drop in the block                                limit          left for the top
+=======  ====  ===============================================  =============  ======================
+1.0 GHz  VDD   1.25% (8.75 mV, at a ``core_clk`` tree buffer)   3% (21.0 mV)   1.75% (12.25 mV)
+1.0 GHz  VSS   1.25% (8.75 mV, at a buffer of the capture)      3% (21.0 mV)   1.75% (12.25 mV)
+1.1 GHz  VDD   1.37% (9.59 mV, at the same tree buffer)         3% (21.0 mV)   1.63% (11.4 mV)
+1.1 GHz  VSS   1.37% (9.59 mV, at the same capture buffer)      3% (21.0 mV)   1.63% (11.4 mV)
+=======  ====  ===============================================  =============  ======================
 
-The grid of the top may therefore drop no more than 10.4 mV on VDD and
-11.7 mV on VSS at the M9 straps of the block, at the power above. In 1.1
-and 1.2 the block left 9.7 mV and 13.6 mV. The SRAM power rests on its
-typical view, and the drop figures are estimates.
+The worst VDD point is a BUFx24 of the second level of the ``core_clk``
+tree (``clkbuf_2_1__f_core_clk``), and the worst VSS point a slew buffer
+of the capture unit (``load_slew4520``) in the south-east corner of the
+core, by the east end of the tap bus. The grid of the top may therefore
+drop no more than 12.25 mV on each rail at the M9 straps of the block at
+1.0 GHz, and no more than 11.4 mV at 1.1 GHz, at the power above. In 2.0
+the block left 10.4 mV on VDD and 11.7 mV on VSS, and in 1.1 and 1.2
+9.7 mV and 13.6 mV. The SRAM power rests on its typical view, and the
+drop figures are estimates.
 
 Clocks
 ------
@@ -280,81 +440,74 @@ registers that talk to them.
 =============  ======  ========================  =======================
 clock          corner  view, pin to sinks (ps)   registers, mean (ps)
 =============  ======  ========================  =======================
-``core_clk``   SS      196.9 to 301.9            271.9
-``core_clk``   FF      117.8 to 181.9            162.3
-``apb_clk``    SS      122.8 to 139.5            134.1
-``apb_clk``    FF      71.6 to 80.2              75.6
+``core_clk``   SS      199.9 to 294.9            267.1
+``core_clk``   FF      118.5 to 177.0            160.5
+``apb_clk``    SS      120.7 to 137.8            133.1
+``apb_clk``    FF      70.9 to 79.0              75.0
 =============  ======  ========================  =======================
 
 The view columns are the minimum and maximum clock-tree paths of the
 Liberty files, at a 20 ps transition on the clock pin, without derate or
-outside driver. The minimum is at the SRAM clock pins, which lead the
-registers by design. The register means are those of the sign-off run,
-midway between the early and late arrivals, with the 5% derate and the
-BUFx4 in front of the pin. The registers at the ports stay within
-15.5 ps of that mean (limit 30 ps). In 1.2 the ``core_clk`` means were
-252.5 ps at SS and 150.6 ps at FF.
+outside driver, as ``make check-views`` prints them for the 3.0 views. The
+minimum is at the SRAM clock pins, which lead the registers by design. The
+register means are those of the 3.0 sign-off runs, midway between the
+early and late arrivals, with the 5% derate and the BUFx4 in front of the
+pin. The runs of both grades give the same means, since the tree does not
+depend on the period. The registers at the ports stay within 14.5 ps of
+that mean in both runs (limit 30 ps). In 2.0 the ``core_clk`` means were
+271.9 ps at SS and 162.3 ps at FF, and in 1.2 252.5 ps and 150.6 ps.
 
-The latest register arrivals, late and derated, are 322.7 ps at SS and
-191.6 ps at FF for ``core_clk`` (at a spare flop), and 151.5 ps and
-84.5 ps for ``apb_clk``. They come from the clock report of the flow on
-the routed database with the sign-off parasitics, one corner a session.
-The ``core_clk`` tree has 10,495 sinks in the functional mode (the 86
-spare flops and the eight SRAMs among them) and the ``apb_clk`` tree 89.
-Behind the 79 clock gates are 9,748 of the 10,576 registers and all eight
-SRAM clock pins.
+The latest register arrivals, late and derated, are 314.8 ps at SS (at a
+spare flop) and 186.3 ps at FF (at a write address register of the
+capture) for ``core_clk``, and 149.7 ps and 83.2 ps for ``apb_clk``. They
+come from the clock report of the project's checks in the 3.0 run, on the
+routed database with the parasitics of the SPEF view, one corner a
+session. The ``core_clk`` tree has 10,499 sinks in the functional mode
+(the 90 spare flops and the eight SRAMs among them) and the ``apb_clk``
+tree 89. Behind the 79 clock gates are 9,748 of the 10,580 registers and
+all eight SRAM clock pins.
 
 Port budgets
 ------------
 
-The top must keep its part of each path within the share given here.
-The delays lie outside the block and count from the mean register
-arrival above. The clock uncertainties are 30 ps for setup and 10 ps for
-hold on ``core_clk``, and 120 ps and 10 ps on ``apb_clk``. Each input is
-driven by a BUFx4_ASAP7_75t_R, and each output drives 5 fF.
+The top must keep its part of each path within the share of its grade,
+given for both grades in the table of section Speed grades. The delays lie
+outside the block and count from the mean register arrival above. The
+clock uncertainties are 30 ps for setup and 10 ps for hold on
+``core_clk``, and 120 ps and 10 ps on ``apb_clk``, at both grades. Each
+input is driven by a BUFx4_ASAP7_75t_R, and each output drives 5 fF.
 
-==============================================================  ========  ============================
-ports                                                           clock     outside the block, max / min
-==============================================================  ========  ============================
-``tap_data``, ``tap_valid``, ``tap_sof``, ``freeze``            core_clk  input 650 / 0 ps
-``tap_req``                                                     core_clk  output 650 / 0 ps
-APB inputs (``apb_paddr`` to ``apb_pprot``)                     apb_clk   input 1,800 / 0 ps
-``apb_prdata``, ``apb_pready``, ``apb_pslverr``                 apb_clk   output 1,800 / 0 ps
-``irq``                                                         apb_clk   output 2,000 / 0 ps
-``scan_in``, ``scan_en``, ``scan_mode``                         core_clk  input 40% of the period
-``scan_out``                                                    core_clk  output 40% of the period
-==============================================================  ========  ============================
-
-The scan share is 400 ps at the functional period and 1,600 ps at the
-shift period. ``core_rst_n`` and ``apb_rst_n`` are asynchronous. Each
-must reach the clears of the first two flops of its synchronizer within
-1,000 ps, and has no hold check.
+The scan share is 40% of the period, so it is 1,600 ps at the shift
+period of both grades. ``core_rst_n`` and ``apb_rst_n`` are asynchronous.
+Each must reach the clears of the first two flops of its synchronizer
+within 1,000 ps at either grade, and has no hold check.
 
 The Liberty views give the block side of these paths, counted from the
-clock pin of the block. The figures below are at 20 ps on the clock and
-data pins and 5 fF, the worse of rise and fall.
+clock pin of the block, and serve both grades. The figures below are those
+that ``make check-views`` printed for the 3.0 views, at 20 ps on the clock
+and data pins and 5 fF, the worse of rise and fall.
 
 ===================  ================  ===============
 input                setup at SS (ps)  hold at FF (ps)
 ===================  ================  ===============
-``tap_data[0]``      -27.7             96.8
-``tap_valid``        -53.7             103.1
-``freeze``           -26.6             95.4
-``apb_psel``         236.9             12.8
-``apb_pwdata[0]``    104.8             9.5
+``tap_data[0]``      -29.0             97.8
+``tap_valid``        -39.6             103.9
+``freeze``           -28.3             99.7
+``apb_psel``         259.1             14.9
+``apb_pwdata[0]``    82.6              21.1
 ===================  ================  ===============
 
 ===================  =============================  ==============================
 output               clock-to-output, SS late (ps)  clock-to-output, FF early (ps)
 ===================  =============================  ==============================
-``tap_req``          391.4                          215.7
-``apb_prdata[0]``    313.0                          148.8
-``apb_pready``       489.1                          143.9
-``irq``              306.8                          147.6
+``tap_req``          422.9                          229.9
+``apb_prdata[0]``    290.7                          139.8
+``apb_pready``       507.4                          151.0
+``irq``              313.3                          150.5
 ===================  =============================  ==============================
 
-The late clock-to-output of ``tap_req`` is 227.3 ps in the FF view,
-against 391.4 ps in the SS view.
+The late clock-to-output of ``tap_req`` is 240.1 ps in the FF view,
+against 422.9 ps in the SS view.
 
 Reset and start-up
 ------------------
@@ -387,29 +540,33 @@ Scan
 
 In test, ``scan_mode`` is held at 1 throughout. The clock mux then clocks
 the APB domain from ``core_clk``, and the 16 chains shift on ``core_clk``
-at 250 MHz (4.0 ns) while ``scan_en`` is 1. Chain ``i`` runs from
+at 250 MHz (4.0 ns) while ``scan_en`` is 1, at either grade. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output
 only, and a chain of odd length returns the complement of what was
 shifted in.
 
-Release 2.0 stitches its 10,478 scan flops anew on its own placement:
+Release 3.0 stitches its 10,478 scan flops anew on its own placement. The
+scan shift check of the 3.0 run shifted through all chains of the routed
+netlist:
 
 =================  =====  ========================================
-chains (2.0)       flops  ``scan_out[i]`` gives
+chains (3.0)       flops  ``scan_out[i]`` gives
 =================  =====  ========================================
 0 to 13            655    the complement of the bit shifted in
 14, 15             654    the bit shifted in
 =================  =====  ========================================
 
-The flops stand in another order than in 1.2, so test patterns must be
-generated from the 2.0 netlist. The 81 flops of the APB domain form one
-segment of chain 8. ``scan_en`` reaches the 10,557 scan enables of flops
-and clock gates, the eight SRAM gates among them, through a buffer tree
-of four levels. In shift it opens every SRAM gate, so the SRAMs are
+The lengths are those of 2.0, but the flops stand in another order, so
+test patterns must be generated from the 3.0 netlist. The 81 flops of the
+APB domain form one segment of chain 7 (positions 566 to 646), where they
+stood in chain 8 in 2.0. ``scan_en`` reaches the 10,557 scan enables of
+flops and clock gates, the eight SRAM gates among them, through a buffer
+tree of four levels. In shift it opens every SRAM gate, so the SRAMs are
 clocked at every shift edge and their contents are not defined after a
 shift (:doc:`specification`, section Clocks and resets).
 
-In release 1.2 the three flag flops joined chains 11, 12 and 14, which
+Release 2.0 had the same chain lengths and inversions. In release 1.2
+the three flag flops joined chains 11, 12 and 14, which
 then had 655 flops like chains 0 to 10, while chains 13 and 15 had 654. A
 flag flop was a plain flop whose scan multiplexer was built of spare
 gates, and ``scan_en`` reached 10,546 scan enables and ten spare gate
@@ -452,16 +609,13 @@ What sign-off judged
 --------------------
 
 The DRC deck runs on 87 of the 435 windows of the die in each sign-off
-run, a fifth of the die. Release 2.0 is a new layout, so the draws of 1.1
-and 1.2 judge none of its windows. The windows that the 2.0 draws judged
-are given in the run record Release 2.0, section 1.2 against 2.0. On the
-1.1 layout the default draw and 30 seeded draws judged no marker, and
-together they took 333 windows. The other 102, 76 of them over the SRAMs,
-6 on the die's edge and 20 in thinly placed logic, were not judged
-(``runs/release_1_1.rst``). On the 1.2 layout nine draws judged 253
-windows with no marker, all 71 windows that the new wiring crosses among
-them, and the change keeps its wiring out of the 102 windows that no draw
-reached (``runs/release_1_2.rst``). The top's own DRC, with the SRAM
+run, a fifth of the die. Release 3.0 is a new layout, so the draws of
+earlier releases judge none of its windows. On the 3.0 layout the default
+draw and eight seeded draws judged 251 windows with no marker
+(``runs/drc_windows_3_0.csv``). The other 184, among them those over the
+SRAMs, were drawn by none (``runs/release_3_0.rst``). On the 2.0 layout
+nine draws had judged 247 windows, and on the 1.1 layout 31 draws 333.
+The top's own DRC, with the SRAM
 layout in place, has to cover the windows over the SRAMs.
 
 Checks
@@ -472,14 +626,16 @@ of the abstract against the die of the routed DEF, its pins against the
 ports of the netlist with their edges, layer and tap order, and its
 supply straps. At each corner it checks the operating point of the
 Liberty file against that of the cell library, the clocks and the arcs of
-the ports, and that plain OpenSTA reads the SDC with the netlist. It then
+the ports, and that plain OpenSTA reads the SDC of the chosen grade
+(``GRADE=1g0`` or ``GRADE=1g1``) with the netlist. It then
 checks that the fast clock-to-output of each output is under 0.8 of the
 slow one, the port delays, drivers and loads of the SDC against the
-sign-off budgets, the SPEF against the nets of the netlist, and the top
+budgets of that grade's sign-off configuration, the SPEF against the nets of the netlist, and the top
 cell and empty cells of the GDS. It prints the pin positions and the
 Liberty figures of these notes.
 
-It passed on the 2.0 views, as it had on those of 1.1 and 1.2. It failed
+It passed on the 3.0 views at both grades, in the checks of the 3.0
+sign-off run, as it had on the views of 1.1, 1.2 and 2.0. It failed
 3 items, and exited with 1, on a copy of the views in which
 ``tap_data[5]`` was moved to the north edge, the SDC named the slow
 library in its driving cells, and the slow model stood under the name of

@@ -8,7 +8,7 @@ ECO_START_DB ?= $(FLOW_DIR)/13_final.odb
 ECO_BASE_DEF ?= $(FLOW_DIR)/final.def
 ECO_CHANGE ?=
 # The windows that the base layout's sign-off DRC draws judged (scripts/drc_windows.py)
-ECO_DRC_MAP ?= runs/drc_windows_2_0.csv
+ECO_DRC_MAP ?= runs/drc_windows_3_0.csv
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB) \
           CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY) \
           ECO_CHANGE=$(ECO_CHANGE) ECO_DRC_MAP=$(ECO_DRC_MAP)

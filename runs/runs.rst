@@ -17,8 +17,12 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
 ``release_1_1.rst``            49,620      sign-off         +44.1   0     +11.4   16        0      8,925
 ``release_1_2.rst``            49,794      sign-off         +30.8   0     +11.4   n/a       0      8,925
-``release_2_0.rst``, first    49,660      sign-off         +40.3   0     +10.1   11        0      8,887
+``release_2_0.rst``, first     49,660      sign-off         +40.3   0     +10.1   11        0      8,887
 ``release_2_0.rst``            49,660      sign-off         +39.5   0     +7.5    15        0      8,912
+``timing_budget_1g1.rst``      49,660      2.0 at 909 ps    -47.5   n/a   +7.5    15        0      8,912
+``release_3_0.rst``, third     50,093      1.1 GHz timing   +22.6   0     +11.7   3         n/a    8,969
+``release_3_0.rst``, 1.0 GHz   50,093      sign-off         +54.6   0     +11.7   3         0      8,969
+``release_3_0.rst``, 1.1 GHz   50,093      sign-off         +22.6   0     +11.7   3         0      8,969
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -32,4 +36,8 @@ estimated by fanout before any repair. Placement slack is with ideal
 clocks. Sign-off slacks are the sign-off command's, with extracted
 parasitics and 5% OCV. Overflow is the global router's last figure, in
 tracks, before detailed routing. ``runs/signoff.csv`` holds the figures of the last
-sign-off run, written by its ``--record`` option.
+sign-off run of each configuration, written by its ``--record`` option. The
+budget row times release 2.0's routed layout at 1.1 GHz with its sign-off
+parasitics, before any change. From release 3.0 one layout is signed off at
+1.0 GHz and at 1.1 GHz; the third pass of 3.0 ran the 1.1 GHz timing checks
+alone and failed only on two exceptions without a written reason.
