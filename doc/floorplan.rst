@@ -8,6 +8,12 @@ figure here from the synthesized netlist and the LEF, and
 ``flow/settings.tcl`` holds the margins. The figures below are those of
 the frozen RTL's synthesis, 49,620 cells with three lanes.
 
+From release 3.0 one layout serves both speed grades (:doc:`specification`,
+section Speed grades). Synthesis and every flow stage time ``func`` at the
+faster grade, 909 ps with a tap budget of 591 ps, so placement, the tree
+and each repair work to 909 ps. Every stage log names the period that it
+read (``func constraints: core_clk 909 ps, tap budget 591 ps``).
+
 Outline
 -------
 
@@ -28,6 +34,10 @@ taps and endcaps (4,023)       about 200
 SRAMs, 8 x 33.25 x 46.8        12,448.8
 total                          about 20,880
 =============================  ==============
+
+Synthesis at 909 ps for release 3.0 gives 50,101 cells and 19,707.6 um2
+with the SRAMs, 99.9 um2 more than at 1.0 ns, so the 3.0 floorplan starts
+at 54.3% and the placed design reaches 55.7% (``check-floorplan-final``).
 
 ``core_width_fixed`` and ``core_height_fixed`` in ``flow/settings.tcl``
 hold the core. Without them the flow sizes the core itself, so that the
@@ -140,20 +150,25 @@ row end beside a stack (six row ends; the two at the core's east and west
 edges have none), now tie the ends of all the rows there together, so
 that many rails share such a cell's current. They join the M2 rails only
 and take six M3 tracks at each row end. With them the drop is 1.61% on
-VDD and 1.06% on VSS (``runs/release_1_1.rst``).
+VDD and 1.06% on VSS (``runs/release_1_1.rst``). On the 3.0 layout the
+sign-off runs give 1.25% on both rails at 1.0 GHz and 1.37% at 1.1 GHz,
+with the worst VDD node at a second-level clock buffer
+(``clkbuf_2_1__f_core_clk``) and the worst VSS node at a slew buffer in
+the south-east corner.
 
 Scan
 ----
 
-The 10,475 scan flops are stitched into 16 chains of 654 or 655 by
-location after the first global placement. Chain i takes the i-th strip
-of flops from west to east and runs away from ``scan_in[i]`` through one
-half of the strip and back to ``scan_out[i]`` through the other, ending on
-its flop nearest to ``scan_out[i]``. The 81 flops of ``apb_clk`` go whole
+The scan flops (10,475 at the freeze, 10,478 on the 3.0 layout) are
+stitched into 16 chains of 654 or 655 by location after the first global
+placement. Chain i takes the i-th strip of flops from west to east and
+runs away from ``scan_in[i]`` through one half of the strip and back to
+``scan_out[i]`` through the other, ending on its flop nearest to
+``scan_out[i]``. The 81 flops of ``apb_clk`` go whole
 into one chain as one segment. The synchronizer stages and the reset
-synchronizers' first two flops are left out. ``scan_en`` reaches all
-10,546 scan enables (flops and clock gates) through a tree of BUFx4 built
-by location, at most 24 loads a buffer.
+synchronizers' first two flops are left out. ``scan_en`` reaches every scan
+enable of the flops and clock gates (10,546 at the freeze, 10,557 on 3.0)
+through a tree of BUFx4 built by location, at most 24 loads a buffer.
 
 Once the clock tree stands, each run of flops joined directly, QN to SI,
 is reordered so that it passes through one leaf's flops before the next,
@@ -170,7 +185,9 @@ places its root buffer (BUFx24, LVT) below the pin in the centre channel
 and builds a balanced tree of LVT buffers (BUFx4 to BUFx24) over
 the die, five to seven levels deep to 479 leaf buffers in release 1.0; in
 release 1.1, 504 buffers drive register or SRAM clock pins (counted by
-``scripts/decap_regions.tcl``). Clock nets are
+``scripts/decap_regions.tcl``). In release 3.0 the tree builder reports
+491 leaf buffers, seven to eight levels deep, and the finished layout has
+677 clock nets, against 693 in 2.0 (``make clock-groups``). Clock nets are
 routed on M4 to M7, and the upper levels get a double-spacing rule.
 
 The design's 71 register clock gates (ICGx1) are placed with their
@@ -189,17 +206,30 @@ halfway to a tap within 230 um. The tap, the branch and the leaf's size
 are chosen by timing, so that the SRAM sees the clock ``sram_clock_lead``
 (50 ps) ahead of the mean register arrival at SS. Gate, leaf and wires take
 about 65 ps, so the tap must run about 115 ps ahead of the mean, and only
-the first two levels of the tree are that early. On the 2.0 layout the
-end stacks of lane 0 and lane 2 and the capture stack take branches from
-first- and second-level buffers, and the lane 1 stack hangs directly on a
-second-level buffer beside it (``runs/release_2_0.rst``). In release 1.1
-the lane 2 stack found no such tap within reach and got only 14 and 32 ps. The gate samples its enable at its
-own edge, about 115 ps ahead of the register mean, which the paths into
-``ce_in`` can spare.
+the first two levels of the tree are that early. On the 2.0 layout six
+SRAMs took branch buffers, and the lane 1 stack hung directly on a
+second-level buffer beside it (``runs/release_2_0.rst``). On the 3.0
+layout three SRAMs take branch buffers, all fed from a first-level buffer:
+the upper lane 0 SRAM and both lane 2 SRAMs. The lower lane 0 SRAM, the
+lower lane 1 SRAM and both capture SRAMs hang directly on second-level
+buffers, and the upper lane 1 SRAM on a third-level buffer 12 um from its
+gate (the tree stage's log). In release 1.1 the lane 2 stack found no
+such tap within reach and got only 14 and 32 ps. The gate samples its
+enable at its own edge, about 115 ps ahead of the register mean, which the
+paths into ``ce_in`` can spare.
 
 The lead gives the SRAM's read data time and pays for part of the SRAM's
 50 ps hold at its inputs. It costs the paths into the SRAMs the same 50
-ps, and those had about 267 ps of setup slack at SS.
+ps. Before release 2.0 gated the SRAM clocks, those paths had about 267
+ps of setup slack at SS at 1.0 GHz. At 909 ps on the 3.0 layout the SRAM
+writes keep +188.5 ps and the gate enables +149.8 ps (``make
+timing-budget``).
+
+On the 3.0 layout the SRAM lead is 44.8 to 65.7 ps at SS and 30.5 to 42.3
+ps at FF, against 47.0 to 74.4 and 25.6 to 45.6 ps on 2.0 (``make
+clock-groups`` on the sign-off parasitics). Two SRAMs are short of the
+aim at SS, the lower lane 2 SRAM (44.8 ps) and the upper lane 1 SRAM
+(49.8 ps).
 
 ``apb_clk`` reaches its 89 registers through the test clock mux
 (``cde_clock_mux``) by a small tree of its own beside the bridge. In
@@ -220,7 +250,9 @@ APB registers          their own tree                    skew under 15 ps
 ``scripts/clock_groups.tcl`` (``make clock-groups``) reports the arrival
 of each group at SS and FF, and the SRAM lead apart from the skew. The
 figures of the 1.0 layout are in ``runs/full_fourth.rst`` and those of 1.1
-in ``runs/release_1_1.rst``. The clock
+in ``runs/release_1_1.rst``. On the 3.0 layout the ``core_clk`` registers
+lie within 270.3 to 317.2 ps at SS (46.8 ps) and 156.8 to 189.9 ps at FF
+(33.1 ps), and the spare flops set both ends at SS. The clock
 report of the earlier records gave one skew over registers and SRAMs
 together, so it counted the SRAM lead as skew; that figure (71.6 ps at SS
 on the third pass) was not a wider register spread. The sign-off
@@ -248,6 +280,25 @@ shift paths      skew between chain neighbours on two leaves       reordering th
 in one unit      skew between leaves                               none
 ===============  ================================================  =================================
 
+On the 3.0 layout, repaired at 909 ps, the repair left 632 fewer hold
+buffers than on 2.0, and the fall is almost all within the units and at
+the SRAM inputs (``make hold-classes`` at FF on the sign-off
+parasitics). No endpoint is
+under the 5 ps margin on either layout.
+
+===============  ===========  ===========
+class            2.0          3.0
+===============  ===========  ===========
+tap ports        402          442
+shift paths      562          565
+in one unit      1,062        534
+APB ports        87           77
+SRAM inputs      151          34
+across units     35           15
+total            2,299        1,667
+area             174.1 um2    126.8 um2
+===============  ===========  ===========
+
 Routing
 -------
 
@@ -255,7 +306,9 @@ Signals use M2 to M7 and clocks M4 to M7. The global router keeps back a
 quarter of M2 to M5 for pin access and vias, and 15% of M6 and M7, which
 carry no pins and whose grid blockages it counts itself. It works on until
 no gcell edge is over the adjusted capacity or every such edge still has
-real tracks free (``route_congestion_iterations``).
+real tracks free (``route_congestion_iterations``). On the 3.0 layout it
+ends with 3 tracks over on 3 gcell edges, one each on M2, M6 and M7, and
+no edge short of tracks, and the detailed router ends with no violation.
 
 The flow repeats exactly. Two runs from the same netlist and scripts, at 4
 and at 8 threads, gave byte-identical databases at every stage, so every
@@ -281,7 +334,10 @@ buffers when it lies within 2 um of one of the 504 buffers that drive
 register or SRAM clock pins, else for the SRAM pin channels when it lies
 in the band of 8.64 um in front of a pin edge, else for the unit of the
 nearest logic cell in its row. The share is the decap area over all the
-free area of the region, which the fill takes whole.
+free area of the region, which the fill takes whole. The table is that of
+the 1.1 layout (``runs/release_1_1.rst``). The count by region was not
+made on 3.0, whose finish stage placed 95,101 decap and FILLER cells
+together (the stage's log), against 97,164 on 1.1.
 
 =====================  ======  ==========  =======  ===========  =======
 region                 decaps  decap um2   FILLER   FILLER um2   share
@@ -325,27 +381,36 @@ to the control units (``u_ctrl``, ``u_fetch``, ``u_apb`` and ``u_capture``,
 whose write side is its logic) gets a group of its own, at the centroid of
 that logic; datapath bins (lanes and fit) share one group among three by
 three bins. Then, while a register lies more than 35 um (Manhattan) from
-every group, the farthest one gets a group of its own. The 2.0 layout,
-placed anew by the same rule, has 43 groups (22 for control, 21 for the
-datapath) and 602 cells, 1.1% of its 57,110 placed cells, with 75.2 um2,
-and every register within 34.1 um of a group (``make check-spares``). The
-1.1 layout had 46 groups and 644 cells, 1.1% of the 57,209 placed cells,
-with 80.5 um2:
+every group, the farthest one gets a group of its own. The 3.0 layout,
+placed anew by the same rule, has 45 groups, 11 of them added
+for reach, and 630 cells, 1.1% of its 57,229 placed cells, with 78.7 um2
+(``make check-spares``). The 2.0 layout had 43 groups (22 for control, 21
+for the datapath) and 602 cells, 1.1% of its 57,110 placed cells, with
+75.2 um2, and every register within 34.1 um of a group.
 
-=============================================  ======  =================
-placed for                                     groups  registers within
-=============================================  ======  =================
-control units, by the bin rule                 20      33.6 um
-capture's tap port registers, by the reach     6       (with the above)
-datapath, by the bin rule                      20      34.5 um
-top level (reset synchronizers, clock mux)     none    21.5 um
-=============================================  ======  =================
+=============================================  ===============  ===============
+figure                                         1.1              3.0
+=============================================  ===============  ===============
+groups for the control units                   26               22
+groups for the datapath                        20               23
+groups added for reach                         6, all capture   11
+farthest control register                      33.6 um          28.1 um
+farthest datapath register                     34.5 um          34.1 um
+farthest top-level register                    21.5 um          21.1 um
+cells                                          644, 80.5 um2    630, 78.7 um2
+share of the placed cells                      1.1% of 57,209   1.1% of 57,229
+=============================================  ===============  ===============
 
-The control units hold 3,362 of the 10,487 registers and get 26 of the
-46 groups, 7.7 a thousand registers against 2.8 in the datapath. ``build/flow/reports/spares.rpt`` lists every group
-with its place, and ``make check-spares`` the final places (``spare_g00``
-to ``spare_g45``). By kind: 92 INVx2, 92 NAND2x1, 92 NOR2x1, 46 XOR2x1,
-46 XNOR2x1, 46 AOI21x1, 46 OAI21x1, 46 BUFx2, 92 DFFHQNx1 and 46 TIELOx1.
+The top level (reset synchronizers and clock mux) gets no group of its
+own. In 1.1 the reach rule added its six groups for capture's tap port
+registers, and the control units held 3,362 of the 10,487 registers with
+26 of the 46 groups, 7.7 a thousand registers against 2.8 in the
+datapath. In 3.0 they hold 3,365 of the 10,490 registers (synthesis at
+909 ps) with 22 of the 45 groups, 6.5 a thousand against 3.2.
+``build/flow/reports/spares.rpt`` lists every group with its place, and
+``make check-spares`` the final places (``spare_g00`` to ``spare_g44`` on
+3.0). By kind on 3.0: 90 INVx2, 90 NAND2x1, 90 NOR2x1, 45 XOR2x1, 45
+XNOR2x1, 45 AOI21x1, 45 OAI21x1, 45 BUFx2, 90 DFFHQNx1 and 45 TIELOx1.
 
 The gates and the tie nets are ``dont_touch``, which keeps them from
 every repair step. The flops stay free, since the tree builder stops on a
@@ -358,8 +423,9 @@ The spare flops hang on the clock tree. A tied clock pin would save their
 clock power, but a later fix that needs a register would then have to route a leaf of the
 tree to it in metal, change that leaf's load and skew, and be timed
 again. On the tree, such a fix rewires only D and Q. The 92 spare flops
-take 0.108 mW in the sign-off run's power by instance, 0.2% of the
-block. The flops are taken
+of 1.1 took 0.108 mW in the sign-off run's power by instance, 0.2% of the
+block. The 90 of 3.0 take 0.106 mW at 1.0 GHz and 0.116 mW at 1.1 GHz,
+0.3% of the block at either grade. The flops are taken
 off the tree builder's sinks and each joins the nearest ungated leaf net
 that clocks registers once the tree stands: as sinks of their own,
 scattered in groups, they came with a tree whose register spread was
@@ -413,12 +479,14 @@ the SRAMs of a placed design failed the supply-layer item.
 Open items
 ----------
 
-- The global router ends with a few gcell edges on M6 over the adjusted
-  capacity (16 tracks in the 1.1 run, 23 in 1.0), at the capture stack's pin edge
-  and at the mouth of the gap between lane 1's two SRAMs. Every such edge
-  has real tracks free, and the detailed router routes them clean.
+- The global router ends with a few gcell edges over the adjusted
+  capacity (3 tracks in the 3.0 run, one of them on M6; 16 on M6 in the
+  1.1 run, 23 in 1.0). In the earlier runs they lay at the capture
+  stack's pin edge and at the mouth of the gap between lane 1's two SRAMs.
+  Every such edge has real tracks free, and the detailed router routes
+  them clean.
 - The SRAM timing rests on its single typical Liberty view, so slack
   figures through it are estimates, and its 50 ps hold does not shrink at
   FF.
-- The leaves of the SRAMs at the die's east and west ends find no tap
-  early enough within reach, so their lead is smaller than 50 ps.
+- Not every SRAM leaf finds a tap early enough within reach, so two
+  SRAMs of 3.0 get less than the 50 ps lead at SS (section Clock plan).

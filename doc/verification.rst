@@ -9,7 +9,9 @@ turns each test case into the expected values, and the testbench drives
 ``primula_cde`` as the equalizer, the acquisition sequencer and an APB
 master would, and compares every result with the model bit for bit.
 From release 2.0 a small second bench checks that the SRAM clocks stop
-while the block idles (section Release 2.0).
+while the block idles (section Release 2.0), and from release 3.0 one run
+of the main bench counts the SRAM clock edges without an access as well
+(section Release 3.0).
 
 Reference model
 ---------------
@@ -66,8 +68,13 @@ Testbench
 ---------
 
 ``core_clk`` runs at ``+period_ns`` (1.0 ns by default) and ``apb_clk`` at
-4 ns, started 1.37 ns late so that no edges coincide. Both resets are
-asserted at time zero. Every run follows the same pattern:
+4 ns, started 1.37 ns late so that no edges coincide. The sign-off command
+passes the ``core_clk`` period of its configuration's design description,
+1.0 ns for the 1.0 GHz grade and 0.909 ns for the 1.1 GHz grade. The half
+period is rounded to the bench's 1 ps precision, so in Verilator the
+1.1 GHz runs clock at 0.910 ns (the sign-off bench check prints ``the runs
+applied 0.91 ns``). Both resets are asserted at time zero. Every run
+follows the same pattern:
 
 - The registers are written and ``CTRL.START`` is set over APB.
 - Once ``tap_req`` is seen high, frame 0 starts 16 edges later. Frames follow
@@ -114,8 +121,8 @@ run                covers                                                       
                    and without saturation, ``127`` against ``-128``, ``-128``
                    against zero, full-scale random data with shifts of 0, 1 and 3,
                    and all-zero data
-``registers``      reset values, unmapped addresses (lane 3 among them), field         refused starts
-                   widths, byte strobes, writes to read-only registers, writes to
+``registers``      reset values, unmapped addresses (lane 3 among them), field         refused starts,
+                   widths, byte strobes, writes to read-only registers, writes to      SG-2
                    ``CTRL`` that do not start, every refusal reason with ``DONE``
                    and the results left alone, configuration writes and starts
                    while busy in capture, drain and fit, the phase sequence,
@@ -124,7 +131,9 @@ run                covers                                                       
                    and after an untaken frame, two taken frames undecided at once,
                    a frame that starts on the last keep decision, and a frame
                    after a one-beat frame that is not taken because one SRAM still
-                   fills and a hold keeps the other full
+                   fills and a hold keeps the other full, and from 3.0, with
+                   ``+sram_idle_edges=100``, at most 100 clock edges without an
+                   access at each SRAM
 ``freeze_sweep``   one-edge freeze pulses at every offset from e0-3 to e0+130          DR-01, case 3
                    around 134 taken frames, so that the 19 discarding offsets and
                    the 115 harmless ones are all compared with the model
@@ -215,20 +224,24 @@ The mutant check of the sign-off command repeats every run that the design
 description lists, once for each mutant, and CI aims at 20 minutes. The
 largest run takes a minute and a half, so neither long run is listed
 there. ``make signoff`` runs them from the targets ``workload-sustained``
-and ``workload-largest``, outside CI. Each target has the model write its
-case into its own folder under ``build/long/`` and then runs the bench in
-the four-state simulator on four threads. It prints the bench's summary
-lines and ends with ``workload-sustained PASS`` (or ``FAIL``). The cases
-are not kept in the repository, because the largest one takes 80 s of
-model time to make. ``python3 model/generate_cases.py`` leaves both out
-unless they are named.
+and ``workload-largest``, outside CI, once at each grade. ``GRADE`` picks
+the grade's design description, whose ``core_clk`` period the target
+passes as ``+period_ns``. Each target has the model write its case into
+its own folder under ``build/long/``, one folder a grade, and then runs
+the bench in the four-state simulator on four threads. It prints the
+bench's summary lines and ends with ``workload-sustained PASS`` (or
+``FAIL``). The cases are not kept in the repository, because the largest
+one takes 80 s of model time to make. ``python3 model/generate_cases.py``
+leaves both out unless they are named.
 
 Results
 ~~~~~~~
 
-On the 2.0 RTL, in the four-state simulator with four threads, in the
-runs of ``make signoff`` on the 2.0 layout (the three times were measured
-on 1.1):
+On the 2.0 RTL, which release 3.0 keeps, in the four-state simulator with
+four threads, in the runs of ``make signoff`` on the 3.0 layout at both
+grades (the three times were measured on 1.1). Only the cycles from the
+start write to ``irq`` differ between the grades, because the start write
+and ``irq`` cross from and to ``apb_clk``, which keeps its 4 ns:
 
 ===========================  ===============  ===============
                              sustained        largest
@@ -239,6 +252,7 @@ freeze toggles               1,250            1,668
 in capture, drain, fit       1,188, 10, 20    1,606, 10, 18
 after done                   32               34
 cycles, start write to irq   300,102          8,442,906
+the same at 1.1 GHz          300,117          8,442,917
 accumulator components       -870,344 to      -1,069,547,520
                              900,759          to 2^30
 FIGURE                       256              none
@@ -280,8 +294,8 @@ Some things are left unchecked. Every frame of the largest run is the
 same, so it cannot see one frame's data taken in place of another's. The
 sustained run covers that with random data. With a shift of 13 the fit
 sees only bits 30 to 13 of the accumulators, so their low bits are left to
-the runs with small shifts. Neither run is repeated at other core_clk
-periods or in the mutant check.
+the runs with small shifts. Neither run is repeated at core_clk periods
+other than the two grades' or in the mutant check.
 
 Running
 -------
@@ -304,13 +318,15 @@ Results
 On the 2.0 RTL, all ten runs pass in Verilator (5.046) in 2.6 s together,
 one after the other, after a build of 120 s on four threads, and the
 workload prints ``FIGURE frame_interval_cycles 256``. They also pass at
-core_clk periods of 0.7, 1.3 and 2.0 ns. The 2.0 sign-off run passes them
-on the RTL and on the synthesized and routed netlists. The sign-off mutant
-check catches 30 of 30 mutants over all modules and 19 of 20 in control
-logic, in the 2.0 sign-off run as in the runs recorded in
-``runs/full_third.rst`` and ``runs/full_fourth.rst`` (where one more was
-proved harmless). Two survivors of the earlier runs were killed by new
-tests: an inverted bit in the capture's close vector by session 19 of
+core_clk periods of 0.7, 1.3 and 2.0 ns. Both 3.0 sign-off runs pass them
+on the RTL and on the synthesized and routed netlists, at 1.0 and at 0.909
+ns. The sign-off mutant check catches 30 of 30 mutants over all modules
+and 19 of 20 in control logic with the design testbench alone in both 3.0
+sign-off runs (one more proved equivalent), as it did in the runs recorded
+in ``runs/full_third.rst`` and ``runs/full_fourth.rst`` (where one more
+was proved harmless). In 2.0 the design testbench alone caught 29 of 30
+(section Release 2.0). Two survivors of the earlier runs were killed by
+new tests: an inverted bit in the capture's close vector by session 19 of
 ``registers``, and the first stage of the core reset synchronizer held at
 1 by the accesses at the end of a core reset in ``core_reset``.
 
@@ -334,12 +350,15 @@ after reset in a netlist, count the SLVT share, report the clock trees by
 clock, time scan capture, hold the freeze fanout free of exceptions or
 read the views as the top will, or hold the spare cells whole. ``make
 signoff`` runs nine checks of ours after it, and the two long workload
-runs above. The first is the floorplan check of :doc:`floorplan` (section
-Checks) on the finished layout (``check-floorplan-final``), which holds
-utilization, outline, pin sides and the tap port registers. CI runs it on
-the placed database. Each check failed once on a bad input. The first four
-were shown on the layout of ``runs/full_third.rst``, the last three on the
-same layout copied for the purpose:
+runs above. From 3.0, seven of the checks run once on the layout, while
+``check-freeze``, ``check-views`` and the long runs, which depend on the
+``core_clk`` period, run at each grade. The first is the floorplan check
+of :doc:`floorplan` (section Checks) on the finished layout
+(``check-floorplan-final``), which holds utilization, outline, pin sides
+and the tap port registers. CI runs it on the placed database. Each check
+failed once on a bad input. The first four were shown on the layout of
+``runs/full_third.rst``, the last three on the same layout copied for the
+purpose:
 
 ==================  ===============================  ==========================================
 target              holds                            bad input, and what it printed
@@ -358,10 +377,11 @@ target              holds                            bad input, and what it prin
                     every SRAM clock pin behind a
                     gate
 ``check-freeze``    freeze port, freeze stages and   ``func.sdc`` with a multicycle path from
-                    lead broadcast at SS: no         the local freeze copies: three hold
-                    negative slack, no exception,    failures and the exception named,
-                    at most three stages, and from   ``freeze_paths FAIL: 4 failures``
-                    2.0 freeze reaching every SRAM
+                    lead broadcast at SS at the      the local freeze copies: three hold
+                    grade's period: no negative      failures and the exception named,
+                    slack, no exception, at most     ``freeze_paths FAIL: 4 failures``
+                    three stages, and from 2.0
+                    freeze reaching every SRAM
                     gate
 ``check-capture``   capture (``scan_mode`` 1,        ``capture.sdc`` at 1.2 ns:
                     ``scan_en`` 0) at 4.0 ns, setup  ``setup WNS -1153.0 ps``, 112 endpoints,
@@ -369,9 +389,9 @@ target              holds                            bad input, and what it prin
                     unconstrained endpoint           without the ``irq`` delay: unconstrained
                                                      ``irq``, ``FAIL``
 ``check-views``     abstract, both timing models,    ``tap_data[5]`` moved north, the SDC with
-                    SDC in a plain timer, SPEF and   the slow library in its drivers and the
-                    GDS, as the top reads them       slow model named fast:
-                                                     ``check_views FAIL: 3 items failed``
+                    the grade's SDC in a plain       the slow library in its drivers and the
+                    timer, SPEF and GDS, as the top  slow model named fast:
+                    reads them                       ``check_views FAIL: 3 items failed``
 ``check-spares``    every spare group whole, tied    the 1.1 layout with a spare inverter
                     and open, flops on the tree,     driving a net of the design and a spare
                     out of the chains; every         flop's clock on its tie net:
@@ -398,6 +418,121 @@ SS over 10,498 sinks, registers and SRAMs together, so its 91.3 ps spread
 holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
+
+Release 3.0
+-----------
+
+Release 3.0 signs one layout off at 1.0 GHz and at 1.1 GHz
+(:doc:`specification`, section Speed grades). The RTL, the model, the
+case files and the testbench are 2.0's. Two things change for
+verification:
+
+- The bench runs at each grade's period. ``design.json`` gives
+  ``core_clk`` at 1.0 ns and ``design_1g1.json``, the design description
+  of the 1.1 GHz configuration, at 0.909 ns. The sign-off command passes
+  the period as ``+period_ns`` to every run on the RTL and the netlists,
+  to the coverage and to the mutants, and ``make signoff`` does the same
+  for both long workload runs.
+- The ``registers`` run is listed with ``+sram_idle_edges=100`` in both
+  design descriptions. The SRAM model then stops with an error at the
+  101st clock edge without ``ce_in`` at any SRAM, so a gate that clocks
+  its SRAM while idle fails a run of the design testbench. The release
+  bars count that testbench alone, and now catch the SRAM gate mutant that
+  only the SRAM clock bench caught in 2.0. We first tried a checker bound
+  into ``cde_sram``, but the sign-off design check refuses a testbench that
+  reaches inside the design, and the mutants are simulated on a flattened
+  netlist in which no ``cde_sram`` is left (:doc:`design_review`, row
+  SG-2).
+
+The SRAM clock bench, ``tests/sram_clock_tb.sv``, stays as an
+``[[extra_bench]]`` of both configurations with the same limit, and it
+passed in the coverage and mutant checks of both runs. ``tb/pending`` is
+empty.
+
+The sign-off runs of the 3.0 layout (``make signoff`` with ``--record``,
+run record Release 3.0: the 1.1 GHz speed grade) give these function
+figures:
+
+======================================  ==================  ==================  ==================
+figure                                  2.0 at 1.0 GHz      3.0 at 1.0 GHz      3.0 at 1.1 GHz
+======================================  ==================  ==================  ==================
+``core_clk`` period in the bench        1.0 ns              1.0 ns              0.909 ns
+bench runs on the RTL                   10 of 10            10 of 10            10 of 10
+bench runs on each netlist              10 of 10            10 of 10            10 of 10
+line coverage                           100%                100% (659 of 659)   100% (659 of 659)
+branch coverage                         97.8%               97.8% (225 of 230)  97.8% (225 of 230)
+mutants caught, all, design testbench   29 of 30            30 of 30            30 of 30
+mutants caught, control logic           19 of 20            19 of 20            19 of 20
+``FIGURE frame_interval_cycles``        256                 256                 256
+======================================  ==================  ==================  ==================
+
+The bench check passed 14 of 14 items at each grade: the ten runs, the
+single instance of the design, the two clock periods and the core reset.
+Gate simulation passed 20 of 20, the ten runs on the synthesized and on
+the routed netlist, each from four initial states. In both 3.0 runs one
+more mutant was proved equivalent, and the mutant ``enable | ~rst`` of a
+capture SRAM's gate fails the ``registers`` run. The mutant check printed
+the same notes at both grades, with the survivor of every earlier release
+(section Results)::
+
+    note: all: 100.0% by the design's own bench alone, which is what binds at a release
+    note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    note: survivor 100 (control): rtl/cde_fetch_stream.sv:45: bit 2 of the value after 'if (rst) begin' inverted, in the logic of u_fetch.g_stream[0].u_stream.words_left_q (Yosys's $mux, pin Y, bit 2 of 5)
+
+It stays the one listed miss of the bench.
+
+We counted the idle edges of the ``registers`` run in Verilator (5.046)
+with a copy of the SRAM model that prints its count at the end. Every SRAM
+sees 48 edges without an access at 1.0 ns and 51 at 0.909 ns, against the
+100 allowed. The three more at 0.909 ns come from the first core reset,
+which the bench holds for 30 ns at every period.
+
+Checks of the 3.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All the checks of section Checks of the layout pass on the 3.0 layout, in
+the same ``make signoff`` run (``build/checks/1g0`` and
+``build/checks/1g1``):
+
+========================  ====================================================================
+target                    result on 3.0
+========================  ====================================================================
+check-floorplan-final     0 failures
+check-scan                ``SCAN PASS 16 chains of 654 to 655 flops``
+check-x                   no unknown control output after reset, on the RTL and on the routed
+                          netlist (3,060 samples each)
+check-vt                  SLVT 4.5% (2,569 of 57,229 cells)
+check-clocks              ``gating registers 9748 of 10580 behind a clock gate, SRAM clock
+                          pins 8 of 8``, and ``core_clk`` insertion at SS 221.9 to 314.8 ps,
+                          mean 289.2 ps
+check-spares              45 groups, 630 cells, 0 used
+check-freeze, 1.0 GHz     worst +66.8 ps at SS, 3 stages, ``SRAM clock gates held: 8 of 8``,
+                          no exception on these paths
+check-freeze, 1.1 GHz     worst +34.8 ps at SS, 3 stages, ``SRAM clock gates held: 8 of 8``,
+                          no exception on these paths
+check-capture             setup +992.1 ps and hold +36.2 ps at SS, setup +994.9 ps and hold
+                          +11.7 ps at FF
+check-views               pass at each grade
+workload-sustained        at each grade: 1,024 kept, ``SATURATED`` 000, 256 cycles a frame,
+                          bit exact
+workload-largest          at each grade: 32,768 kept, ``SATURATED`` 111, bit exact
+========================  ====================================================================
+
+Weaknesses
+~~~~~~~~~~
+
+- Only the ``registers`` run counts idle edges. The other nine runs and
+  the long runs do not give ``+sram_idle_edges``, so an SRAM clocked while
+  idle in the middle of a long run is not seen.
+- The limit is a bound, not an exact count. With 48 and 51 edges in the
+  ``registers`` run, a fault that adds up to 49 idle edges at an SRAM,
+  such as a gate held open a few cycles longer after a reset, passes it.
+- The bench clocks the 1.1 GHz runs at 0.910 ns, 1 ps longer than the
+  grade's period (section Testbench). The simulations carry no delays of
+  the layout, so only the phase between the two clocks differs, and the
+  timing at 909 ps is left to the sign-off timing checks.
+- The SRAM contents after a shift are still not defined, and no check
+  looks at them.
 
 Release 2.0
 -----------
