@@ -530,7 +530,10 @@ Weaknesses
 - The bench clocks the 1.1 GHz runs at 0.910 ns, 1 ps longer than the
   grade's period (section Testbench). The simulations carry no delays of
   the layout, so only the phase between the two clocks differs, and the
-  timing at 909 ps is left to the sign-off timing checks.
+  timing at 909 ps is left to the sign-off timing checks. The sign-off
+  power of the 1.1 GHz grade comes from the workload run at 0.910 ns as
+  well, which the sign-off command notes; its switching part would be
+  about 0.1% higher at 0.909 ns.
 - The SRAM contents after a shift are still not defined, and no check
   looks at them.
 

@@ -256,3 +256,6 @@ Not checked
   for slack (``doc/integration.rst``).
 - The fall of the hold buffers within the units was not traced path by
   path.
+- The locked testbench rounds its half period to 1 ps, so its runs at
+  the 1.1 GHz grade, the workload that gives the power among them, clock
+  at 0.910 ns; the sign-off command notes this and times at 0.909 ns.
