@@ -1,24 +1,53 @@
 PNR_THREADS ?= 6
 
 # SPEED GRADES
-# One layout is signed off at two grades, each with its configuration, design description,
-# core_clk period and tap budget (65% of the period, rounded up), in ps. The flow builds and
-# repairs the layout at the faster grade. GRADE picks the grade of a check or a simulation.
-GRADES = 1g0 1g1
-GRADE_CONFIG_1g0 = signoff/primula_cde.toml
+# Each grade has its configuration, design description, core_clk period and tap budget (65% of
+# the period, rounded up), in ps. GRADE picks the grade of a check or a simulation.
 GRADE_DESIGN_1g0 = design.json
 GRADE_PERIOD_1g0 = 1000
 GRADE_TAP_DELAY_1g0 = 650
-GRADE_CONFIG_1g1 = signoff/primula_cde_1g1.toml
 GRADE_DESIGN_1g1 = design_1g1.json
 GRADE_PERIOD_1g1 = 909
 GRADE_TAP_DELAY_1g1 = 591
-FLOW_GRADE = 1g1
+
+# OUTLINES
+# One synthesized netlist is laid out on two outlines. OUTLINE picks one: its settings
+# (flow/settings.tcl, and flow/outline_NAME.tcl after it), its build and checks folders, the
+# grades that it is signed off at, each with a configuration, and the grade that its placement,
+# tree and repairs time. The standard outline serves both grades and is built at the faster;
+# the compact outline serves 1.0 GHz alone. Synthesis keeps its own grade, so that both
+# layouts start from the same netlist.
+OUTLINES = standard compact
+OUTLINE ?= standard
+OUTLINE_GRADES_standard = 1g0 1g1
+OUTLINE_FLOW_GRADE_standard = 1g1
+OUTLINE_FLOW_DIR_standard = build/flow
+OUTLINE_CHECKS_standard = build/checks
+OUTLINE_LONG_standard = build/long
+GRADE_CONFIG_standard_1g0 = signoff/primula_cde.toml
+GRADE_CONFIG_standard_1g1 = signoff/primula_cde_1g1.toml
+OUTLINE_GRADES_compact = 1g0
+OUTLINE_FLOW_GRADE_compact = 1g0
+OUTLINE_FLOW_DIR_compact = build/flow_compact
+OUTLINE_CHECKS_compact = build/checks/compact
+OUTLINE_LONG_compact = build/long/compact
+GRADE_CONFIG_compact_1g0 = signoff/primula_cde_compact.toml
+ifeq ($(OUTLINE_GRADES_$(OUTLINE)),)
+$(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
+endif
+export CDE_OUTLINE = $(OUTLINE)
+OUTLINE_SETTINGS = $(if $(filter standard,$(OUTLINE)),,flow/outline_$(OUTLINE).tcl)
+
+GRADES = $(OUTLINE_GRADES_$(OUTLINE))
+FLOW_GRADE = $(OUTLINE_FLOW_GRADE_$(OUTLINE))
 FLOW_PERIOD = $(GRADE_PERIOD_$(FLOW_GRADE))
 FLOW_TAP_DELAY = $(GRADE_TAP_DELAY_$(FLOW_GRADE))
+SYNTH_GRADE = 1g1
+SYNTH_PERIOD = $(GRADE_PERIOD_$(SYNTH_GRADE))
+SYNTH_TAP_DELAY = $(GRADE_TAP_DELAY_$(SYNTH_GRADE))
 GRADE ?= $(FLOW_GRADE)
-ifeq ($(GRADE_PERIOD_$(GRADE)),)
-$(error GRADE is $(GRADE), not one of $(GRADES))
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of the grades of the $(OUTLINE) outline: $(GRADES))
 endif
 DESIGN_JSON ?= $(CURDIR)/$(GRADE_DESIGN_$(GRADE))
 export CDE_CORE_PERIOD = $(GRADE_PERIOD_$(GRADE))
@@ -29,12 +58,12 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(OUTLINE_FLOW_DIR_$(OUTLINE))
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
            CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY)
-FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/units.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/units.tcl $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)) $(FLOW_SDC))
 
 .PHONY: all place route gds views signoff ci-layout check-floorplan picture routed-picture units-picture clean-flow FORCE
 all: place check-floorplan picture
@@ -122,23 +151,32 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 	@$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views_$*.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views_$*.log; exit 1; }
 
 # SIGN-OFF
-SIGNOFF_CONFIG ?= $(GRADE_CONFIG_$(GRADE))
+# Every outline in turn, each with its layout, its sign-off at each of its grades, then the
+# project's own checks on its routed design: once where the period does not matter, and at each
+# grade where it does. Every part runs, and the target fails if any of them failed.
+SIGNOFF_CONFIG ?= $(GRADE_CONFIG_$(OUTLINE)_$(GRADE))
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
-# The sign-off command at each grade, then the project's own checks on the routed design: once
-# where the period does not matter, and at each grade where it does. Every part runs, and the
-# target fails if any of them failed.
 PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture
 GRADE_CHECKS = check-freeze check-views workload-sustained workload-largest
-signoff: gds views
+.PHONY: signoff-outline
+signoff:
+	@status=0; \
+	for outline in $(OUTLINES); do \
+	  echo "outline $$outline"; \
+	  $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || status=1; \
+	done; \
+	exit $$status
+
+signoff-outline: gds views
 	@status=0; \
 	for grade in $(GRADES); do \
-	  echo "sign-off at grade $$grade"; \
+	  echo "sign-off of the $(OUTLINE) outline at grade $$grade"; \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
-	  echo "$$check at grade $$grade"; $(MAKE) --no-print-directory $$check GRADE=$$grade || status=1; \
+	  echo "$$check of the $(OUTLINE) outline at grade $$grade"; $(MAKE) --no-print-directory $$check GRADE=$$grade || status=1; \
 	done; done; \
 	exit $$status
 
@@ -187,7 +225,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
 # floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF at
-# each grade.
+# each grade, and the compact outline's flow to legal placement, its floorplan check and its
+# early sign-off.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -201,12 +240,15 @@ ci:
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
 	run early_1g1 signoff run signoff/primula_cde_1g1.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early_1g1; \
+	run layout_compact $(MAKE) ci-layout OUTLINE=compact; \
+	run early_compact signoff run signoff/primula_cde_compact.toml --early $(OUTLINE_FLOW_DIR_compact)/6_detail_place.def \
+	  --out build/signoff/ci_early_compact; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
 # The scan shift, unknown outputs after reset, the SLVT share and the clock report, all written
 # to build/checks. A check whose input is missing fails.
-CHECKS_DIR ?= build/checks/$(GRADE)
+CHECKS_DIR ?= $(OUTLINE_CHECKS_$(OUTLINE))/$(GRADE)
 CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
 CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.odb))
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
@@ -317,7 +359,7 @@ check-capture:
 # The sustained workload and the largest frame count take seconds to minutes. The mutant check repeats
 # every run that design.json lists, so these two stay out of it and out of CI, and make signoff runs them.
 # The model writes each case into the run's own folder first.
-LONG_DIR ?= build/long/$(GRADE)
+LONG_DIR ?= $(OUTLINE_LONG_$(OUTLINE))/$(GRADE)
 LONG_CASE_FLAGS ?=
 
 .PHONY: workload-sustained workload-largest

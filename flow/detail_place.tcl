@@ -12,6 +12,21 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# The unit regions of the outline steer global placement alone, and go too.
+foreach {region_name unit spans} $unit_regions {
+  set block [ord::get_db_block]
+  set unit_group [$block findGroup $region_name]
+  set unit_region [$block findRegion $region_name]
+  if {$unit_group eq "NULL" || $unit_region eq "NULL"} {
+    error "no unit region $region_name in 5_scan_stitch"
+  }
+  foreach inst [$unit_group getInsts] {
+    $unit_group removeInst $inst
+  }
+  odb::dbGroup_destroy $unit_group
+  odb::dbRegion_destroy $unit_region
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

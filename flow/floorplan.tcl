@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/units.tcl
 
 set_thread_count $thread_count
 read_lefs
@@ -40,6 +41,22 @@ foreach inst [scan_candidates] {
   regexp $scan_flop_pattern [$master getName] -> drive flavor
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   set scan_area [expr {$scan_area + [microns [$master getHeight]] * ([microns [$twin getWidth]] - [microns [$master getWidth]])}]
+}
+# Each lane's cells, as scan twins, for the least channel that a lane's pin edge needs
+set lane_areas [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp $scan_flop_pattern [$master getName] -> drive flavor]} {
+    set area [expr {[microns [$master getHeight]] * [microns [[$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] getWidth]]}]
+  }
+  if {![dict exists $lane_areas $lane]} {
+    dict set lane_areas $lane 0.0
+  }
+  dict set lane_areas $lane [expr {[dict get $lane_areas $lane] + $area}]
 }
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
@@ -85,15 +102,7 @@ puts [format "Core %.3f x %.3f um, %d instances, cells %.1f um2 (%.1f more with 
 # Stacks are found from the hierarchy in the instance names: capture or lane N.
 set stacks [dict create]
 foreach inst [sram_instances] {
-  set name [$inst getName]
-  if {[string match -nocase *capture* $name]} {
-    set role capture
-  } elseif {[regexp -nocase {lanes?[_\\\[]*([0-9]+)} $name -> lane]} {
-    set role lane$lane
-  } else {
-    error "SRAM $name belongs to no capture or lane stack"
-  }
-  dict lappend stacks $role $name
+  dict lappend stacks [stack_role $inst] [$inst getName]
 }
 set order {}
 foreach role $stack_order {
@@ -133,8 +142,25 @@ for {set k 0} {$k < $stack_count - 1} {incr k} {
 }
 set gap_count [llength [lsearch -all $spaces gap]]
 set edge_width [expr {($core_width - $stack_count * $sram_width - $gap_count * $centre_gap) / [tcl::mathop::+ {*}$edges]}]
-if {$edge_width < $sram_width} {
-  error [format "%.2f um of channel a pin edge is too narrow for a lane datapath" $edge_width]
+# The least share of channel that a pin edge needs: one SRAM width, or, where edge_width_min is
+# "lane", the width whose rows hold the largest lane, grown by lane_growth for the tree, the
+# repairs and the spares, at the placer's density beside a pin band at its own density and the
+# halos on both sides.
+if {$edge_width_min eq {}} {
+  set edge_least $sram_width
+} elseif {$edge_width_min eq "lane"} {
+  set lane_area [tcl::mathfunc::max {*}[dict values $lane_areas]]
+  set channel_height [expr {2 * $sram_height + $stack_gap + 2 * $macro_halo}]
+  set band_lost [expr {$pin_band_width * $channel_height * (1 - $pin_band_density / 100.0)}]
+  set edge_least [expr {($lane_area * $lane_growth / $place_density + $band_lost) / $channel_height + 2 * $macro_halo}]
+  puts [format "Least pin edge %.2f um: lane %.1f um2 as scan twins, grown %.2f, at density %.2f beside a %.2f um pin band at %d%%" \
+    $edge_least $lane_area $lane_growth $place_density $pin_band_width $pin_band_density]
+} else {
+  set edge_least $edge_width_min
+}
+puts [format "Pin edge %.2f um of channel (least %.2f um)" $edge_width $edge_least]
+if {$edge_width < $edge_least} {
+  error [format "%.2f um of channel a pin edge is too narrow for a lane datapath (least %.2f um)" $edge_width $edge_least]
 }
 
 # The SRAM grid ends one halo beyond each macro. Where that end cuts through an M9 strap, the
@@ -181,6 +207,20 @@ for {set k 0} {$k < $stack_count} {incr k} {
         error "no place near x $x um keeps the SRAM grid of stack [expr {$k + 1}] clear of the M9 straps"
       }
     }
+  }
+}
+# Moving the stacks clear of the straps changes the channels by a few sites: each pin edge's share
+# of the channel it faces is checked again as placed.
+for {set k 0} {$k < $stack_count - 1} {incr k} {
+  if {[lindex $edges $k] == 0} {
+    continue
+  }
+  set west_end [expr {[lindex [dict get $stack_x [lindex $order $k]] 0] + $sram_width}]
+  set east_end [lindex [dict get $stack_x [lindex $order $k+1]] 0]
+  set share [expr {($east_end - $west_end) / [lindex $edges $k]}]
+  puts [format "Channel %s to %s: %.3f um, %.3f um a pin edge" [lindex $order $k] [lindex $order $k+1] [expr {$east_end - $west_end}] $share]
+  if {$share < $edge_least - 0.001} {
+    error [format "the channel from %s to %s gives %.2f um a pin edge, under the least %.2f um" [lindex $order $k] [lindex $order $k+1] $share $edge_least]
   }
 }
 set gap_index [lsearch $spaces gap]

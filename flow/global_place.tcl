@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/units.tcl
 
 load_stage 3_scan_swap
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
@@ -66,7 +67,114 @@ foreach port [get_ports {tap_* freeze}] {
 }
 puts "Tap port band: [llength [$group getInsts]] cells, $registers of them registers"
 
+# UNIT REGIONS
+# Where the outline gives unit_regions, each steers one unit's cells in global placement: the
+# cells whose names start with the unit's instance go into a region of the south band, between
+# the top of the tap port band and the halo under the stacks. A span of x runs from one edge to
+# another, each a stack's west or east edge, or the core's, plus an offset in um. Cells already
+# in the tap port band stay there. The regions go before legalization, so that legalization and
+# repair may use every row.
+proc stack_edges {} {
+  set edges [dict create core.west [[[ord::get_db_block] getCoreArea] xMin] core.east [[[ord::get_db_block] getCoreArea] xMax]]
+  foreach inst [sram_instances] {
+    set role [stack_role $inst]
+    set box [$inst getBBox]
+    foreach {side x} [list west [$box xMin] east [$box xMax]] {
+      if {![dict exists $edges $role.$side]} {
+        dict set edges $role.$side $x
+      }
+    }
+  }
+  return $edges
+}
+
+proc band_top {} {
+  global macro_halo
+  set top {}
+  foreach inst [sram_instances] {
+    set y [[$inst getBBox] yMin]
+    set top [expr {$top eq {} ? $y : min($top, $y)}]
+  }
+  return [expr {$top - [dbu $macro_halo]}]
+}
+
+set band_bottom [expr {[$core yMin] + $port_band_rows * $row_height}]
+set unit_groups {}
+if {[llength $unit_regions] > 0} {
+  set edges [stack_edges]
+  set top [band_top]
+  foreach {region_name unit spans} $unit_regions {
+    set unit_region [odb::dbRegion_create $block $region_name]
+    $unit_region setRegionType INCLUSIVE
+    set region_area 0.0
+    foreach span $spans {
+      set ends {}
+      foreach end $span {
+        lassign $end reference offset
+        if {![dict exists $edges $reference]} {
+          error "region $region_name: no edge $reference"
+        }
+        lappend ends [expr {[dict get $edges $reference] + [dbu $offset]}]
+      }
+      lassign $ends x0 x1
+      odb::dbBox_create $unit_region $x0 $band_bottom $x1 $top
+      set region_area [expr {$region_area + [microns [expr {$x1 - $x0}]] * [microns [expr {$top - $band_bottom}]]}]
+    }
+    set unit_group [odb::dbGroup_create $unit_region $region_name]
+    set unit_area 0.0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match $unit.* $name] || [string match $unit/* $name]} {
+        $unit_group addInst $inst
+        set master [$inst getMaster]
+        set unit_area [expr {$unit_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+    lappend unit_groups $region_name
+    puts [format "Region %s: %d cells of %s, %.1f um2 in %.1f um2 (%.1f%%)" $region_name \
+      [llength [$unit_group getInsts]] $unit $unit_area $region_area [expr {100 * $unit_area / $region_area}]]
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The fill of each channel between the stacks and of the south band, all cells as placed
+if {[llength $unit_regions] > 0} {
+  set zones [list band [list [$core xMin] $band_bottom [$core xMax] $top]]
+  set sorted {}
+  dict for {key x} $edges {
+    if {![string match core.* $key]} {
+      lappend sorted [list $key $x]
+    }
+  }
+  set sorted [lsort -integer -index 1 $sorted]
+  for {set k 1} {$k < [llength $sorted] - 1} {incr k 2} {
+    set x0 [lindex $sorted $k 1]
+    set x1 [lindex $sorted $k+1 1]
+    lappend zones channel_[lindex [split [lindex $sorted $k 0] .] 0] [list $x0 $top $x1 [$core yMax]]
+  }
+  foreach {zone box} $zones {
+    lassign $box x0 y0 x1 y1
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+    set box_area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+    puts [format "Placed fill %-16s %7.1f um2 of cells in %7.1f um2 (%.1f%%)" $zone $area $box_area [expr {100 * $area / $box_area}]]
+  }
+}
 
 # Each tap port's buffer then goes to the bottom row under its pin, and its register to one of
 # the three rows above, in turn by bit. Legalization moves them by a few sites at most.

@@ -18,6 +18,8 @@ set centre_gap 17.28                     ;# between two stacks back to back, if 
 set stack_order {lane0 lane1 capture lane2 lane3}
 set stack_facing {lane0 east lane1 east capture west lane2 west lane3 west}
 set macro_halo 1.08                      ;# rows cut on every side of an SRAM
+set edge_width_min {}                    ;# least channel a pin edge, in um; none given: one SRAM width
+set lane_growth 1.20                     ;# a lane's routed cells over its synthesized ones, where edge_width_min is "lane"
 set pin_band_width 8.64                  ;# partial blockage at the pin edge
 set pin_band_density 50                  ;# in percent
 set tap_master TAPCELL_ASAP7_75t_R
@@ -71,6 +73,7 @@ set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
 set port_band_rows 12                   ;# south band for the tap port registers
 set placed_utilization_max 0.70
+set unit_regions {}                      ;# regions that steer units in global placement, as in outline_compact.tcl
 
 # TIMING REPAIR
 set setup_margin 10                      ;# ps, for the wires still to come
@@ -122,3 +125,18 @@ set spare_group_width 3.3                ;# um of row a group starts in
 set spare_clock core_clk                 ;# the spare flops' clock; the tree step hangs them on its leaves
 set spare_reach 35                       ;# um, Manhattan, from any register to a group, as placed
 set spare_reach_limit 40                 ;# um, the same in the finished layout, where legalization and repair have moved cells
+
+# OUTLINE
+# The values above are the standard outline's. Another outline, named by CDE_OUTLINE, sets its
+# own values after them in flow/outline_NAME.tcl. No outline is assumed.
+if {![info exists ::env(CDE_OUTLINE)]} {
+  error "CDE_OUTLINE is not set: the outline (standard or compact) selects the layout's settings"
+}
+set outline $::env(CDE_OUTLINE)
+if {$outline ne "standard"} {
+  set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
+  if {![file exists $outline_file]} {
+    error "no settings for the outline $outline ($outline_file)"
+  }
+  source $outline_file
+}

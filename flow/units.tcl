@@ -15,3 +15,19 @@ proc unit_class {name} {
   }
   return top
 }
+
+# The stack of an SRAM by the hierarchy in its name: capture or lane N. A name of neither kind
+# stops the script, or returns the value given for it.
+proc stack_role {inst {unknown {}}} {
+  set name [$inst getName]
+  if {[string match -nocase *capture* $name]} {
+    return capture
+  }
+  if {[regexp -nocase {lanes?[_\\\[]*([0-9]+)} $name -> lane]} {
+    return lane$lane
+  }
+  if {$unknown ne {}} {
+    return $unknown
+  }
+  error "SRAM $name belongs to no capture or lane stack"
+}

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/scan_paths.tcl
+source [file dirname [info script]]/../flow/units.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -35,20 +36,36 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # SETTINGS
+# Each outline's specification (doc/floorplan.rst): the die's aspect and largest area, the
+# starting utilization, held within one point, and the largest utilization once placed.
+set outline_specs {
+  standard {aspect 2.0 die_max 40600 start 0.54 placed_max 0.70}
+  compact  {aspect 2.0 die_max 32400 start 0.683 placed_max 0.72}
+}
+if {![dict exists $outline_specs $outline]} {
+  error "check_floorplan: no specification for the outline $outline"
+}
+set spec [dict get $outline_specs $outline]
+puts "check_floorplan outline $outline: [join [lmap {key value} $spec {string cat $key " " $value}] {, }]"
 result [expr {$signal_layer_max eq "M7"}] settings "signals end on $signal_layer_max (M7)"
 result [expr {$scan_chain_count == 16}] settings "$scan_chain_count scan chains (16)"
-result [expr {$die_aspect == 2.0 && $core_utilization == 0.54}] settings "die aspect $die_aspect (2), start utilization $core_utilization (0.54)"
+result [expr {$die_aspect == [dict get $spec aspect] && $core_utilization == [dict get $spec start]}] settings \
+  "die aspect $die_aspect ([dict get $spec aspect]), start utilization $core_utilization ([dict get $spec start])"
+result [expr {$placed_utilization_max == [dict get $spec placed_max]}] settings \
+  "placed utilization at most $placed_utilization_max ([dict get $spec placed_max])"
 
 # UTILIZATION
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set die_ratio [expr {$die_width / $die_height}]
-result [expr {$die_ratio >= 1.99 && $die_ratio <= 2.01 && $die_width * $die_height <= 40600}] outline \
-  [format "die %.3f x %.3f um, %.4f:1, %.0f um2 (1.99 to 2.01, at most 40,600)" $die_width $die_height $die_ratio [expr {$die_width * $die_height}]]
+set die_max [dict get $spec die_max]
+result [expr {$die_ratio >= 1.99 && $die_ratio <= 2.01 && $die_width * $die_height <= $die_max}] outline \
+  [format "die %.3f x %.3f um, %.4f:1, %.0f um2 (1.99 to 2.01, at most %d)" $die_width $die_height $die_ratio [expr {$die_width * $die_height}] $die_max]
 set frozen [expr {$core_width_fixed eq {} || (abs($core_width - $core_width_fixed) < 0.001 && abs($core_height - $core_height_fixed) < 0.001)}]
 result $frozen frozen [format "core %.3f x %.3f um (settings %s x %s)" $core_width $core_height $core_width_fixed $core_height_fixed]
 set start [property flow_start_utilization]
-result [expr {abs($start - 0.54) < 0.01}] utilization [format "%.1f%% at the floorplan (54%% +- 1)" [expr {100 * $start}]]
+set spec_start [dict get $spec start]
+result [expr {abs($start - $spec_start) < 0.01}] utilization [format "%.1f%% at the floorplan (%.1f%% +- 1)" [expr {100 * $start}] [expr {100 * $spec_start}]]
 
 set cell_area 0.0
 set macros {}
@@ -68,21 +85,11 @@ foreach inst [$block getInsts] {
 set unplaced [lmap inst [concat $macros $cells] {expr {[$inst isPlaced] ? [continue] : [$inst getName]}}]
 result [expr {[llength $unplaced] == 0}] placed "[llength $unplaced] instances not placed [lrange $unplaced 0 3]"
 set placed [expr {$cell_area / ($core_width * $core_height)}]
-result [expr {$placed <= $placed_utilization_max}] utilization [format "%.1f%% placed (at most %.0f%%)" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
+set placed_max [dict get $spec placed_max]
+result [expr {$placed <= $placed_max}] utilization [format "%.1f%% placed (at most %.0f%%)" [expr {100 * $placed}] [expr {100 * $placed_max}]]
 
 # MACROS
 # Stacks are read west to east, in the order of stack_order, each facing as stack_facing says.
-proc stack_role {inst} {
-  set name [$inst getName]
-  if {[string match -nocase *capture* $name]} {
-    return capture
-  }
-  if {[regexp -nocase {lanes?[_\\\[]*([0-9]+)} $name -> lane]} {
-    return lane$lane
-  }
-  return unknown
-}
-
 set stacks [dict create]
 foreach inst $macros {
   dict lappend stacks [[$inst getBBox] xMin] $inst
@@ -92,9 +99,9 @@ set index 0
 foreach x [lsort -integer [dict keys $stacks]] {
   set members [dict get $stacks $x]
   set names [join [lmap inst $members {$inst getName}] {, }]
-  set role [stack_role [lindex $members 0]]
-  set roles [lsort -unique [lmap inst $members {stack_role $inst}]]
-  set present [lmap name $stack_order {expr {$name in [lmap inst $macros {stack_role $inst}] ? $name : [continue]}}]
+  set role [stack_role [lindex $members 0] unknown]
+  set roles [lsort -unique [lmap inst $members {stack_role $inst unknown}]]
+  set present [lmap name $stack_order {expr {$name in [lmap inst $macros {stack_role $inst unknown}] ? $name : [continue]}}]
   result [expr {$roles eq [list $role] && [lindex $present $index] eq $role}] stack "stack $index is $roles ([lindex $present $index] in stack_order)"
   set expected [expr {[dict exists $stack_facing $role] && [dict get $stack_facing $role] eq "east" ? "MY" : "R0"}]
   result [expr {[llength $members] == 2}] stack "stack $index holds [llength $members] SRAMs: $names"
