@@ -42,9 +42,10 @@ SYNTH_STAGES      ?= 1
 SYNTH_WORDS = files="$(RTL_FILES)" top=$(TOP) params="NUM_LANES=$(NUM_LANES)" sdc=$(SYNTH_SDC) \
               threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) vts="$(SYNTH_VTS)" leak_price=$(SYNTH_LEAK_PRICE) \
               slvt_max=$(SYNTH_SLVT_MAX) derate_late=$(SYNTH_DERATE_LATE) clock_gating=$(SYNTH_CLOCK_GATING) stages=$(SYNTH_STAGES)
-# The func constraints take the period and tap budget of the grade that the layout is built at.
-SYNTH_GRADE = CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY)
-SYNTH = $(SYNTH_GRADE) $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json $(CDE_ROOT)/tools/synth.tcl $(SYNTH_WORDS) out=$(SYNTH_DIR)
+# The func constraints take the period and tap budget of synthesis's own grade, which every
+# outline's layout starts from.
+SYNTH_GRADE_VARS = CDE_CORE_PERIOD=$(SYNTH_PERIOD) CDE_TAP_DELAY=$(SYNTH_TAP_DELAY)
+SYNTH = $(SYNTH_GRADE_VARS) $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json $(CDE_ROOT)/tools/synth.tcl $(SYNTH_WORDS) out=$(SYNTH_DIR)
 
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard $(CDE_ROOT)/constraints/*.sdc) $(CDE_ROOT)/tools/synth.tcl $(CDE_ROOT)/tools/tools.mk
 
@@ -55,7 +56,7 @@ FORCE:
 synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/synth.hash: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_WORDS) $(SYNTH_GRADE)'; } | sha256sum > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_WORDS) $(SYNTH_GRADE_VARS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
