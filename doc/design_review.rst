@@ -573,3 +573,94 @@ was closed. The RTL is unchanged, so no row concerns an RTL change.
        gate that runs while idle fails it.
      - sign-off ``mutants`` at the release bars, whose mutant
        ``enable | ~rst`` the ``registers`` run catches
+
+Release 4.0: the compact outline
+--------------------------------
+
+Release 4.0 lays the 3.0 netlist out a second time, on a 2:1 die of at
+most 32,400 um2 at 1.0 GHz (:doc:`floorplan`, section The compact
+outline). A reading of the compact outline's plan against the
+requirements, the 3.0 records, the floorplan, settings, spare and grid
+scripts, the floorplan check, the sign-off files and the Makefile found
+the die, the channel and band figures, the M6 supply over the stacks, the
+tap pin pitch, the timing margin, the power and the static drop sound,
+and five faults (CR-01 to CR-05). Neither the RTL nor the netlist changes,
+so no row concerns either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-01
+     - The floorplan stage refused a pin edge whose share of channel is
+       under one SRAM width (33.25 um), and the compact gives 29.3 um. The
+       lane budget behind that figure was gross: at the placer's 0.62 a
+       share held about 1,490 um2 against a lane's 1,300 um2.
+     - high
+     - ``edge_width_min lane`` derives the least share from the largest
+       lane (1,080.7 um2 as scan twins, grown by 1.20) at the placer's
+       density, beside a half-full pin band and between two halos:
+       25.08 um at 0.72. The floorplan checks it on the even shares and
+       again on each channel after the stacks move clear of the M9
+       straps. The standard outline keeps one SRAM width.
+     - the compact's floorplan log (``Least pin edge 25.08 um``; channels
+       of 29.28, 28.79 and 30.16 um a pin edge); the standard outline's
+       layout rebuilt byte for byte; ``make check-floorplan``
+   * - CR-02
+     - The floorplan check held every layout to 70% once placed, and the
+       compact, from about 68.3% and the 1.4 to 1.5 points of growth of
+       2.0 and 3.0, would finish at about 70.1%.
+     - medium
+     - The check holds each outline to its own specification: the die's
+       area (40,600 or 32,400 um2), the starting utilization within one
+       point (54% or 68.3%) and the placed limit (70% or 72%), and the
+       settings must agree with it.
+     - ``make check-floorplan-final OUTLINE=compact`` in ``make signoff``:
+       68.2% at the floorplan, 70.1% finished. Run with the compact
+       outline's specification on the standard layout, it failed the
+       outline, the frozen core and the starting utilization and exited
+       with 1.
+   * - CR-03
+     - Growing the outline where a target was missed would hand off a
+       macro larger than the slot, with every tap pin moved.
+     - medium
+     - The die is an input of the flow and stays the slot's size. Where
+       three well-founded floorplans at that die leave a target unmet,
+       the figure goes in ``tb/pending`` under the compact's name with its
+       best value, and the area that the block needs is reported, not
+       released.
+     - the compact's sign-off verdict (``SIGNOFF PASS`` on the first
+       floorplan, so no row was needed) and the README's status
+   * - CR-04
+     - One setting set the period of synthesis and of the layout, so a
+       compact built at 1000 ps would have resynthesized at 1.0 ns and
+       rerun 3.0's flow; the flow, views and checks folders and the
+       sign-off file table named one layout.
+     - medium
+     - ``OUTLINE`` selects each outline's settings, build folder, checks
+       folder, grades and file table; synthesis keeps 909 ps through
+       ``SYNTH_GRADE``. The shared part of the sign-off files moved to
+       ``signoff/primula_cde_block.toml``, and each outline has its own
+       file table.
+     - the standard layout rebuilt after the change with the hash of
+       release 3.0 (``c609e77e``), the netlist unchanged (``d439f877``),
+       and ``make signoff`` of all three configurations
+   * - CR-05
+     - At 0.62 the rows held about 10,250 um2 for 8,969 um2 of routed
+       cells, and the centre channel had about 450 um2 left after lane 1,
+       fetch, control and the bridge, so no region had room for a
+       congestion remedy, and the fit could not go to the centre.
+     - medium
+     - The fit and the capture write path have explicit regions in the
+       south band from the first run (``unit_regions``), which steer global
+       placement and go before legalization; the placer's target density
+       is 0.72, each region has a planned fill, and the global route has a
+       written criterion.
+     - the budget in :doc:`floorplan`, section The compact outline; the
+       placed fill of each region in the global placement log; the
+       congestion map of the global route in the release 4.0 run record

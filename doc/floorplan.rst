@@ -476,6 +476,120 @@ cannot read. Straps off M1, M2, M8 and M9 pass only over an SRAM and its
 halo (the SRAM grid's M5 straps), and one M5 strap added to VDD away from
 the SRAMs of a placed design failed the supply-layer item.
 
+The compact outline
+-------------------
+
+From release 4.0 the same synthesized netlist is laid out a second time,
+on the slot of at most 32,400 um2 that the dual-channel DSP reserves for
+each of its two estimators (:doc:`specification`, section Outlines). The
+compact outline serves the 1.0 GHz grade alone: its placement, tree,
+repairs and ECO stage time ``func`` at 1000 ps with the 650 ps tap budget,
+and every stage log names the outline and the period (``func
+constraints: outline compact, core_clk 1000 ps, tap budget 650 ps``).
+``make ... OUTLINE=compact`` builds it in ``build/flow_compact`` with the
+settings of ``flow/settings.tcl`` and then those of
+``flow/outline_compact.tcl``, which holds only what differs: the core, the
+least pin-edge width, the placer's density, the placed limit and the unit
+regions. Stack order and facing, halos, pin bands, pins, grid, tree,
+spares and fill are the standard outline's.
+
+Budget
+~~~~~~
+
+The figures below are derived from the 3.0 netlist (50,101 cells and
+19,707.6 um2 with the SRAMs, synthesized at 909 ps) and the LEF. The
+right-hand column gives what the first compact run measured (run record
+Release 4.0: the compact outline, section Passes); where the two differ,
+that column stands.
+
+=======================================  ===============================  ==============================
+item                                     derived                          first compact run
+=======================================  ===============================  ==============================
+die                                      254.34 x 127.17 um, 32,344 um2,  the same (an input of the flow)
+                                         2.000:1
+core, 2.16 um margins                    250.02 x 122.85 um, 4,630 sites  the same
+                                         by 455 rows, 30,715 um2
+to place at the floorplan                7,568.3 um2 of cells, 763.8 of   the same; 3,552 taps and
+                                         scan twins, 12,448.8 of SRAMs,   endcaps
+                                         about 100 of taps
+floorplan check's start                  about 68.2% (plan 68.3%)         68.2%
+rows left after stacks and halos         17,355 um2 (core less 13,360     the same
+                                         under the stacks and halos)
+routed cells over those rows             51.7% (3.0's 8,969 um2)          51.8% (8,989.5 um2)
+channels (lane 0, centre, lane 2)        29.3, 57.6 and 30.2 um           29.28, 57.58 and 30.16 um
+                                                                          after the strap moves
+share of channel a pin edge              28.8 um least (centre channel)   28.79 um
+least pin-edge width (CR-01)             25.1 um                          25.08 um (the floorplan log)
+south band, tap port band to the halo    23.8 um tall, 5,952 um2          5,952.5 um2
+under the stacks
+placed limit of the floorplan check      72% (the start and 1.4 to 1.5    69.4% placed, 70.1% finished
+                                         points of growth, as in 2.0 and
+                                         3.0)
+=======================================  ===============================  ==============================
+
+The least pin-edge width follows from the largest lane, 1,080.7 um2 as
+scan twins, grown by 1.20 for its tree leaves, repairs and spares (3.0's
+lanes grew to about 1,300 um2 with their share of hold and clock cells).
+At the placer's density of 0.72, beside a pin band of 8.64 um at 50% and
+with a halo on each side, its rows need 25.1 um of channel
+(``edge_width_min lane``, ``lane_growth`` in the settings); at the
+standard outline's 0.62 they would need 28.3 um. The check runs once on
+the even shares and again on each channel as placed, after the stacks
+have moved by whole sites clear of the M9 straps. The standard outline
+keeps one SRAM width (33.25 um) as its least share.
+
+Each region was planned at the target density; the fill is the placed
+cells' area over the region's box, pin bands and halos included, after
+global placement of the first run.
+
+===================  =========  =================================  ===========  ============  ============
+region               box (um2)  planned for                        cells (um2)  planned fill  placed fill
+===================  =========  =================================  ===========  ============  ============
+lane 0 channel       2,805      lane 0                             1,081        about 45%     40.6%
+centre channel       5,516      lane 1, fetch, control, APB        2,549        about 46%     45.7%
+lane 2 channel       2,889      lane 2                             1,080        about 37%     38.8%
+fit region           5,000      the fit                            3,261        65%           65.2%
+capture region       667        the capture write path             201          30%           30.1%
+south band, whole    5,952      fit, capture, tap port band's top  3,462        about 58%     60.2%
+===================  =========  =================================  ===========  ============  ============
+
+The placer's target density is 0.72 (``place_density``), from the plan's
+0.70 to 0.75: the channels' planned fill leaves room for the hold and
+clock cells that come after placement, and the fit's region, at 65%, is
+the densest part of the die. The regions (``unit_regions``) are explicit
+from the first run (CR-05). The capture write path, the write stage and
+the capture logic of ``u_capture`` (1,345 cells; the tap port registers
+stay in the tap port band), takes the band from 24 um west of the capture
+stack's pin edge to 4 um under the stack, in front of the SRAMs' write
+data pins. The fit takes the rest of the band but for 6 um at the core's
+ends, in two boxes on either side of the capture region. Both regions
+steer global placement only; they go before legalization, so that
+legalization, the tree and every repair may use every row.
+
+Horizontal tracks. Over a stack, 94.68 um tall, M6 is the only horizontal
+signal layer: 1,479 tracks at the 64 nm pitch, about 1,260 after the
+global router keeps back 15%, as in 3.0. The wires that must cross a
+stack are few: the lead broadcast (``lead_bin``, 32 bits from fetch in
+the centre channel to lanes 0 and 2, across lane 1's and the capture
+stack), the freeze stages to lanes 0 and 2, and the clock. The fit's reads
+(256 bits from each lane's SRAMs) run down each lane's channel into the
+band and do not cross a stack. Through the south band, 23.8 um tall, M2,
+M4 and M6 give 661, 496 and 372 tracks, about 1,180 after the router's
+share (a quarter of M2 and M4, 15% of M6). Across a cut at the capture
+region's west edge run about 136 bits of the capture write path (the tap
+pins west of it, at 0.96 um a pin), up to 256 of the fit's reads of
+lane 0 and the fit's own wires. The congestion map of the first run's
+global route shows both within supply: its 11 tracks over lie on M6 at
+lane 1's pin edge (run record Release 4.0, section Congestion).
+
+Global-route criterion. Detailed routing starts only when the placement
+stage's congestion estimate and the global route of the routing stage
+both end with no gcell edge short of real tracks (``0 edges short of
+tracks``), and the global route's overflow over the adjusted capacity is
+at most 25 tracks. That is the rule the earlier releases routed clean
+under (23 tracks in 1.0, 16 in 1.1, 3 in 3.0); a run over it goes back
+to placement.
+
 Open items
 ----------
 

@@ -417,6 +417,35 @@ cause of each worst path and the measure taken, is in the run record
 Timing budget of the 1.1 GHz grade. Every register stage must hold to
 about 620 ps of logic at SS at the faster grade.
 
+Outlines
+--------
+
+The block is laid out on two outlines from one synthesized netlist, at
+909 ps. Both have the same function, ports, pin order, SRAMs, stack order
+and power grid pitch; they differ only in their physical implementation.
+
+=======================================  =========================  =========================
+item                                     standard outline           compact outline
+=======================================  =========================  =========================
+die, at most                             40,600 um2                 32,400 um2
+die                                      284.58 x 142.29 um         254.34 x 127.17 um
+width over height                        1.99 to 2.01               1.99 to 2.01
+starting utilization                     54%                        68.3%
+placed utilization, at most              70%                        72%
+grades                                   1.0 GHz and 1.1 GHz        1.0 GHz
+``func`` timed by placement and repair   909 ps, tap 591 ps         1,000 ps, tap 650 ps
+power at TT on the workload, at most     46.0 mW at 1.0 GHz         46.0 mW
+sign-off configurations                  ``primula_cde``,           ``primula_cde_compact``
+                                         ``primula_cde_1g1``
+=======================================  =========================  =========================
+
+The compact outline fits the slot that a dual-channel DSP reserves for
+each of its two estimators, 20% less than the standard outline. Every
+other target of the 1.0 GHz grade holds on it unchanged. ``OUTLINE``
+(``standard`` or ``compact``) selects a layout's settings, folders and
+configurations in the build; :doc:`floorplan`, section The compact
+outline, derives its figures.
+
 Power
 -----
 

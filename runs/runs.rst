@@ -23,6 +23,7 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``release_3_0.rst``, third     50,093      1.1 GHz timing   +22.6   0     +11.7   3         n/a    8,969
 ``release_3_0.rst``, 1.0 GHz   50,093      sign-off         +54.6   0     +11.7   3         0      8,969
 ``release_3_0.rst``, 1.1 GHz   50,093      sign-off         +22.6   0     +11.7   3         0      8,969
+``release_4_0.rst``, compact   50,093      sign-off         +49.8   0     +11.1   11        0      8,989
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -40,4 +41,7 @@ sign-off run of each configuration, written by its ``--record`` option. The
 budget row times release 2.0's routed layout at 1.1 GHz with its sign-off
 parasitics, before any change. From release 3.0 one layout is signed off at
 1.0 GHz and at 1.1 GHz; the third pass of 3.0 ran the 1.1 GHz timing checks
-alone and failed only on two exceptions without a written reason.
+alone and failed only on two exceptions without a written reason. From
+release 4.0 the same netlist is also laid out on the compact outline and
+signed off at 1.0 GHz; its first floorplan closed, and its row is the
+sign-off run with ``--record``.
