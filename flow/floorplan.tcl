@@ -165,14 +165,21 @@ if {$edge_width < $edge_least} {
 
 # The SRAM grid ends one halo beyond each macro. Where that end cuts through an M9 strap, the
 # M8 to M9 via array under the strap is cut off, and its last cuts short each other, so a stack
-# is moved by whole sites until both ends lie clear of the straps.
+# is moved by whole sites until both ends lie clear of the straps. On the rows' side of each
+# end stand the M3 edge straps of both nets: an M9 strap over them finds no room for its stacks
+# down to the rails and is dropped from the grid, so the straps keep clear of those too.
 proc clear_of_straps {x} {
-  global core_llx m9_offset m9_pitch m9_width sram_width macro_halo
-  foreach edge [list [expr {$x - $macro_halo}] [expr {$x + $sram_width + $macro_halo}]] {
+  global core_llx m9_offset m9_pitch m9_width sram_width macro_halo edge_strap_inset edge_strap_pitch edge_strap_width
+  set edge_reach [expr {$edge_strap_inset + $edge_strap_pitch + $edge_strap_width / 2 + $m9_width / 2 + 0.1}]
+  foreach edge [list [expr {$x - $macro_halo}] [expr {$x + $sram_width + $macro_halo}]] side {-1 1} {
     set phase [expr {fmod($edge - $core_llx - $m9_offset, $m9_pitch / 2)}]
     set phase [expr {$phase < 0 ? $phase + $m9_pitch / 2 : $phase}]
     set distance [expr {min($phase, $m9_pitch / 2 - $phase)}]
     if {$distance < $m9_width / 2 + 0.5} {
+      return 0
+    }
+    set row_side [expr {$side > 0 ? $m9_pitch / 2 - $phase : $phase}]
+    if {$row_side < $edge_reach} {
       return 0
     }
   }

@@ -9,6 +9,8 @@ set core_height_fixed 122.85             ;# 455 rows
 set core_utilization 0.683               ;# the compact's starting utilization, for the floorplan check
 set edge_width_min lane                  ;# derived from the largest lane's area (CR-01)
 
+set pin_band_density 40                  ;# in percent: room for the escapes at the narrower pin edges
+
 # PLACEMENT
 set place_density 0.72                   ;# the routed cells fill about 53% of the free rows
 set placed_utilization_max 0.72          ;# 68.3% at the start and about 1.5 points of growth (CR-02)

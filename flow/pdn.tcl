@@ -71,4 +71,30 @@ add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
 
+# Every M9 strap of the pitch must be there: pdngen drops a strap that it cannot connect, and
+# says nothing. VSS straps start at the offset and VDD straps lie half a pitch on.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set missing {}
+foreach net {VSS VDD} start [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend found [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      }
+    }
+  }
+  set count 0
+  for {set x [expr {$core_x0 + $start}]} {$x + $m9_width / 2 <= $core_x1} {set x [expr {$x + $m9_pitch}]} {
+    incr count
+    if {[lsearch -exact [lmap centre $found {expr {abs($centre - $x) < 0.01}}] 1] < 0} {
+      lappend missing [format "%s at x %.2f um" $net $x]
+    }
+  }
+  puts "M9 straps of $net: [llength [lsort -unique $found]] of $count"
+}
+if {[llength $missing] > 0} {
+  error "the grid lacks M9 straps: [join $missing {, }]"
+}
+
 save_stage 2_pdn
