@@ -45,17 +45,17 @@ primula_cde_1g1,synth_cells,50093
 primula_cde_1g1,timed_endpoints,44504
 primula_cde_1g1,wire_length_um,523683
 primula_cde_compact,bench_frame_interval_cycles,256
-primula_cde_compact,cell_area_um2,8989.47
+primula_cde_compact,cell_area_um2,9023.8
 primula_cde_compact,core_area_um2,30715
 primula_cde_compact,die_area_um2,32344.4
 primula_cde_compact,die_aspect_ratio,2
 primula_cde_compact,excepted_endpoints,170
 primula_cde_compact,exceptions,20
-primula_cde_compact,hold_slack_ns,0.011091
+primula_cde_compact,hold_slack_ns,0.009277
 primula_cde_compact,max_delays_ns,1
 primula_cde_compact,period_ns,1
-primula_cde_compact,power_mw,41.4099
-primula_cde_compact,setup_slack_ns,0.049754
+primula_cde_compact,power_mw,41.3909
+primula_cde_compact,setup_slack_ns,0.049261
 primula_cde_compact,synth_cells,50093
 primula_cde_compact,timed_endpoints,44504
-primula_cde_compact,wire_length_um,539898
+primula_cde_compact,wire_length_um,560438
