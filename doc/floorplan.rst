@@ -498,12 +498,12 @@ Budget
 
 The figures below are derived from the 3.0 netlist (50,101 cells and
 19,707.6 um2 with the SRAMs, synthesized at 909 ps) and the LEF. The
-right-hand column gives what the first compact run measured (run record
-Release 4.0: the compact outline, section Passes); where the two differ,
-that column stands.
+right-hand column gives what the closing compact layout measured (run
+record Release 4.0: the compact outline, section Passes, third pass);
+where the two differ, that column stands.
 
 =======================================  ===============================  ==============================
-item                                     derived                          first compact run
+item                                     derived                          closing compact layout
 =======================================  ===============================  ==============================
 die                                      254.34 x 127.17 um, 32,344 um2,  the same (an input of the flow)
                                          2.000:1
@@ -515,14 +515,14 @@ to place at the floorplan                7,568.3 um2 of cells, 763.8 of   the sa
 floorplan check's start                  about 68.2% (plan 68.3%)         68.2%
 rows left after stacks and halos         17,355 um2 (core less 13,360     the same
                                          under the stacks and halos)
-routed cells over those rows             51.7% (3.0's 8,969 um2)          51.8% (8,989.5 um2)
-channels (lane 0, centre, lane 2)        29.3, 57.6 and 30.2 um           29.28, 57.58 and 30.16 um
+routed cells over those rows             51.7% (3.0's 8,969 um2)          52.0% (9,023.8 um2)
+channels (lane 0, centre, lane 2)        29.3, 57.6 and 30.2 um           29.28, 56.98 and 30.75 um
                                                                           after the strap moves
-share of channel a pin edge              28.8 um least (centre channel)   28.79 um
+share of channel a pin edge              28.8 um least (centre channel)   28.49 um
 least pin-edge width (CR-01)             25.1 um                          25.08 um (the floorplan log)
 south band, tap port band to the halo    23.8 um tall, 5,952 um2          5,952.5 um2
 under the stacks
-placed limit of the floorplan check      72% (the start and 1.4 to 1.5    69.4% placed, 70.1% finished
+placed limit of the floorplan check      72% (the start and 1.4 to 1.5    69.3% placed, 70.2% finished
                                          points of growth, as in 2.0 and
                                          3.0)
 =======================================  ===============================  ==============================
@@ -538,26 +538,42 @@ the even shares and again on each channel as placed, after the stacks
 have moved by whole sites clear of the M9 straps. The standard outline
 keeps one SRAM width (33.25 um) as its least share.
 
+Moving a stack clear of the straps now also keeps the nearest M9 strap on
+the rows' side of each end 1.88 um away, past the two M3 edge straps. On
+the first compact floorplan the capture stack's east row end lay 1.31 um
+from a VDD strap, which then stood over the VSS edge strap; the grid
+generator found no way down to the rails there and dropped the whole
+strap (x 191.16 um) without a message. The capture stack now stands
+0.594 um further west, and the grid stage fails when a strap of the pitch
+is missing (``M9 straps of VDD: 11 of 11`` in its log). The standard
+outline's stacks were already clear, and its layout did not change.
+
+The compact's pin bands are held at 40% instead of 50% in global
+placement (``pin_band_density``). With the centre channel 0.6 um narrower
+after that move, the global route ended 26 tracks over, all but a few on
+M6 at lane 1's pin edge, where the escapes turn onto M6; at 40% it ended
+19 over.
+
 Each region was planned at the target density; the fill is the placed
 cells' area over the region's box, pin bands and halos included, after
-global placement of the first run.
+global placement of the closing layout.
 
 ===================  =========  =================================  ===========  ============  ============
 region               box (um2)  planned for                        cells (um2)  planned fill  placed fill
 ===================  =========  =================================  ===========  ============  ============
-lane 0 channel       2,805      lane 0                             1,081        about 45%     40.6%
-centre channel       5,516      lane 1, fetch, control, APB        2,549        about 46%     45.7%
-lane 2 channel       2,889      lane 2                             1,080        about 37%     38.8%
+lane 0 channel       2,805      lane 0                             1,081        about 39%     41.2%
+centre channel       5,459      lane 1, fetch, control, APB        2,549        about 47%     45.4%
+lane 2 channel       2,946      lane 2                             1,080        about 37%     40.2%
 fit region           5,000      the fit                            3,261        65%           65.2%
 capture region       667        the capture write path             201          30%           30.1%
-south band, whole    5,952      fit, capture, tap port band's top  3,462        about 58%     60.2%
+south band, whole    5,952      fit, capture, tap port band's top  3,462        about 58%     59.6%
 ===================  =========  =================================  ===========  ============  ============
 
 The placer's target density is 0.72 (``place_density``), from the plan's
 0.70 to 0.75: the channels' planned fill leaves room for the hold and
 clock cells that come after placement, and the fit's region, at 65%, is
 the densest part of the die. The regions (``unit_regions``) are explicit
-from the first run (CR-05). The capture write path, the write stage and
+from the first compact run (CR-05). The capture write path, the write stage and
 the capture logic of ``u_capture`` (1,345 cells; the tap port registers
 stay in the tap port band), takes the band from 24 um west of the capture
 stack's pin edge to 4 um under the stack, in front of the SRAMs' write
@@ -578,9 +594,10 @@ M4 and M6 give 661, 496 and 372 tracks, about 1,180 after the router's
 share (a quarter of M2 and M4, 15% of M6). Across a cut at the capture
 region's west edge run about 136 bits of the capture write path (the tap
 pins west of it, at 0.96 um a pin), up to 256 of the fit's reads of
-lane 0 and the fit's own wires. The congestion map of the first run's
-global route shows both within supply: its 11 tracks over lie on M6 at
-lane 1's pin edge (run record Release 4.0, section Congestion).
+lane 0 and the fit's own wires. The congestion map of the closing
+layout's global route shows both within supply: 17 of its 19 tracks over
+lie on M6 at the pin edges of lane 1 and of the capture stack, and one in
+the band (run record Release 4.0, section Congestion).
 
 Global-route criterion. Detailed routing starts only when the placement
 stage's congestion estimate and the global route of the routing stage
@@ -594,8 +611,8 @@ Open items
 ----------
 
 - The global router ends with a few gcell edges over the adjusted
-  capacity (3 tracks in the 3.0 run, one of them on M6; 16 on M6 in the
-  1.1 run, 23 in 1.0). In the earlier runs they lay at the capture
+  capacity (3 tracks in the 3.0 run, one of them on M6; 19 on the compact
+  outline, 17 of them on M6; 16 on M6 in the 1.1 run, 23 in 1.0). In the earlier runs they lay at the capture
   stack's pin edge and at the mouth of the gap between lane 1's two SRAMs.
   Every such edge has real tracks free, and the detailed router routes
   them clean.
@@ -604,3 +621,10 @@ Open items
   FF.
 - Not every SRAM leaf finds a tap early enough within reach, so two
   SRAMs of 3.0 get less than the 50 ps lead at SS (section Clock plan).
+- The compact outline's stack move rule and the grid check keep every M9
+  strap. The rule does not look at the first and the last stack, which
+  stand against the core's edges and do not move; their inner ends are
+  clear on both outlines, and the grid check would stop a layout where
+  they are not.
+- The compact layout's register clock spread (58.4 ps at SS, against
+  46.8 ps on 3.0) costs 522 more hold buffers than 3.0.

@@ -7,17 +7,22 @@ PRIMULA-CDE is delivered to the DSP top as one flat ASAP7 macro,
 250 MHz, which are asynchronous to each other. It contains eight
 fakeram7_64x256 SRAMs. The dual-channel DSP places two instances, one for
 each receive channel. The ports and their behaviour are given in
-:doc:`interface`.
+:doc:`interface`. From release 4.0 the same block also comes on a second
+outline, the compact outline of 254.34 x 127.17 um at 1.0 GHz only, which
+the top may place instead of the standard one. It is described in section
+Compact outline, and the other sections describe the standard outline.
 
-``make`` builds release 3.0. It is one layout on the outline, pins, pin
-order, SRAM stacks, power grid, decap fill and spare rule of release 2.0,
-built and repaired at 909 ps and signed off at two speed grades, 1.0 GHz
-and 1.1 GHz (sections Speed grades and Release 3.0). Its RTL and function
-are those of 2.0. Unless a table names another source, the figures below
-come from the 3.0 layout, its sign-off runs at both grades (configurations
-``signoff/primula_cde.toml`` and ``signoff/primula_cde_1g1.toml``) and the
-project's checks that ``make signoff`` ran with them. Releases 2.0 and 1.2
-rebuild from their commits ``ff8199c`` and ``0fccfb8``.
+On the standard outline ``make`` builds the layout of release 3.0, which
+release 4.0 keeps. It is one layout on the outline, pins, pin order, SRAM
+stacks, power grid, decap fill and spare rule of release 2.0, built and
+repaired at 909 ps and signed off at two speed grades, 1.0 GHz and
+1.1 GHz (sections Speed grades and Release 3.0). Its RTL and function are
+those of 2.0. Unless a table names another source, the figures of the
+standard outline come from the 3.0 layout, its sign-off runs at both
+grades (configurations ``signoff/primula_cde.toml`` and
+``signoff/primula_cde_1g1.toml``) and the project's checks that
+``make signoff`` ran with them. Releases 2.0 and 1.2 rebuild from their
+commits ``ff8199c`` and ``0fccfb8``.
 
 Views
 -----
@@ -640,3 +645,133 @@ sign-off run, as it had on the views of 1.1, 1.2 and 2.0. It failed
 ``tap_data[5]`` was moved to the north edge, the SDC named the slow
 library in its driving cells, and the slow model stood under the name of
 the fast one with the fast operating point.
+
+Compact outline
+---------------
+
+From release 4.0 the block is also delivered as a second macro, on the
+compact outline, for a top that reserves the smaller slot of the
+dual-channel DSP for each estimator (:doc:`specification`, section
+Outlines). It is the same synthesized netlist laid out again, with the
+same function, ports, pin order, SRAMs, stack order and grid pitch. The
+top places either outline. Both abstracts define the macro
+``primula_cde``, so a top reads the views of one outline only.
+
+The compact outline offers the 1.0 GHz grade only. Its placement, tree
+and repairs timed ``core_clk`` at 1,000 ps with the 650 ps tap budget,
+and the sign-off run ``primula_cde_compact`` passed with +49.3 ps of
+setup slack at SS and +9.3 ps of hold slack at FF, the worst over the
+functional and shift modes (+10.1 ps in the functional mode). Its one
+constraints view is the 1.0 GHz file, so a top that runs ``core_clk`` at
+909 ps must place the standard outline. The port budgets are those of
+the 1.0 GHz column in section Speed grades.
+
+``make views OUTLINE=compact`` writes the views into
+``build/flow_compact/views``. We measured them and the routed DEF of that
+folder, whose DEF and GDS are the inputs of that sign-off run by sha256,
+against the standard outline's in ``build/flow``.
+
+=====  ==============================================  ==============================================
+item   compact outline                                 standard outline
+=====  ==============================================  ==============================================
+die    254.34 x 127.17 um, 32,344 um2                  284.58 x 142.29 um, 40,493 um2
+core   250.02 x 122.85 um, 4,630 sites by 455 rows     280.26 x 137.97 um, 5,190 sites by 511 rows
+=====  ==============================================  ==============================================
+
+The core lies 2.16 um inside every die edge on both outlines. All 387
+signal pins are on M5, 0.024 um wide and reaching 0.4 um in from the die
+edge, on the same edges and in the same order as on the standard outline.
+The positions are pin centres from the west die edge.
+
+========================================================  ======  ===============================  ===============================
+pins                                                      edge    compact, x (um)                  standard, x (um)
+========================================================  ======  ===============================  ===============================
+``tap_data[0]`` to ``tap_data[127]``                      south   2.65 to 124.76, in bit order     2.70 to 139.60, in bit order
+``tap_valid``, ``tap_sof``, ``freeze``, ``tap_req``       south   125.72, 126.68, 127.64, 128.60   140.65, 141.76, 142.81, 143.92
+``tap_data[128]`` to ``tap_data[255]``                    south   129.56 to 251.68, in bit order   144.97 to 281.87, in bit order
+APB, clocks, resets, ``irq``, ``scan_en``, ``scan_mode``  north   116.22 to 134.27                 131.34 to 149.39
+``core_clk``                                              north   127.16                           142.28
+``scan_in[i]``, ``scan_out[i]``                           north   5.68 to 248.56, in pairs         6.16 to 278.32, in pairs
+========================================================  ======  ===============================  ===============================
+
+The 260 south pins are about 0.96 um apart (0.960 to 1.008 um between
+neighbours), where the standard outline has about 1.08 um (1.056 to
+1.104 um). The tap bus of the top therefore spans 249.02 um from
+``tap_data[0]`` to ``tap_data[255]`` instead of 279.17 um. The 95 pins of
+the north group keep their 0.192 um pitch and order, and each lies
+15.12 um further west, half the difference in die width, so ``core_clk``
+stays on the centre line of the core. The scan pins pair up eight to the
+west and eight to the east of the group, as on the standard outline, with
+their pairs 14.1 to 14.6 um apart instead of 16.0 to 16.5 um.
+
+The M9 straps follow the standard grid. They are 1.6 um wide, one VDD and
+one VSS strap every 21.6 um, with the first VSS strap 5.4 um from the
+west core edge and each VDD strap 10.8 um east of a VSS strap. They run
+from y = 2.1 to 125.0 um and are the supply pins of the abstract.
+
+=======  =====  =============================================  =====  ========================
+net      count  compact, strap centres (um)                    count  standard, centres (um)
+=======  =====  =============================================  =====  ========================
+``VSS``  12     7.56 to 245.16, every 21.6 um                  13     7.56 to 266.76
+``VDD``  11     18.36 to 234.36, every 21.6 um                 13     18.36 to 277.56
+=======  =====  =============================================  =====  ========================
+
+The narrower core drops one VSS and two VDD straps at the east end.
+Every other strap of the pitch is in place, in the routed DEF, the GDS
+and the abstract alike, and the grid stage of the flow fails when one is
+missing. The sign-off run found both nets fed and connected, and analysed
+the static drop at TT (0.7 V) with 41.4 mW over the workload and the
+11 VDD and 12 VSS shapes held at the ideal supply.
+
+====  =====================================================  ============  =================
+rail  drop in the block                                      limit         left for the top
+====  =====================================================  ============  =================
+VDD   1.30% (9.07 mV, at the port register of                3% (21.0 mV)  1.70% (11.93 mV)
+      ``tap_data[255]`` in the south-east corner)
+VSS   1.45% (10.17 mV, at the root buffer of ``core_clk``)   3% (21.0 mV)  1.55% (10.83 mV)
+====  =====================================================  ============  =================
+
+The standard outline leaves the top 12.25 mV on each rail at 1.0 GHz
+(section Supply). The drop figures rest on the SRAM's typical view and
+are estimates.
+
+The views have the same files and names as the standard outline's, less
+the 1.1 GHz constraints. Each of them differs from the standard view:
+
+- the GDS: a new layout with the one top cell ``primula_cde``, whose box is
+  the die, and the empty ``fakeram7_64x256`` cell at the eight SRAM places.
+- the LEF abstract: the same 389 pins, names, directions, uses, layers,
+  obstructions (M1 to M9 and the Vt layers over the whole outline) and
+  order of entries. Only the size, the shape coordinates and the count of
+  supply shapes differ.
+- the netlist: the same module ports and declarations, 61,246 instances
+  (standard 61,260) and 490 spare cells in 35 groups (standard 630 in 45),
+  with the same eight SRAM instance names.
+- both Liberty files: the same 387 pins, 744 arcs and timing types and
+  the same operating points, with new values. The ``core_clk`` tree runs
+  183.9 to 283.1 ps at SS and 105.1 to 175.1 ps at FF, against 199.9 to
+  294.9 ps and 118.5 to 177.0 ps.
+- the SPEF, extracted from the compact layout (65,133 nets, standard
+  64,553).
+- the SDC: the standard 1.0 GHz file with another reference register for
+  ``core_clk`` (``g_lane[0].u_lane.product_carry_q[0]``, where ``apb_clk``
+  keeps ``u_apb.prdata_q[0]``), and other registers at the ends of the two
+  scan links between the clocks, since the chains are stitched on the
+  compact placement. Periods, budgets, drivers, loads and the derate are
+  the same.
+
+In the sign-off run ``primula_cde_compact`` the mean register arrival is
+261.6 ps at SS and 154.1 ps at FF on ``core_clk``, and 188.7 ps and
+106.6 ps on ``apb_clk`` (standard outline 267.1, 160.5, 133.1 and 75.0 ps,
+section Clocks). The clock of the top must lead by these figures. The
+port registers stay within 20.1 ps of the mean (limit 30 ps).
+
+We read the pins and supply shapes of both abstracts with a short Python
+script, and found each of them at the same place in the PINS and
+SPECIALNETS sections of the routed DEF of its outline. KLayout found the
+same 23 M9 straps in the compact GDS. Under ``diff`` the abstracts differ
+in 855 lines, and with every number masked only in the three supply shapes
+that the compact lacks. The netlists, Liberty files and SDC files were
+compared with short Python reads and ``diff``, the SDC with its reference
+pins masked. ``make check-views OUTLINE=compact`` passed on these views
+and prints the same pin and strap figures.

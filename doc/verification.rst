@@ -419,6 +419,66 @@ holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
 
+Release 4.0
+-----------
+
+Release 4.0 lays the same netlist out on the compact outline as well
+(:doc:`specification`, section Outlines). The RTL, the model, the case
+files and both testbenches are unchanged, and the compact's configuration
+(``signoff/primula_cde_compact.toml``) uses ``design.json`` at 1.0 ns.
+Its sign-off run gave the function figures of the 3.0 run at 1.0 GHz: the
+ten bench runs on the RTL and on the synthesized and routed netlists, the
+bench check 14 of 14, gate simulation 20 of 20, 100% of lines and 97.8%
+of branches, mutants 100% over all modules and 95% in control logic by
+the design testbench alone, with the same survivor. ``tb/pending`` stays
+empty.
+
+``make signoff`` runs every check of section Checks of the layout on the
+compact layout too, after the three sign-off runs, into
+``build/checks/compact/1g0`` and ``build/long/compact/1g0``:
+
+========================  ====================================================================
+target                    result on the compact layout
+========================  ====================================================================
+check-floorplan-final     0 failures; 68.2% at the floorplan (68.3% +- 1), 70.2% finished
+                          (at most 72%), die 254.340 x 127.170 um, 32,344 um2
+check-scan                ``SCAN PASS 16 chains of 654 to 655 flops``
+check-x                   no unknown control output after reset, on the RTL and on the routed
+                          netlist (3,060 samples each)
+check-vt                  SLVT 3.4% (1,948 of 57,686 cells)
+check-clocks              ``gating registers 9748 of 10560 behind a clock gate, SRAM clock
+                          pins 8 of 8``, and ``core_clk`` insertion at SS 219.8 to 316.6 ps,
+                          mean 282.4 ps
+check-spares              35 groups, 490 cells, 0 used, registers within 32.5 um
+check-freeze              worst +97.7 ps at SS, 3 stages, ``SRAM clock gates held: 8 of 8``,
+                          no exception on these paths
+check-capture             setup +996.7 ps and hold +21.1 ps at SS, setup +996.7 ps and hold
+                          +10.1 ps at FF
+check-views               pass
+workload-sustained        1,024 kept, ``SATURATED`` 000, bit exact
+workload-largest          32,768 kept, ``SATURATED`` 111, bit exact
+========================  ====================================================================
+
+The floorplan check now takes each outline's die, starting utilization
+and placed limit from its own table. Run on the standard layout with the
+compact outline's settings and table (``CDE_OUTLINE=compact``), it
+printed::
+
+    check_floorplan FAIL outline                die 284.580 x 142.290 um, 2.0000:1, 40493 um2 (1.99 to 2.01, at most 32400)
+    check_floorplan FAIL frozen                 core 280.260 x 137.970 um (settings 250.02 x 122.85)
+    check_floorplan FAIL utilization            54.3% at the floorplan (68.3% +- 1)
+    check_floorplan: 3 failures
+
+and exited with 1. On the standard layout with its own outline it passed
+with 0 failures, as before.
+
+The grid stage now counts the M9 straps of each net against the pitch
+and stops when one is missing, since the grid generator drops a strap
+that it cannot tie down without a message. On the first compact
+floorplan, where that had happened, it stopped with ``the grid lacks M9
+straps: VDD at x 191.16 um``; on both layouts now it prints ``M9 straps
+of VDD: 11 of 11`` (13 of 13 on the standard outline) and passes.
+
 Release 3.0
 -----------
 
