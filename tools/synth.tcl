@@ -1,7 +1,7 @@
 # SETTINGS
 set root [file normalize [file join [file dirname [info script]] ..]]
 array set opt [list \
-  files {} top primula_cde params {NUM_LANES=3} sdc constraints/func.sdc out build/synth \
+  files {} top primula_cde params {NUM_LANES=3} defines {} sram fakeram7_64x256 sdc constraints/func.sdc out build/synth \
   threads 4 effort high vts {RVT LVT SLVT} leak_price 0.5 clock_gating 0 stages 1 clock_mux_cells 1 slvt_max 35 derate_late 1.10]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value] || ![info exists opt($key)]} {
@@ -27,7 +27,7 @@ set_thread_count $opt(threads)
 
 # LIBRARIES (SLOW CORNER)
 # Standard cells of each flavour at SS, then the SRAM macro last: the first file sets the units
-# (ps, fF), and fakeram7_64x256.lib is in ns and pF.
+# (ps, fF), and the SRAM's Liberty is in ns and pF.
 set liberty {}
 foreach vt $opt(vts) {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -36,7 +36,7 @@ foreach vt $opt(vts) {
     lappend liberty [lindex $found end]
   }
 }
-lappend liberty [file join $libdir fakeram7_64x256.lib]
+lappend liberty [file join $libdir $opt(sram).lib]
 read_liberty $liberty
 
 # Technology and cell LEF, for the wire estimate; the platform's RC figures, as the flow uses them.
@@ -45,7 +45,7 @@ foreach vt $opt(vts) {
   set tag [dict get {RVT R LVT L SLVT SL} $vt]
   lappend lef [file join $lefdir "asap7sc7p5t_28_${tag}_1x_220121a.lef"]
 }
-lappend lef [file join $lefdir fakeram7_64x256.lef]
+lappend lef [file join $lefdir $opt(sram).lef]
 read_lef $lef
 flow_source [file join $platform setRC.tcl]
 
@@ -59,6 +59,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # SOURCES
 set read_words [list -top $top]
 foreach p $opt(params) { lappend read_words -parameter $p }
+foreach d $opt(defines) { lappend read_words -define $d }
 set sources [lmap f $opt(files) { in_root $f }]
 
 # cde_clock_mux is written as 'test_select ? test_clk : functional_clk'. gatesyn builds a clock

@@ -20,12 +20,15 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(call design_field,["files"])
 endif
 NUM_LANES ?= 3
+# The layout names the SRAM master and the defines of its netlist; the base's by default.
+SRAM_MASTER ?= fakeram7_64x256
+DEFINES ?=
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The slow-corner Liberty of every flavour, standard cells first (they set ps and fF), SRAM last.
 SYNTH_VTS ?= RVT LVT SLVT
 SLOW_LIBERTY ?= $(foreach vt,$(SYNTH_VTS),$(foreach g,INVBUF SIMPLE AO OA SEQ,$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(g)_$(vt)_SS_nldm_*.lib*))))) \
-                $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+                $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
 # SYNTHESIS (GATESYN)
 SYNTH_DIR         ?= build/synth
@@ -39,7 +42,7 @@ SYNTH_SLVT_MAX    ?= 35
 SYNTH_DERATE_LATE ?= 1.10
 SYNTH_CLOCK_GATING ?= 0
 SYNTH_STAGES      ?= 1
-SYNTH_WORDS = files="$(RTL_FILES)" top=$(TOP) params="NUM_LANES=$(NUM_LANES)" sdc=$(SYNTH_SDC) \
+SYNTH_WORDS = files="$(RTL_FILES)" top=$(TOP) params="NUM_LANES=$(NUM_LANES)" defines="$(DEFINES)" sram=$(SRAM_MASTER) sdc=$(SYNTH_SDC) \
               threads=$(TOOL_THREADS) effort=$(SYNTH_EFFORT) vts="$(SYNTH_VTS)" leak_price=$(SYNTH_LEAK_PRICE) \
               slvt_max=$(SYNTH_SLVT_MAX) derate_late=$(SYNTH_DERATE_LATE) clock_gating=$(SYNTH_CLOCK_GATING) stages=$(SYNTH_STAGES)
 # The func constraints take the period and tap budget of synthesis's own grade, which every
@@ -91,7 +94,7 @@ EQUIV_BUDGET  ?= 3600
 EQUIV_REMOVED_PORTS ?= scan_out
 EQUIV_CLOCKS  ?= core_clk apb_clk
 EQUIV_CONSTANTS ?= scan_en=0
-EQUIV_REF = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) -G NUM_LANES=$(NUM_LANES) \
+EQUIV_REF = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) -G NUM_LANES=$(NUM_LANES) $(addprefix -D ,$(DEFINES)) \
             $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(TOOL_THREADS) \
             -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
 EQUIV_JOB = $(PYTHON) $(CDE_ROOT)/tools/eqcheck_job.py --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --top $(TOP) \
@@ -116,10 +119,10 @@ PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 # The bench of design.json on the RTL, one run for each of its plusargs entries, with the SRAM's
 # model and the project's model of the clock-gate cell (signoff brings its own, so design.json
 # lists neither). poppy exits 1 on $error or a failed assertion; the bench ends on BENCH PASS.
-SIM_MODELS ?= $(wildcard $(CDE_ROOT)/model/fakeram7_64x256.sv $(CDE_ROOT)/model/ICGx1_ASAP7_75t_R.sv)
+SIM_MODELS ?= $(wildcard $(CDE_ROOT)/model/$(SRAM_MASTER).sv $(CDE_ROOT)/model/ICGx1_ASAP7_75t_R.sv)
 SIM_SEED   ?= 1
 SIM_DIR    ?= build/sim
-SIM = $(POPPY) sim --threads $(TOOL_THREADS)
+SIM = $(POPPY) sim --threads $(TOOL_THREADS) $(addprefix -D ,$(DEFINES))
 BENCH_TOP      = $(call design_field,["bench"]["top"])
 BENCH_FILES    = $(call design_field,["bench"]["files"])
 BENCH_PERIOD_NS = $(call design_field,["clocks"][0]["period_ns"])
@@ -150,4 +153,4 @@ sim-sram-clock:
 # shift and reset checks. Netlists and some RTL files carry no timescale, so one is given.
 CHECK_THREADS ?= 2
 SIM_LIST = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps \
-           --seed $(SIM_SEED) --top $(1) -f
+           --seed $(SIM_SEED) $(addprefix -D ,$(DEFINES)) --top $(1) -f
