@@ -1,55 +1,89 @@
 PNR_THREADS ?= 6
 
 # SPEED GRADES
-# Each grade has its configuration, design description, core_clk period and tap budget (65% of
-# the period, rounded up), in ps. GRADE picks the grade of a check or a simulation.
-GRADE_DESIGN_1g0 = design.json
+# Each grade has its core_clk period and tap budget (65% of the period, rounded up), in ps.
+# GRADE picks the grade of a check or a simulation.
 GRADE_PERIOD_1g0 = 1000
 GRADE_TAP_DELAY_1g0 = 650
-GRADE_DESIGN_1g1 = design_1g1.json
 GRADE_PERIOD_1g1 = 909
 GRADE_TAP_DELAY_1g1 = 591
 
-# OUTLINES
-# One synthesized netlist is laid out on two outlines. OUTLINE picks one: its settings
-# (flow/settings.tcl, and flow/outline_NAME.tcl after it), its build and checks folders, the
-# grades that it is signed off at, each with a configuration, and the grade that its placement,
-# tree and repairs time. The standard outline serves both grades and is built at the faster;
-# the compact outline serves 1.0 GHz alone. Synthesis keeps its own grade, so that both
-# layouts start from the same netlist.
-OUTLINES = standard compact
-OUTLINE ?= standard
-OUTLINE_GRADES_standard = 1g0 1g1
-OUTLINE_FLOW_GRADE_standard = 1g1
-OUTLINE_FLOW_DIR_standard = build/flow
-OUTLINE_CHECKS_standard = build/checks
-OUTLINE_LONG_standard = build/long
-GRADE_CONFIG_standard_1g0 = signoff/primula_cde.toml
-GRADE_CONFIG_standard_1g1 = signoff/primula_cde_1g1.toml
-OUTLINE_GRADES_compact = 1g0
-OUTLINE_FLOW_GRADE_compact = 1g0
-OUTLINE_FLOW_DIR_compact = build/flow_compact
-OUTLINE_CHECKS_compact = build/checks/compact
-OUTLINE_LONG_compact = build/long/compact
-GRADE_CONFIG_compact_1g0 = signoff/primula_cde_compact.toml
-ifeq ($(OUTLINE_GRADES_$(OUTLINE)),)
-$(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
+# LAYOUTS
+# LAYOUT picks one of three layouts and keys all that differs between them: the netlist that it
+# starts from (synthesis grade, design description and top, defines, SRAM master, netlist
+# folder), its outline settings (flow/settings.tcl, then flow/outline_NAME.tcl), the grade that
+# its placement, tree and repairs time, its build, checks and long-run folders, and the grades
+# that it is signed off at, each with a design description and a configuration. The standard
+# and compact outlines lay out the base's netlist, synthesized at the faster grade so that both
+# start from it; the 4k layout is the 4,096-point derivative, with a netlist of its own at
+# 1.0 GHz. Other combinations are refused.
+LAYOUTS = standard compact 4k
+LAYOUT ?= standard
+ifneq ($(origin OUTLINE),undefined)
+$(error OUTLINE is not read any more: give LAYOUT=$(OUTLINE))
 endif
-export CDE_OUTLINE = $(OUTLINE)
-OUTLINE_SETTINGS = $(if $(filter standard,$(OUTLINE)),,flow/outline_$(OUTLINE).tcl)
 
-GRADES = $(OUTLINE_GRADES_$(OUTLINE))
-FLOW_GRADE = $(OUTLINE_FLOW_GRADE_$(OUTLINE))
+LAYOUT_NETLIST_standard = base
+LAYOUT_GRADES_standard = 1g0 1g1
+LAYOUT_FLOW_GRADE_standard = 1g1
+LAYOUT_FLOW_DIR_standard = build/flow
+LAYOUT_CHECKS_standard = build/checks
+LAYOUT_LONG_standard = build/long
+LAYOUT_DESIGN_standard_1g0 = design.json
+LAYOUT_DESIGN_standard_1g1 = design_1g1.json
+LAYOUT_CONFIG_standard_1g0 = signoff/primula_cde.toml
+LAYOUT_CONFIG_standard_1g1 = signoff/primula_cde_1g1.toml
+
+LAYOUT_NETLIST_compact = base
+LAYOUT_GRADES_compact = 1g0
+LAYOUT_FLOW_GRADE_compact = 1g0
+LAYOUT_FLOW_DIR_compact = build/flow_compact
+LAYOUT_CHECKS_compact = build/checks/compact
+LAYOUT_LONG_compact = build/long/compact
+LAYOUT_DESIGN_compact_1g0 = design.json
+LAYOUT_CONFIG_compact_1g0 = signoff/primula_cde_compact.toml
+
+LAYOUT_NETLIST_4k = 4k
+LAYOUT_GRADES_4k = 1g0
+LAYOUT_FLOW_GRADE_4k = 1g0
+LAYOUT_FLOW_DIR_4k = build/flow_4k
+LAYOUT_CHECKS_4k = build/checks/4k
+LAYOUT_LONG_4k = build/long/4k
+LAYOUT_DESIGN_4k_1g0 = design_4k.json
+LAYOUT_CONFIG_4k_1g0 = signoff/primula_cde_4k.toml
+
+# The two netlists
+NETLIST_SYNTH_GRADE_base = 1g1
+NETLIST_DIR_base = build/synth
+NETLIST_DEFINES_base =
+NETLIST_SRAM_base = fakeram7_64x256
+NETLIST_SYNTH_GRADE_4k = 1g0
+NETLIST_DIR_4k = build/synth_4k
+NETLIST_DEFINES_4k = CDE_4K
+NETLIST_SRAM_4k = fakeram7_256x256
+
+ifeq ($(LAYOUT_GRADES_$(LAYOUT)),)
+$(error LAYOUT is $(LAYOUT), not one of $(LAYOUTS))
+endif
+NETLIST = $(LAYOUT_NETLIST_$(LAYOUT))
+export CDE_OUTLINE = $(LAYOUT)
+OUTLINE_SETTINGS = $(if $(filter standard,$(LAYOUT)),,flow/outline_$(LAYOUT).tcl)
+
+GRADES = $(LAYOUT_GRADES_$(LAYOUT))
+FLOW_GRADE = $(LAYOUT_FLOW_GRADE_$(LAYOUT))
 FLOW_PERIOD = $(GRADE_PERIOD_$(FLOW_GRADE))
 FLOW_TAP_DELAY = $(GRADE_TAP_DELAY_$(FLOW_GRADE))
-SYNTH_GRADE = 1g1
+SYNTH_GRADE = $(NETLIST_SYNTH_GRADE_$(NETLIST))
 SYNTH_PERIOD = $(GRADE_PERIOD_$(SYNTH_GRADE))
 SYNTH_TAP_DELAY = $(GRADE_TAP_DELAY_$(SYNTH_GRADE))
+SYNTH_DIR = $(NETLIST_DIR_$(NETLIST))
+DEFINES = $(NETLIST_DEFINES_$(NETLIST))
+SRAM_MASTER = $(NETLIST_SRAM_$(NETLIST))
 GRADE ?= $(FLOW_GRADE)
 ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE is $(GRADE), not one of the grades of the $(OUTLINE) outline: $(GRADES))
+$(error GRADE is $(GRADE), not one of the grades of the $(LAYOUT) layout: $(GRADES))
 endif
-DESIGN_JSON ?= $(CURDIR)/$(GRADE_DESIGN_$(GRADE))
+DESIGN_JSON ?= $(CURDIR)/$(LAYOUT_DESIGN_$(LAYOUT)_$(GRADE))
 export CDE_CORE_PERIOD = $(GRADE_PERIOD_$(GRADE))
 export CDE_TAP_DELAY = $(GRADE_TAP_DELAY_$(GRADE))
 
@@ -58,7 +92,7 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
-FLOW_DIR ?= $(OUTLINE_FLOW_DIR_$(OUTLINE))
+FLOW_DIR ?= $(LAYOUT_FLOW_DIR_$(LAYOUT))
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(PNR_THREADS) \
@@ -102,9 +136,9 @@ route: finish
 PYTHON_EXE ?= python3
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-           $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+           $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-# fakeram7_64x256 ships no layout and stays a black box.
+# The SRAMs ship no layout and stay black boxes.
 GDS_ALLOW_EMPTY = fakeram7_.*
 
 gds: $(FLOW_DIR)/final.gds
@@ -151,32 +185,34 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 	@$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl > $(VIEW_SOURCE)/logs/views_$*.log 2>&1 || { tail -30 $(VIEW_SOURCE)/logs/views_$*.log; exit 1; }
 
 # SIGN-OFF
-# Every outline in turn, each with its layout, its sign-off at each of its grades, then the
-# project's own checks on its routed design: once where the period does not matter, and at each
-# grade where it does. Every part runs, and the target fails if any of them failed.
-SIGNOFF_CONFIG ?= $(GRADE_CONFIG_$(OUTLINE)_$(GRADE))
+# Every released layout in turn, with its sign-off at each of its grades, then the project's own
+# checks on its routed design: once where the period does not matter, and at each grade where it
+# does. Every part runs, and the target fails if any of them failed. The 4k layout is signed off
+# alone (make signoff-layout LAYOUT=4k) until its own release.
+SIGNOFF_LAYOUTS = standard compact
+SIGNOFF_CONFIG ?= $(LAYOUT_CONFIG_$(LAYOUT)_$(GRADE))
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture
 GRADE_CHECKS = check-freeze check-views workload-sustained workload-largest
-.PHONY: signoff-outline
+.PHONY: signoff-layout
 signoff:
 	@status=0; \
-	for outline in $(OUTLINES); do \
-	  echo "outline $$outline"; \
-	  $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline || status=1; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  echo "layout $$layout"; \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || status=1; \
 	done; \
 	exit $$status
 
-signoff-outline: gds views
+signoff-layout: gds views
 	@status=0; \
 	for grade in $(GRADES); do \
-	  echo "sign-off of the $(OUTLINE) outline at grade $$grade"; \
+	  echo "sign-off of the $(LAYOUT) layout at grade $$grade"; \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
-	  echo "$$check of the $(OUTLINE) outline at grade $$grade"; $(MAKE) --no-print-directory $$check GRADE=$$grade || status=1; \
+	  echo "$$check of the $(LAYOUT) layout at grade $$grade"; $(MAKE) --no-print-directory $$check GRADE=$$grade || status=1; \
 	done; done; \
 	exit $$status
 
@@ -225,8 +261,8 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
 # floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF at
-# each grade, and the compact outline's flow to legal placement, its floorplan check and its
-# early sign-off.
+# each grade, the compact outline's flow to legal placement, its floorplan check and its early
+# sign-off, and the same for the 4k layout with its own function checks and synthesis.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -240,19 +276,24 @@ ci:
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
 	run early_1g1 signoff run signoff/primula_cde_1g1.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early_1g1; \
-	run layout_compact $(MAKE) ci-layout OUTLINE=compact; \
-	run early_compact signoff run signoff/primula_cde_compact.toml --early $(OUTLINE_FLOW_DIR_compact)/6_detail_place.def \
+	run layout_compact $(MAKE) ci-layout LAYOUT=compact; \
+	run early_compact signoff run signoff/primula_cde_compact.toml --early $(LAYOUT_FLOW_DIR_compact)/6_detail_place.def \
 	  --out build/signoff/ci_early_compact; \
+	run function_4k signoff run signoff/primula_cde_4k.toml --only design,bench,coverage,mutants --out build/signoff/ci_function_4k; \
+	run synth_4k $(MAKE) synth LAYOUT=4k; \
+	run layout_4k $(MAKE) ci-layout LAYOUT=4k; \
+	run early_4k signoff run signoff/primula_cde_4k.toml --early $(LAYOUT_FLOW_DIR_4k)/6_detail_place.def \
+	  --out build/signoff/ci_early_4k; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
 # The scan shift, unknown outputs after reset, the SLVT share and the clock report, all written
 # to build/checks. A check whose input is missing fails.
-CHECKS_DIR ?= $(OUTLINE_CHECKS_$(OUTLINE))/$(GRADE)
+CHECKS_DIR ?= $(LAYOUT_CHECKS_$(LAYOUT))/$(GRADE)
 CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
 CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.odb))
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
-GATE_MODELS = $(CELL_MODELS) model/fakeram7_64x256.sv
+GATE_MODELS = $(CELL_MODELS) model/$(SRAM_MASTER).sv
 
 .PHONY: check-scan check-x check-vt check-clocks check-spares decap-regions
 check-scan check-x check-vt check-clocks check-spares decap-regions: PNR_THREADS = $(CHECK_THREADS)
@@ -275,7 +316,8 @@ check-scan: $(CELL_MODELS)
 check-x: $(CELL_MODELS)
 	@test -f "$(CHECK_NETLIST)" || { echo "check-x FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
 	@status=0; \
-	$(PYTHON) scripts/reset_x_check --rtl --design $(DESIGN_JSON) --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
+	$(PYTHON) scripts/reset_x_check --rtl --design $(DESIGN_JSON) --rtl-models model/$(SRAM_MASTER).sv model/ICGx1_ASAP7_75t_R.sv \
+	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
 	$(PYTHON) scripts/reset_x_check --netlist $(CHECK_NETLIST) --models $(GATE_MODELS) \
 	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/netlist || status=1; \
 	exit $$status
@@ -325,7 +367,7 @@ check-views: views
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --top $(TOP) --def $(VIEW_SOURCE)/final.def \
 	  --config $(SIGNOFF_CONFIG) --sdc $(VIEW_DIR)/$(TOP)$(GRADE_VIEW_SUFFIX_$(GRADE)).sdc \
-	  --platform $(PLATFORM_DIR) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
+	  --platform $(PLATFORM_DIR) --sram $(SRAM_MASTER) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
 	  > $(CHECKS_DIR)/views.log 2>&1; status=$$?; grep -h '^check_views' $(CHECKS_DIR)/views.log; exit $$status
 
 # FREEZE, BROADCAST AND CAPTURE TIMING
@@ -359,7 +401,7 @@ check-capture:
 # The sustained workload and the largest frame count take seconds to minutes. The mutant check repeats
 # every run that design.json lists, so these two stay out of it and out of CI, and make signoff runs them.
 # The model writes each case into the run's own folder first.
-LONG_DIR ?= $(OUTLINE_LONG_$(OUTLINE))/$(GRADE)
+LONG_DIR ?= $(LAYOUT_LONG_$(LAYOUT))/$(GRADE)
 LONG_CASE_FLAGS ?=
 
 .PHONY: workload-sustained workload-largest
@@ -393,7 +435,7 @@ power-budget:
 	@mkdir -p $(POWER_DIR)
 	@$(PYTHON) scripts/power_budget.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	  --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --netlist $(POWER_NETLIST) \
-	  --sram-liberty $(POWER_SIGNOFF_DIR)/power/macro0.lib --report $(POWER_SIGNOFF_DIR)/report.json \
+	  --sram-liberty $(POWER_SIGNOFF_DIR)/power/macro0.lib --sram $(SRAM_MASTER) --report $(POWER_SIGNOFF_DIR)/report.json \
 	  --run "$(POWER_RUN)" --out $(POWER_DIR)/budget.rst --tsv $(POWER_DIR)/budget.tsv
 
 # CLOCK TREE, HOLD AND WORST PATHS

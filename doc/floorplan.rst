@@ -486,7 +486,7 @@ compact outline serves the 1.0 GHz grade alone: its placement, tree,
 repairs and ECO stage time ``func`` at 1000 ps with the 650 ps tap budget,
 and every stage log names the outline and the period (``func
 constraints: outline compact, core_clk 1000 ps, tap budget 650 ps``).
-``make ... OUTLINE=compact`` builds it in ``build/flow_compact`` with the
+``make ... LAYOUT=compact`` builds it in ``build/flow_compact`` with the
 settings of ``flow/settings.tcl`` and then those of
 ``flow/outline_compact.tcl``, which holds only what differs: the core, the
 least pin-edge width, the placer's density, the placed limit and the unit

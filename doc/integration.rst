@@ -666,7 +666,7 @@ constraints view is the 1.0 GHz file, so a top that runs ``core_clk`` at
 909 ps must place the standard outline. The port budgets are those of
 the 1.0 GHz column in section Speed grades.
 
-``make views OUTLINE=compact`` writes the views into
+``make views LAYOUT=compact`` writes the views into
 ``build/flow_compact/views``. We measured them and the routed DEF of that
 folder, whose DEF and GDS are the inputs of that sign-off run by sha256,
 against the standard outline's in ``build/flow``.
@@ -773,5 +773,5 @@ same 23 M9 straps in the compact GDS. Under ``diff`` the abstracts differ
 in 855 lines, and with every number masked only in the three supply shapes
 that the compact lacks. The netlists, Liberty files and SDC files were
 compared with short Python reads and ``diff``, the SDC with its reference
-pins masked. ``make check-views OUTLINE=compact`` passed on these views
+pins masked. ``make check-views LAYOUT=compact`` passed on these views
 and prints the same pin and strap figures.

@@ -3,14 +3,14 @@
 # of the flow. It edits cells and connections and writes the nets it touched, one a line, to the
 # file that eco_touched_list names. The stage routes those nets alone and splices their routes
 # into the base DEF.
-ECO_DIR ?= build/eco$(if $(filter standard,$(OUTLINE)),,_$(OUTLINE))
+ECO_DIR ?= build/eco$(if $(filter standard,$(LAYOUT)),,_$(LAYOUT))
 ECO_START_DB ?= $(FLOW_DIR)/13_final.odb
 ECO_BASE_DEF ?= $(FLOW_DIR)/final.def
 ECO_CHANGE ?=
 # The windows that the base layout's sign-off DRC draws judged (scripts/drc_windows.py)
 ECO_DRC_MAP_standard = runs/drc_windows_3_0.csv
 ECO_DRC_MAP_compact = runs/drc_windows_4_0.csv
-ECO_DRC_MAP ?= $(ECO_DRC_MAP_$(OUTLINE))
+ECO_DRC_MAP ?= $(ECO_DRC_MAP_$(LAYOUT))
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB) \
           CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY) \
           ECO_CHANGE=$(ECO_CHANGE) ECO_DRC_MAP=$(ECO_DRC_MAP)

@@ -63,10 +63,10 @@ proc read_constraints {} {
   report_grade [file rootname [file tail $::env(FLOW_SDC)]]
 }
 
-# Each stage's log names the outline and the period that it timed func at.
+# Each stage's log names the layout and the period that it timed func at.
 proc report_grade {mode} {
   if {$mode eq "func"} {
-    puts [format "func constraints: outline %s, core_clk %.0f ps, tap budget %s ps" $::outline \
+    puts [format "func constraints: layout %s, core_clk %.0f ps, tap budget %s ps" $::outline \
       [get_property [get_clocks core_clk] period] $::env(CDE_TAP_DELAY)]
   }
 }

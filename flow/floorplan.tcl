@@ -7,7 +7,7 @@ foreach file [liberty_files SS] {
   read_liberty $file
 }
 read_verilog $::env(FLOW_NETLIST)
-link_design primula_cde
+link_design $design_top
 read_constraints
 
 set block [ord::get_db_block]
@@ -99,10 +99,11 @@ puts [format "Core %.3f x %.3f um, %d instances, cells %.1f um2 (%.1f more with 
   $core_width $core_height [llength [$block getInsts]] $cell_area $scan_area $macro_area [expr {100 * $start_utilization}]]
 
 # SRAM STACKS
-# Stacks are found from the hierarchy in the instance names: capture or lane N.
+# Stacks are found from the hierarchy in the instance names: capture or lane N, and the bank
+# where every SRAM stands alone.
 set stacks [dict create]
 foreach inst [sram_instances] {
-  dict lappend stacks [stack_role $inst] [$inst getName]
+  dict lappend stacks [stack_key $inst] [$inst getName]
 }
 set order {}
 foreach role $stack_order {
@@ -114,8 +115,8 @@ if {[llength $order] != [dict size $stacks]} {
   error "stack_order names only [join $order {, }] of [join [dict keys $stacks] {, }]"
 }
 dict for {role names} $stacks {
-  if {[llength $names] != 2} {
-    error "stack $role holds [llength $names] SRAMs, not two"
+  if {[llength $names] != $stack_depth} {
+    error "stack $role holds [llength $names] SRAMs, not $stack_depth"
   }
 }
 
@@ -150,7 +151,7 @@ if {$edge_width_min eq {}} {
   set edge_least $sram_width
 } elseif {$edge_width_min eq "lane"} {
   set lane_area [tcl::mathfunc::max {*}[dict values $lane_areas]]
-  set channel_height [expr {2 * $sram_height + $stack_gap + 2 * $macro_halo}]
+  set channel_height [expr {$stack_depth * $sram_height + ($stack_depth - 1) * $stack_gap + 2 * $macro_halo}]
   set band_lost [expr {$pin_band_width * $channel_height * (1 - $pin_band_density / 100.0)}]
   set edge_least [expr {($lane_area * $lane_growth / $place_density + $band_lost) / $channel_height + 2 * $macro_halo}]
   puts [format "Least pin edge %.2f um: lane %.1f um2 as scan twins, grown %.2f, at density %.2f beside a %.2f um pin band at %d%%" \
@@ -196,7 +197,7 @@ for {set k 0} {$k < $stack_count} {incr k} {
     set x [expr {$core_urx - $sram_width}]
   }
   set orient [expr {[lindex $facing $k] eq "east" ? "MY" : "R0"}]
-  foreach name [lsort -dictionary [dict get $stacks $role]] y [list $upper_y $lower_y] {
+  foreach name [lsort -dictionary [dict get $stacks $role]] y [lrange [list $upper_y $lower_y] 0 $stack_depth-1] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
   }
@@ -230,11 +231,17 @@ for {set k 0} {$k < $stack_count - 1} {incr k} {
     error [format "the channel from %s to %s gives %.2f um a pin edge, under the least %.2f um" [lindex $order $k] [lindex $order $k+1] $share $edge_least]
   }
 }
-set gap_index [lsearch $spaces gap]
-if {$gap_index < 0} {
-  set centre_x [expr {($core_llx + $core_urx) / 2}]
-} else {
-  set centre_x [expr {[lindex [dict get $stack_x [lindex $order $gap_index]] 0] + $sram_width + $centre_gap / 2}]
+# The clock trunk and the north pins take the gap nearest the middle of the core.
+set centre_x [expr {($core_llx + $core_urx) / 2}]
+set gap_x {}
+foreach gap_index [lsearch -all $spaces gap] {
+  set x [expr {[lindex [dict get $stack_x [lindex $order $gap_index]] 0] + $sram_width + $centre_gap / 2}]
+  if {$gap_x eq {} || abs($x - $centre_x) < abs($gap_x - $centre_x)} {
+    set gap_x $x
+  }
+}
+if {$gap_x ne {}} {
+  set centre_x $gap_x
 }
 odb::dbDoubleProperty_create $block flow_centre_x $centre_x
 

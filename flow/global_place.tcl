@@ -77,11 +77,16 @@ puts "Tap port band: [llength [$group getInsts]] cells, $registers of them regis
 proc stack_edges {} {
   set edges [dict create core.west [[[ord::get_db_block] getCoreArea] xMin] core.east [[[ord::get_db_block] getCoreArea] xMax]]
   foreach inst [sram_instances] {
-    set role [stack_role $inst]
     set box [$inst getBBox]
-    foreach {side x} [list west [$box xMin] east [$box xMax]] {
-      if {![dict exists $edges $role.$side]} {
-        dict set edges $role.$side $x
+    foreach key [lsort -unique [list [stack_role $inst] [stack_key $inst]]] {
+      foreach {side x} [list west [$box xMin] east [$box xMax]] {
+        if {![dict exists $edges $key.$side]} {
+          dict set edges $key.$side $x
+        } elseif {$side eq "west"} {
+          dict set edges $key.$side [expr {min([dict get $edges $key.$side], $x)}]
+        } else {
+          dict set edges $key.$side [expr {max([dict get $edges $key.$side], $x)}]
+        }
       }
     }
   }
@@ -145,8 +150,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 if {[llength $unit_regions] > 0} {
   set zones [list band [list [$core xMin] $band_bottom [$core xMax] $top]]
   set sorted {}
+  # Edges by stack, without the role's outer edges where each SRAM is a stack of its own
   dict for {key x} $edges {
-    if {![string match core.* $key]} {
+    set stack [lindex [split $key .] 0]
+    if {$stack ne "core" && ($stack_depth == 2 || [string match *_* $stack])} {
       lappend sorted [list $key $x]
     }
   }

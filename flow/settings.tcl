@@ -3,6 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavors {R L SL}                  ;# LEF suffixes of the RVT, LVT and SLVT cells
 set vt_names {RVT LVT SLVT}              ;# the same flavors in the Liberty file names
+set design_top primula_cde
 set sram_master fakeram7_64x256
 set site_name asap7sc7p5t
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
@@ -13,6 +14,7 @@ set die_aspect 2.0                       ;# die width over height
 set core_width_fixed 280.26              ;# frozen with the RTL: 5,190 sites
 set core_height_fixed 137.97             ;# 511 rows
 set die_margin 2.16                      ;# core to die edge on every side
+set stack_depth 2                        ;# SRAMs a stack; 1 stands every SRAM alone in one row
 set stack_gap 1.08                       ;# between the two SRAMs of a stack
 set centre_gap 17.28                     ;# between two stacks back to back, if stack_facing gives any
 set stack_order {lane0 lane1 capture lane2 lane3}
@@ -127,16 +129,16 @@ set spare_reach 35                       ;# um, Manhattan, from any register to 
 set spare_reach_limit 40                 ;# um, the same in the finished layout, where legalization and repair have moved cells
 
 # OUTLINE
-# The values above are the standard outline's. Another outline, named by CDE_OUTLINE, sets its
-# own values after them in flow/outline_NAME.tcl. No outline is assumed.
+# The values above are the standard outline's. Another layout, named by CDE_OUTLINE, sets its
+# own values after them in flow/outline_NAME.tcl. No layout is assumed.
 if {![info exists ::env(CDE_OUTLINE)]} {
-  error "CDE_OUTLINE is not set: the outline (standard or compact) selects the layout's settings"
+  error "CDE_OUTLINE is not set: the layout (standard, compact or 4k) selects its settings"
 }
 set outline $::env(CDE_OUTLINE)
 if {$outline ne "standard"} {
   set outline_file [file join [file dirname [info script]] outline_$outline.tcl]
   if {![file exists $outline_file]} {
-    error "no settings for the outline $outline ($outline_file)"
+    error "no settings for the layout $outline ($outline_file)"
   }
   source $outline_file
 }

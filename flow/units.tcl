@@ -31,3 +31,21 @@ proc stack_role {inst {unknown {}}} {
   }
   error "SRAM $name belongs to no capture or lane stack"
 }
+
+# The stack of an SRAM as the floorplan places it. Where stacks hold two SRAMs it is the role;
+# where every SRAM stands alone in one row it is the role and the SRAM's place among the role's
+# SRAMs by name, so lane0_0 is lane 0's bank 0.
+proc stack_key {inst} {
+  global stack_depth
+  set role [stack_role $inst]
+  if {$stack_depth == 2} {
+    return $role
+  }
+  set names {}
+  foreach other [sram_instances] {
+    if {[stack_role $other] eq $role} {
+      lappend names [$other getName]
+    }
+  }
+  return ${role}_[lsearch -exact [lsort -dictionary $names] [$inst getName]]
+}

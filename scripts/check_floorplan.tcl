@@ -41,6 +41,7 @@ set core_height [um [$core dy]]
 set outline_specs {
   standard {aspect 2.0 die_max 40600 start 0.54 placed_max 0.70}
   compact  {aspect 2.0 die_max 32400 start 0.683 placed_max 0.72}
+  4k       {aspect 2.0 die_max 59700 start 0.54 placed_max 0.70}
 }
 if {![dict exists $outline_specs $outline]} {
   error "check_floorplan: no specification for the outline $outline"
@@ -99,15 +100,19 @@ set index 0
 foreach x [lsort -integer [dict keys $stacks]] {
   set members [dict get $stacks $x]
   set names [join [lmap inst $members {$inst getName}] {, }]
-  set role [stack_role [lindex $members 0] unknown]
-  set roles [lsort -unique [lmap inst $members {stack_role $inst unknown}]]
-  set present [lmap name $stack_order {expr {$name in [lmap inst $macros {stack_role $inst unknown}] ? $name : [continue]}}]
+  set role [stack_key [lindex $members 0]]
+  set roles [lsort -unique [lmap inst $members {stack_key $inst}]]
+  set present [lmap name $stack_order {expr {$name in [lmap inst $macros {stack_key $inst}] ? $name : [continue]}}]
   result [expr {$roles eq [list $role] && [lindex $present $index] eq $role}] stack "stack $index is $roles ([lindex $present $index] in stack_order)"
   set expected [expr {[dict exists $stack_facing $role] && [dict get $stack_facing $role] eq "east" ? "MY" : "R0"}]
-  result [expr {[llength $members] == 2}] stack "stack $index holds [llength $members] SRAMs: $names"
+  result [expr {[llength $members] == $stack_depth}] stack "stack $index holds [llength $members] SRAMs: $names ($stack_depth)"
   foreach inst $members {
     result [expr {[$inst getOrient] eq $expected}] orientation "[$inst getName] [$inst getOrient] ($expected, pins toward the channel)"
     result [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] fixed "[$inst getName] [$inst getPlacementStatus]"
+  }
+  if {[llength $members] == 1} {
+    set top_gap [um [expr {[$core yMax] - [[[lindex $members 0] getBBox] yMax]}]]
+    result [expr {$top_gap >= 0 && $top_gap < 0.05}] flush [format "stack %d top %.3f um under the core edge" $index $top_gap]
   }
   if {[llength $members] == 2} {
     lassign [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $members] upper lower

@@ -1414,6 +1414,7 @@ def main():
     parser.add_argument("--activity", required=True, help="the activity that the power was computed with")
     parser.add_argument("--netlist", required=True, help="the routed netlist (Verilog)")
     parser.add_argument("--sram-liberty", required=True, help="the SRAM Liberty view that the power used")
+    parser.add_argument("--sram", default="fakeram7_64x256", help="the SRAM master")
     parser.add_argument("--report", required=True, help="the sign-off run's report.json")
     parser.add_argument("--run", required=True, help="name of the sign-off run, for the captions")
     parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -1421,6 +1422,8 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText fragment")
     parser.add_argument("--tsv", required=True)
     args = parser.parse_args()
+
+    globals()["SRAM_MASTER"] = args.sram
 
     for path in (args.instances, args.activity, args.netlist, args.sram_liberty, args.report):
         if not os.path.isfile(path):

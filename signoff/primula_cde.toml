@@ -1,8 +1,10 @@
 # PRIMULA-CDE sign-off at 1.0 GHz, the requirements' grade. The specification's part (kit, cells,
 # clocks, port budgets, routing, macro power, goal) is in the locked primula_cde.limits.toml, what
-# every configuration shares in primula_cde_block.toml, and the standard outline's files, which
-# both grades share, in primula_cde_layout.toml.
-include = ["signoff/primula_cde.limits.toml", "signoff/primula_cde_block.toml", "signoff/primula_cde_layout.toml"]
+# every configuration of the base shares in primula_cde_block.toml, the crossings in
+# primula_cde_crossings.toml, and the standard outline's files, which both grades share, in
+# primula_cde_layout.toml.
+include = ["signoff/primula_cde.limits.toml", "signoff/primula_cde_block.toml", "signoff/primula_cde_crossings.toml",
+           "signoff/primula_cde_layout.toml"]
 design = "design.json"
 
 # ---------------------------------------------------------------- power goal

@@ -1,9 +1,10 @@
 # PRIMULA-CDE sign-off at 1.1 GHz, on the layout and netlist of the 1.0 GHz grade. The grade's
 # specification is in the locked primula_cde_1g1.limits.toml, its power goal among it, what
-# every configuration shares in primula_cde_block.toml, and the standard outline's files in
-# primula_cde_layout.toml. The workload runs at the SDC's period, so the
+# every configuration of the base shares in primula_cde_block.toml, the crossings in
+# primula_cde_crossings.toml, and the standard outline's files in primula_cde_layout.toml. The workload runs at the SDC's period, so the
 # design description here has core_clk at 0.909 ns.
-include = ["signoff/primula_cde_1g1.limits.toml", "signoff/primula_cde_block.toml", "signoff/primula_cde_layout.toml"]
+include = ["signoff/primula_cde_1g1.limits.toml", "signoff/primula_cde_block.toml", "signoff/primula_cde_crossings.toml",
+           "signoff/primula_cde_layout.toml"]
 design = "design_1g1.json"
 
 # ---------------------------------------------------------------- grade

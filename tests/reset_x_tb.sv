@@ -25,7 +25,12 @@ module reset_x_tb;
   wire          tap_req;
   wire  [15:0]  scan_out;
 
+  // The 4,096-point derivative has the same ports under its own name.
+`ifdef CDE_4K
+  primula_cde_4k dut (
+`else
   primula_cde dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .apb_clk     (apb_clk),

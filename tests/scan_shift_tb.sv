@@ -18,7 +18,12 @@ module scan_shift_tb;
   wire          irq;
   wire          tap_req;
 
+  // The 4,096-point derivative has the same ports under its own name.
+`ifdef CDE_4K
+  primula_cde_4k dut (
+`else
   primula_cde dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
     .apb_clk     (apb_clk),

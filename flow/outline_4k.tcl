@@ -1,0 +1,23 @@
+# The 4,096-point derivative, primula_cde_4k: its own netlist, with eight fakeram7_256x256 in one
+# row at the north core edge, on its own 2:1 outline at 54% starting utilization. The figures
+# are derived in doc/floorplan.rst, section The 4,096-point derivative. flow/settings.tcl reads
+# this file after its own values, so only what differs stands here.
+
+# PLATFORM
+set design_top primula_cde_4k
+set sram_master fakeram7_256x256
+
+# FLOORPLAN
+# Until the RTL freeze the core follows the netlist by the rule, 2:1 at 54%.
+set core_width_fixed {}
+set core_height_fixed {}
+set core_utilization 0.54
+
+# A stack of two would stand 169 um tall, more than the core, so every SRAM stands alone in one
+# row. Each pair is mirrored, bank 0 flipped, so that both pin edges face the pair's own channel,
+# and the pairs meet back to back across a gap of two halos.
+set stack_depth 1
+set stack_order {lane0_0 lane0_1 lane1_0 lane1_1 capture_0 capture_1 lane2_0 lane2_1}
+set stack_facing {lane0_0 east lane0_1 west lane1_0 east lane1_1 west capture_0 east capture_1 west lane2_0 east lane2_1 west}
+set centre_gap 2.16
+set edge_width_min 7.0                   ;# um a pin edge, so a channel of 14 um: its pin bands and their hold buffers
