@@ -664,3 +664,104 @@ so no row concerns either.
      - the budget in :doc:`floorplan`, section The compact outline; the
        placed fill of each region in the global placement log; the
        congestion map of the global route in the release 4.0 run record
+
+Release 5.0: the 4,096-point derivative
+---------------------------------------
+
+Release 5.0 adds ``primula_cde_4k``, which serves a 4,096-point FFT
+equalizer with windows of up to 512 bins (:doc:`specification`, section
+The 4,096-point derivative). A reviewer who had no part in its plan read
+it against the requirements, the base's limits, specification, register
+map, floorplan, settings, floorplan script and check, the 3.0 and 4.0
+records, the Makefile and the kit's views of both SRAMs. The plan then put
+windows of up to 512 bins on the base's 1,024-point frame. The die at 54%,
+the single row of eight SRAMs, the channels, the SRAM views, the supply of
+tracks for the pin nets, the lead broadcast, the freeze reach, the
+addressing and the 48-bit sums at ``W`` = 512 were found sound, and five
+faults were found (FR-01 to FR-05). The runs that cover them are made for
+this release, and their results are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-01
+     - The plan let the DSP top place either macro in the base's slot, but
+       the outline rule gives the derivative a die of about 59,350 um2,
+       47% more than the standard outline's. In the standard core one row
+       of eight 256x256 SRAMs leaves 14.3 um for four channels at about
+       80% starting utilization, and the tap pins move from about 1.06 to
+       1.31 um apart.
+     - high
+     - The long-haul line card reserves a slot of its own. The derivative
+       has its own outline (2:1 at 54%), pin positions and integration
+       note, and its die goal joins its locked limits at its RTL freeze.
+     - the die goal in ``signoff/primula_cde_4k.limits.toml``, locked at
+       the derivative's RTL freeze; the derivative's section of
+       :doc:`integration`
+   * - FR-02
+     - On a 1,024-point frame a 480-bin window takes 505 cycles of fetch
+       a frame, so kept frames come about 505 cycles apart against the
+       requirements' 256, and a goal of 512 cycles would have relaxed the
+       requirement.
+     - high
+     - The derivative serves a 4,096-point equalizer, whose frame is 512
+       beats. A 512-bin window then takes 512 of the 1,024 cycles of two
+       frames, so every second frame is averaged, and the locked goal is
+       1,024 cycles a kept frame.
+     - derivative bench run ``test=workload`` (``tb/primula_cde_4k_tb.sv``)
+       and the goal on ``bench_frame_interval_cycles``, at most 1,024
+   * - FR-03
+     - On a 1,024-point frame the lead and partner beats must be disjoint
+       within 128 beats, so a 512-bin window passes the start check only
+       with every offset exactly 512, and the three lanes compute the same
+       sums. At the base's tested offsets (312 to 318 bins) the window
+       stops near 304 bins.
+     - medium
+     - Frames of 4,096 bins, with the start check modulo 512 beats. The
+       specification gives the largest window for given offsets: at a
+       start on a beat boundary, offsets from 512 to 3,584 bins whose
+       spread is at most 1,016 bins less ``pmin & 7`` leave room for 512
+       bins.
+     - derivative bench runs ``test=windows`` and ``test=registers``
+       (``tb/primula_cde_4k_tb.sv``, cases
+       ``tests/cases/4k/windows.hex`` and ``registers.hex``): windows at
+       and near 512 bins and at each refusal bound
+   * - FR-04
+     - The derivative needs edits to files that every base stage hashes
+       (the SRAM's derate and master in the settings, the floorplan
+       script's two SRAMs a stack, the synthesis scripts), so every base
+       stage would rerun, and a matching netlist hash would not show that
+       a base layout had stayed the same.
+     - medium
+     - The derivative's differences go in files and settings that the base
+       builds do not read, or whose base values leave the base's stage
+       inputs unchanged. The netlist and both base layouts are checked by
+       hash, and a base layout that changes is signed off again and named
+       in the release table.
+     - the base's netlist (``d439f877``), standard layout (``c609e77e``)
+       and compact layout (``3c34ac97``), checked in the derivative's
+       first pass record (``runs/derivative_first_pass.rst``) and again at
+       release 5.0
+   * - FR-05
+     - With a derivative setting beside ``OUTLINE``, the Makefile, which
+       keyed grades, folders and configurations by outline, would time the
+       derivative at 909 ps in the standard outline's core and folders.
+       The 64x256 was named in the Liberty and GDS lists, the gate models,
+       the shared sign-off file and the reset check, and a wrapper around
+       the base's top would add a level to every instance path, so the
+       crossing constraints and the lane-area query would match nothing.
+     - medium
+     - One layout selector, ``LAYOUT`` (``standard``, ``compact`` or
+       ``4k``) in place of ``OUTLINE``, keys synthesis grade, netlist
+       folder, design description, top, SRAM views and model, flow grade,
+       outline, folders and configuration, and refuses other values. The
+       derivative is the base's top with its parameters set, named
+       ``primula_cde_4k`` at synthesis, with the base's instance paths.
+     - the derivative's build logs, which name the layout and the period;
+       its flow to legal placement in CI

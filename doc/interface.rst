@@ -202,3 +202,54 @@ Resets and first accesses
   ``apb_pready`` and ``irq`` are low and no transfer is accepted. From the first ``apb_clk`` edge after it rises, an access is
   accepted and completes once the handshake of any earlier request has
   ended.
+
+The 4,096-point derivative
+--------------------------
+
+``primula_cde_4k`` serves a 4,096-point FFT equalizer (see the
+specification, section The 4,096-point derivative). It has the ports, pin
+order, clocks, port budgets, register addresses, access rules, results
+and interrupt of ``primula_cde``, so every section above holds for it
+except in what follows.
+
+Tap
+~~~
+
+A frame is 512 beats. ``tap_sof`` is asserted with beat 0, and beat ``j``
+carries FFT bins ``8j`` to ``8j+7``. ``tap_req`` and ``freeze`` behave as
+in the base. With frames offered back to back, every second frame is
+kept, one every 1,024 cycles.
+
+Registers
+~~~~~~~~~
+
+The identification, the window and the offsets differ from the base's
+map:
+
+================  ============  ====  =====================================================
+offset            register      type  fields
+================  ============  ====  =====================================================
+0x000             ``ID``        RO    31:8 ``0x43444B``, 7:4 version (2), 3:0 ``NUM_LANES``
+0x010             ``WINDOW``    RW    11:0 ``START`` (s), 25:16 ``LENGTH`` (W)
+0x020 to 0x02C    ``OFFSETn``   RW    11:0 offset of lane ``n``, in bins
+================  ============  ====  =====================================================
+
+``ID`` reads ``0x43444B23`` with three lanes, where the base reads
+``0x43444523``. Bits 31:8 hold ``CDK`` in ASCII in place of ``CDE``, so
+firmware tells the two blocks apart by those bits alone and takes the
+frame length, the largest window and the field widths from them. Version
+and lane count have the base's meaning.
+
+Bits outside the fields read zero and ignore writes, as in the base.
+Every field starts at the base's bit, so a value in the base's range is
+written the same way, but bins count modulo 4,096. A ``LENGTH`` from 513
+to 1,023 is stored, and a start with it is refused, as with 0.
+
+A start is refused with ``STATUS.REFUSED`` and no error on the bus when
+``W`` is 0 or above 512, when the partner bins need more than 191 words,
+or when lead and partner bins share a beat modulo 512. The specification,
+section How the offsets bound the window, gives the largest window for
+given offsets and cases at each bound.
+
+The four sums of a lane keep their addresses and format. At ``W = 512``
+none can wrap, and ``SUM_SLOPE`` counts ``k`` up to 511.

@@ -441,10 +441,10 @@ sign-off configurations                  ``primula_cde``,           ``primula_cd
 
 The compact outline fits the slot that a dual-channel DSP reserves for
 each of its two estimators, 20% less than the standard outline. Every
-other target of the 1.0 GHz grade holds on it unchanged. ``OUTLINE``
-(``standard`` or ``compact``) selects a layout's settings, folders and
-configurations in the build; :doc:`floorplan`, section The compact
-outline, derives its figures.
+other target of the 1.0 GHz grade holds on it unchanged. ``LAYOUT``
+(``standard``, ``compact`` or ``4k``) selects a layout's netlist,
+settings, folders and configurations in the build; :doc:`floorplan`,
+section The compact outline, derives its figures.
 
 Power
 -----
@@ -495,3 +495,209 @@ run's registers, the tap stream and the freeze samples edge by edge, applies
 the capture rules, the keep rule and the fetch timing edge by edge, and
 returns the kept frames, ``KEPT``, ``OFFERED`` and the twelve sums bit for
 bit.
+
+The 4,096-point derivative
+--------------------------
+
+Long-haul links carry more chromatic dispersion than the base's equalizer
+compensates, so the long-haul line card uses a 4,096-point FFT equalizer.
+Its tap carries the same 256-bit beats of eight bins, so a frame is 512
+beats. The roll-off region, where a lead bin and its partner one symbol
+rate higher both carry signal, spans four times as many bins, and the
+derivative ``primula_cde_4k`` averages windows of up to 512 bins.
+
+The derivative keeps the base's ports, pin order on each edge, clocks,
+port budgets, scan, freeze rule, lanes, fit arithmetic and register
+addresses. Only the frame length, the bin arithmetic, the memories and
+what addresses them change. Every rule of the sections above holds for it
+with the sizes below, and a rule that is not restated here is the base's.
+The derivative is signed off at the 1.0 GHz grade only, against the
+requirements' targets, on an outline of its own (2:1 at 54% starting
+utilization) in the slot that the line card reserves for it. Its die is
+fixed at its RTL freeze.
+
+===================================  ==========================  ==========================
+item                                 base                        derivative
+===================================  ==========================  ==========================
+frame                                1,024 bins, 128 beats       4,096 bins, 512 beats
+bin arithmetic                       modulo 1,024                modulo 4,096
+window length ``W``                  1 to 128                    1 to 512
+capture SRAM                         64 words                    256 words
+lead region, addresses               0 to 16 (17 words)          0 to 64 (65 words)
+partner region, addresses            17 to 63 (47 words)         65 to 255 (191 words)
+accumulator bank                     64 words                    256 words
+SRAM                                 fakeram7_64x256             fakeram7_256x256
+``ID``                               ``0x43444523``              ``0x43444B23``
+===================================  ==========================  ==========================
+
+Both SRAMs have the same pin edge, access time and power tables, and the
+256x256 has 8 address bits. A window of 512 bins spans at most
+``(7 + 512 + 7) >> 3 = 65`` beats when it starts inside a beat, which sets
+the lead region, and the partner region takes the other 191 words.
+
+Frame and window
+~~~~~~~~~~~~~~~~
+
+Beat ``j`` of a frame (``j`` from 0 to 511) carries FFT bins ``8j`` to
+``8j+7``. A frame begins with a beat that has ``tap_sof`` and lasts for 512
+beats, and a ``tap_sof`` before the 512th beat is an early start of frame.
+The keep decision of a frame falls at edge ``m+3`` of its beat 511. The
+window covers the lead bins ``(s + k) mod 4096`` for ``k = 0 .. W-1``, and
+lane ``l`` pairs lead bin ``k`` with partner bin
+``(s + k + off[l]) mod 4096``.
+
+The start checks derive ``lead_beat``, ``lead_count``, ``partner_beat``
+and ``partner_count`` with the base's formulas, with ``pmin`` and ``pmax``
+taken as unsigned numbers from 0 to 4,095 and ``partner_bin`` modulo
+4,096. The start is refused, ``STATUS.REFUSED`` is set and nothing else
+changes, when any of these holds:
+
+- ``W`` is 0 or greater than 512
+- ``N`` is 0 or greater than 32,768
+- ``partner_count`` is greater than 191
+- the lead beats ``(lead_beat + i) mod 512, i < lead_count`` and the
+  partner beats ``(partner_beat + i) mod 512, i < partner_count`` share a
+  beat
+
+Beat ``j`` of a taken frame is written when it is wanted:
+
+- lead: ``(j - lead_beat) mod 512 < lead_count``, written to address
+  ``(j - lead_beat) mod 512``
+- partner: ``(j - partner_beat) mod 512 < partner_count``, written to
+  address ``65 + ((j - partner_beat) mod 512)``
+
+How the offsets bound the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the start and the offsets are set, each refusal bounds ``W``. With
+``r = s & 7`` and ``d = pmax - pmin``, and a valid frame count, the start
+passes exactly when all of these hold:
+
+- ``1 <= W <= 512``
+- ``W <= 8 * ((r + pmin) >> 3) - r``, so that the lead's last beat comes
+  before the partner's first
+- ``W <= 4096 - r - pmax``, so that the partner's last beat comes before
+  the lead's first beat of the next frame, 512 beats on
+- ``W <= 1528 - d - ((r + pmin) & 7)``, so that the partner region holds
+  at most 191 words
+
+The largest window for given offsets is the least of the four right-hand
+sides, and no window passes when that is below 1. For a start on a beat
+boundary (``r = 0``) it is
+``min(512, 8 * (pmin >> 3), 4096 - pmax, 1528 - d - (pmin & 7))``. A
+512-bin window at such a start therefore passes with any offsets whose
+least value is at least 512, whose greatest is at most 3,584 and whose
+spread ``d + (pmin & 7)`` is at most 1,016 bins, so three distinct
+offsets leave room for a full window. For example
+``s = 0``, ``W = 512`` and offsets 1,248, 1,256 and 1,272 give lead beats
+0 to 63 and partner beats 156 to 222 (67 words), and the start passes.
+The bounds at ``s = 0`` and ``W = 512``:
+
+====================  ========  =====================================================
+offsets               outcome   reason
+====================  ========  =====================================================
+512, 1,000, 1,528     passes    ``partner_count`` is 191
+512, 1,000, 1,529     refused   ``partner_count`` is 192
+511, 1,000, 1,200     refused   partner beat 63 is the lead's last beat
+3,584, 3,000, 3,200   passes    the partner region ends at beat 511
+3,585, 3,000, 3,200   refused   the partner region wraps into beat 0, the lead's first
+====================  ========  =====================================================
+
+Accumulators and fetch
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds 256 words. Window index ``k`` is kept in bank ``k & 1`` at
+address ``k >> 1``, as in the base, so a 512-bin window fills both banks
+of a lane. A component still changes by at most 32,768 a frame whatever
+``W`` is, so 32,768 frames cannot overflow at ``W = 512`` either.
+
+The fetch follows the base's timing in active edges. At ``W = 512`` the
+full flag is cleared at ``t0 + 528`` and the fetch is busy through
+``t0 + 536``, so a fetch takes 537 active edges.
+
+Throughput
+~~~~~~~~~~
+
+Each lane updates one bin matrix a cycle, so a 512-bin window takes 512
+cycles. With frames back to back a frame takes 512 cycles, and every
+second frame is averaged, as in the base. A kept frame then comes every
+1,024 cycles, and the 537 cycles of its fetch end well before the next
+kept frame is decided. The workload figure
+``bench_frame_interval_cycles`` must be at most 1,024.
+
+Widths
+~~~~~~
+
+These widths grow with the frame and the window. Every other width,
+``KEPT``, ``OFFERED`` and the 48-bit sums among them, is the base's.
+
+==========================================  =====================  =====================
+value                                       base                   derivative
+==========================================  =====================  =====================
+beat ``j`` and the frame's beat count       0 to 127, 7 bits       0 to 511, 9 bits
+bin (``s``, ``off[l]``, ``partner_bin``)    10 bits                12 bits
+window length ``W``                         8 bits                 10 bits
+window index ``k``                          0 to 127, 7 bits       0 to 511, 9 bits
+capture SRAM address                        6 bits                 8 bits
+accumulator address ``k >> 1``              6 bits                 8 bits
+``lead_count``                              at most 17, 5 bits     at most 65, 7 bits
+``partner_count`` before its check          at most 145, 8 bits    at most 577, 10 bits
+fetch edge count, to ``W + 24``             at most 152, 8 bits    at most 536, 10 bits
+unwrapped phase ``u_k``                     24 bits                26 bits
+``k * u_k``                                 30 bits                34 bits
+==========================================  =====================  =====================
+
+Because ``p_0`` and every ``delta`` lie in -32,768 to 32,767,
+``|u_k| <= 2^15 * (k + 1)``, which is at most ``2^24`` at ``k = 511``. That
+needs 25 bits, and ``u_k`` is held at 26, one bit above the need as in the
+base (24 bits for ``2^22``). No unwrap can wrap.
+
+Sums at 512 bins
+~~~~~~~~~~~~~~~~
+
+Each sum is a signed 48-bit number, so it is exact while its magnitude
+stays below ``2^47``. From the widths above, with 512 terms:
+
+==============  ==============================  ===========  ===============================
+sum             term                            bound        tighter bound
+==============  ==============================  ===========  ===============================
+``SUM_PHASE``   ``|u_k| <= 2^24``               ``2^33``     ``2^15 * 512 * 513 / 2``,
+                                                             about ``2^32.0``
+``SUM_SLOPE``   ``k * |u_k| <= 511 * 2^24``     ``2^42``     ``2^15 * 511 * 512 * 513 / 3``,
+                                                             about ``2^40.4``
+``SUM_MAG``     ``mag << e < 2^16 * 2^20``      ``2^45``     about ``2^42.8``
+``SUM_TRACE``   ``Re(T)^2 + Im(T)^2 <= 2^37``   ``2^46``     ``2^46``, reached
+==============  ==============================  ===========  ===============================
+
+Every bound lies below ``2^47``, so all four sums are exact at
+``W = 512``. The first three bounds are loose:
+
+- ``SUM_PHASE`` and ``SUM_SLOPE`` take the largest ``|u_k|`` for every
+  term, while ``|u_k|`` grows with ``k``. Summing ``2^15 * (k + 1)`` and
+  ``k * 2^15 * (k + 1)`` gives the tighter bounds, about one and 1.6 bits
+  lower.
+- ``SUM_MAG`` takes the largest ``mag`` and the largest ``e`` at once,
+  which no determinant gives. ``mag << e`` is about
+  ``1.6468 / 8 = 0.206`` of ``|D|``, and
+  ``|D| <= |a||d| + |b||c| <= 2 * (2^17 * sqrt(2))^2 = 2^36``, so a term
+  stays below about ``2^33.8`` and the sum below about ``2^42.8``, two
+  bits under the bound.
+
+``SUM_TRACE`` reaches its bound. When every component saturates at
+-131,072, ``Re(T) = Im(T) = -262,144`` and each term is ``2^37``, so 512
+terms give ``2^46``, one bit below the limit.
+
+Build
+~~~~~
+
+The derivative is built from the base's RTL. Its top is the base's top
+with the size parameters ``FRAME_BINS`` = 4,096 and ``WINDOW_MAX`` = 512
+and the define ``CDE_4K``, which names the top module ``primula_cde_4k``
+and the SRAM master fakeram7_256x256. Every width, region size and start
+bound above follows from the two parameters. Every instance path below
+the top is the base's, so the constraints and the project's scripts apply
+unchanged. Without the define and at the default parameters the base
+must elaborate to its released netlist. ``LAYOUT=4k`` builds the
+derivative with its own netlist, synthesized at 1.0 GHz, its own folders
+and its own sign-off configuration, ``primula_cde_4k``. Its test cases
+come from the reference model run at the derivative's sizes.
