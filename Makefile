@@ -51,6 +51,7 @@ LAYOUT_CHECKS_4k = build/checks/4k
 LAYOUT_LONG_4k = build/long/4k
 LAYOUT_DESIGN_4k_1g0 = design_4k.json
 LAYOUT_CONFIG_4k_1g0 = signoff/primula_cde_4k.toml
+LAYOUT_CASE_FLAGS_4k = --derivative
 
 # The two netlists
 NETLIST_SYNTH_GRADE_base = 1g1
@@ -402,7 +403,7 @@ check-capture:
 # every run that design.json lists, so these two stay out of it and out of CI, and make signoff runs them.
 # The model writes each case into the run's own folder first.
 LONG_DIR ?= $(LAYOUT_LONG_$(LAYOUT))/$(GRADE)
-LONG_CASE_FLAGS ?=
+LONG_CASE_FLAGS ?= $(LAYOUT_CASE_FLAGS_$(LAYOUT))
 
 .PHONY: workload-sustained workload-largest
 workload-sustained: $(LONG_DIR)/workload_sustained/workload_sustained.hex

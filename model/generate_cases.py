@@ -90,8 +90,9 @@ class Session:
         if self.refusal:
             return self
         if self.frame_limit is not None:
-            sizing = model.simulate_capture(RunConfig(self.config.start, self.config.length, model.MAX_FRAMES,
-                                                      self.config.shift, self.config.offsets),
+            config = self.config
+            sizing = model.simulate_capture(RunConfig(config.start, config.length, model.MAX_FRAMES, config.shift,
+                                                      config.offsets, config.sizes),
                                             self.schedule(self.freeze), frame_limit=self.frame_limit)
             self.config.frames = sizing.kept
         capture = model.run_model(self.config, self.schedule(self.freeze), self.seed, self.mask, self.table)
@@ -175,11 +176,11 @@ class Session:
             capture.offered, capture.last_decision, format(capture.saturated, "03b"))
 
 
-def write_cases(path, sessions, result_offset=0):
+def write_cases(path, sessions, result_offset=0, header=HEADER):
     # A refused start records the flags that the session before it left.
     flags = model.SaturationFlags()
     with open(path, "w") as out:
-        out.write(HEADER + "\n")
+        out.write(header + "\n")
         for index, session in enumerate(sessions):
             out.write("// session %d, %s\n" % (index, session.summary()))
             out.write("@%x\n" % (index * RECORD_WORDS))
@@ -194,10 +195,10 @@ def write_cases(path, sessions, result_offset=0):
                 out.write(" ".join("%08x" % word for word in words[line:line + 8]) + "\n")
 
 
-def write_tables(path):
+def write_tables(path, sizes, header=HEADER):
     with open(path, "w") as out:
-        out.write(HEADER + "\n")
-        for kind, table in enumerate(model.TABLES):
+        out.write(header + "\n")
+        for kind, table in enumerate(sizes.tables()):
             out.write("// table %d\n" % kind)
             for line in range(0, len(table), 8):
                 out.write(" ".join("%08x" % word for word in table[line:line + 8]) + "\n")
@@ -435,13 +436,13 @@ def clip_extremes(session):
     return extremes
 
 
-def freeze_train(generator, first, last):
+def freeze_train(generator, first, last, longest_gap=14):
     intervals = []
     edge = first
     while edge < last:
         length = generator.randint(1, 6)
         intervals.append((edge, edge + length - 1))
-        edge += length + generator.randint(3, 14)
+        edge += length + generator.randint(3, longest_gap)
     return intervals
 
 
@@ -480,7 +481,8 @@ def saturation():
     # once with freeze toggled from the last keep decision to past the end of the fit, and once cut by a
     # core reset in the fit.
     def wide(name, **options):
-        config = RunConfig(model.WIDE_START, 128, 4, 0, model.WIDE_OFFSETS)
+        start, offsets, _ = model.wide_run(model.BASE)
+        config = RunConfig(start, 128, 4, 0, offsets)
         return Session(name, config, mask=0, table=4, **options).evaluate()
 
     plain = wide("lanes 0 and 2 clipped at k = 127 and k = 0")
@@ -557,7 +559,8 @@ class LongSession(Session):
         assert check.frames_begun == capture.frames_begun and check.last_decision == last
 
         # frames are made one at a time, since 32,768 of them do not fit in memory as lists
-        frames = (model.frame_bins(self.seed, frame, self.mask, model.TABLES[self.table])
+        table = self.config.sizes.tables()[self.table]
+        frames = (model.frame_bins(self.seed, frame, self.mask, table)
                   for frame in capture.kept_frames)
         acc = model.accumulate(self.config, frames)
         components = [model.signed(value, 32) for lane in acc for word in lane for value in word]
@@ -582,8 +585,8 @@ class LongSession(Session):
             len(self.drawn), self.extremes[0], self.extremes[1])
 
 
-def drain_and_fit_pulses(generator):
-    return [(offset, offset + generator.randint(0, 20)) for offset in range(3, 1600, 53)]
+def drain_and_fit_pulses(generator, last=1600, step=53):
+    return [(offset, offset + generator.randint(0, 20)) for offset in range(3, last, step)]
 
 
 def workload_sustained():
@@ -640,23 +643,362 @@ RUNS = {
 }
 
 
+# 4,096-POINT DERIVATIVE
+# The same kinds of case at 4,096 bins a frame and windows of up to 512 bins, written with
+# --derivative into tests/cases/4k. The record and table formats are the base's, with tables of
+# 4,096 words. A frame is 512 beats, so a taken frame is decided at edge 512f + 514 and the base's
+# edges scale by four, except where a case keeps a base edge that the bench also uses.
+
+def config_4k(start, length, frames, shift, offsets):
+    return RunConfig(start, length, frames, shift, offsets, model.DERIVATIVE)
+
+
+def workload_4k():
+    generator = random.Random(211)
+    config = config_4k(64, 512, 1, 2, [1184, 1200, 1216])
+    intervals = []
+    edge = 200
+    while edge < 18 * 512:
+        length = generator.choice([1, 1, 2, 3, generator.randint(4, 40), generator.randint(40, 300)])
+        intervals.append((edge, edge + length - 1))
+        edge += length + generator.randint(20, 900)
+    stretch_frame = 24
+    first = stretch_frame * 512 + 524
+    last = first + 32 * 512
+    probes = [(first, model.REG_KEPT, None), (last, model.REG_KEPT, None),
+              (first + 504, model.REG_OFFERED, None), (4000, model.REG_KEPT, None)]
+    post = [(offset, offset + generator.randint(0, 30)) for offset in range(10, 2400, 97)]
+    session = Session("workload", config, seed=0x1234567, mask=0xFFFFFFFF, table=0, freeze=intervals,
+                      post_freeze=post, probes=probes, flags=FLAG_FIGURE, frame_limit=stretch_frame + 36)
+    session.evaluate()
+    session.figure = [probe for probe in session.probes if probe[0] in (first, last)]
+    kept_first, kept_last = session.figure[0][2], session.figure[1][2]
+    assert last - first == 16384 and kept_last - kept_first == 16, (kept_first, kept_last)
+    return [session]
+
+
+def windows_4k():
+    # With the start and offsets multiples of 8, three distinct offsets leave room for a 512-bin window
+    # when pmin is at least 512, pmax at most 3,584 and pmax - pmin at most 1,016. Sessions 4 to 7 stand
+    # at those bounds, and session 12 at the 328 bins that offsets 1,200 apart leave.
+    sessions = [
+        Session("one bin", config_4k(7, 1, 3, 0, [800, 1332, 2060]), seed=221),
+        Session("512 bins over 65 lead words", config_4k(3, 512, 3, 4, [800, 832, 864]), seed=222,
+                mask=0x07070707, table=2),
+        Session("wrapped lead window", config_4k(4000, 512, 2, 3, [1200, 1240, 1280]), seed=223, flags=FLAG_JUNK),
+        Session("wrapped partner region", config_4k(640, 512, 2, 3, [3200, 3204, 3208]), seed=224),
+        Session("lowest offsets", config_4k(0, 512, 2, 3, [512, 513, 514]), seed=225),
+        Session("highest offsets", config_4k(0, 512, 2, 3, [3582, 3583, 3584]), seed=226),
+        Session("partner span of 191 words", config_4k(0, 512, 2, 3, [512, 1018, 1528]), seed=227),
+        Session("offsets all multiples of 8, partner span of 190 words",
+                config_4k(1024, 512, 3, 3, [544, 800, 1552]), seed=228, mask=0x3F3F3F3F, table=2),
+        Session("idle beats and gaps", config_4k(2069, 256, 3, 1, [600, 360, 484]), seed=229, gap=3, stall=5,
+                flags=FLAG_IDLE_SOF),
+        Session("large shift", config_4k(2000, 200, 2, 20, [1280, 1320, 1360]), seed=230, flags=FLAG_JUNK),
+        Session("shift of 31", config_4k(160, 64, 2, 31, [2048, 2049, 2050]), seed=231),
+        Session("511 bins, partner region next to the lead region", config_4k(4, 511, 2, 3, [516, 600, 700]),
+                seed=232),
+        Session("offsets 1,200 apart bound the window to 328 bins", config_4k(0, 328, 2, 3, [512, 1100, 1712]),
+                seed=233),
+    ]
+    expected = {1: (65, 73), 4: (64, 65), 5: (64, 65), 6: (64, 191), 7: (64, 190), 11: (65, 87), 12: (41, 191)}
+    for index, counts in expected.items():
+        regions = sessions[index].config.regions()
+        assert (regions[1], regions[3]) == counts, (index, regions)
+    refused = [session.name for session in sessions if session.refusal]
+    assert not refused, refused
+    return [session.evaluate() for session in sessions]
+
+
+def operands_4k():
+    sessions = [
+        Session("-128 everywhere", config_4k(0, 512, 8, 2, [1200, 1216, 1232]), mask=0, table=1),
+        Session("-128 everywhere, saturated", config_4k(8, 512, 4, 0, [1200, 1216, 1232]), mask=0, table=1),
+        Session("-128 over many frames", config_4k(16, 96, 37, 6, [1600, 1616, 1648]), mask=0, table=1),
+        Session("127 and -128", config_4k(24, 480, 5, 0, [1120, 1184, 1248]), mask=0, table=3),
+        Session("127 and -128 with noise", config_4k(24, 480, 5, 1, [1120, 1184, 1248]), seed=241,
+                mask=0x01010101, table=3),
+        Session("-128 and 0", config_4k(32, 400, 6, 3, [1024, 1056, 1088]), seed=242, mask=0x80808080, table=0),
+        Session("full-scale random", config_4k(48, 512, 8, 3, [1200, 1201, 1202]), seed=243),
+        Session("full-scale random, no shift", config_4k(48, 512, 8, 0, [1200, 1201, 1202]), seed=244),
+        Session("full-scale random, shift of 1", config_4k(2400, 512, 5, 1, [1000, 1320, 1160]), seed=245),
+        Session("zero data", config_4k(0, 128, 2, 0, [1200, 1216, 1232]), mask=0, table=0),
+    ]
+    sessions = [session.evaluate() for session in sessions]
+    assert [session.capture.saturated for session in sessions[:2]] == [0, 7]
+    return sessions
+
+
+def registers_4k():
+    # Session roles as in the base: 0 runs, 1 to 10 are refused, 11 takes the busy writes from edge
+    # 400 and its probes stay at the base's edges 200, 1550 and 1668.
+    first = Session("before refusals", config_4k(256, 32, 2, 2, [1200, 1201, 1202]), seed=251).evaluate()
+    refused = [
+        Session("window of 0", config_4k(256, 0, 2, 2, [1200, 1201, 1202])),
+        Session("window of 513", config_4k(256, 513, 2, 2, [1200, 1201, 1202])),
+        Session("window of 1023", config_4k(256, 1023, 2, 2, [1200, 1201, 1202])),
+        Session("no frames", config_4k(256, 32, 0, 2, [1200, 1201, 1202])),
+        Session("32769 frames", config_4k(256, 32, 32769, 2, [1200, 1201, 1202])),
+        Session("65535 frames", config_4k(256, 32, 65535, 2, [1200, 1201, 1202])),
+        Session("partner span of 192", config_4k(0, 512, 2, 0, [512, 1018, 1529])),
+        Session("partner over lead", config_4k(0, 512, 2, 0, [511, 800, 1000])),
+        Session("wrapped partner over lead", config_4k(0, 512, 2, 0, [3585, 3584, 3584])),
+        Session("offsets across bin 0", config_4k(4000, 16, 2, 0, [4092, 4, 8])),
+    ]
+    reasons = [session.refusal for session in refused]
+    assert reasons == ["window length"] * 3 + ["frame count"] * 3 + ["partner span", "region overlap",
+                                                                      "region overlap", "partner span"], reasons
+    busy_probes = [(200, model.REG_RESULTS + 4 * index, word) for index, word in enumerate(first.capture.results[:8])]
+    busy_probes += [(1550, model.REG_KEPT, None), (1668, model.REG_OFFERED, None)]
+    busy = Session("busy writes", config_4k(800, 512, 3, 3, [1240, 1280, 1320]), seed=252, probes=busy_probes,
+                   freeze=[(600, 603)]).evaluate()
+    assert busy.capture.last_decision > 1700
+    early = Session("early start of frame", config_4k(320, 192, 3, 2, [2000, 2040, 2080]), seed=253,
+                    truncate=(2, 200)).evaluate()
+    assert early.capture.discarded_frames == [2]
+    early_first = Session("early start of frame in the first SRAM", config_4k(320, 192, 2, 2, [2000, 2040, 2080]),
+                          seed=255, truncate=(0, 400)).evaluate()
+    assert early_first.capture.discarded_frames == [0]
+    early_untaken = Session("early start of an untaken frame", config_4k(320, 192, 2, 2, [2000, 2040, 2080]),
+                            seed=256, truncate=(1, 120)).evaluate()
+    assert not early_untaken.capture.discarded_frames
+    one_beat = Session("two taken frames undecided", config_4k(320, 192, 3, 2, [2000, 2040, 2080]), seed=257,
+                       truncate=(1, 1)).evaluate()
+    assert one_beat.capture.kept_frames == [0, 2, 4]
+    one_beat_last = Session("no take beyond N undecided", config_4k(320, 192, 1, 2, [2000, 2040, 2080]), seed=258,
+                            truncate=(1, 1)).evaluate()
+    assert one_beat_last.capture.taken_frames == [0] and one_beat_last.capture.offered == 3
+    on_decision = Session("frame starting on the last keep decision", config_4k(320, 192, 2, 2, [2000, 2040, 2080]),
+                          seed=259, gap=2).evaluate()
+    capture = on_decision.capture
+    assert capture.last_decision in capture.frame_start and capture.frames_begun == capture.offered + 1
+    after = Session("after the early starts", config_4k(320, 192, 1, 2, [2000, 2040, 2080]), seed=254).evaluate()
+
+    # Frame 6 follows a one-beat frame while frame 4 still fills SRAM 0 and the hold keeps frame 2 in SRAM 1.
+    neither_empty = Session("no take while one SRAM fills and the other is full",
+                            config_4k(1280, 512, 4, 3, [800, 840, 880]), seed=260, truncate=(5, 1),
+                            freeze=[(1560, 2160)]).evaluate()
+    capture = neither_empty.capture
+    assert capture.taken_frames == [0, 2, 4, 7] and not capture.discarded_frames
+    assert capture.frame_start[6] == capture.decision_edge[4] - 1 < capture.sram_empty_edge[2]
+    return [first] + refused + [busy, early, early_first, early_untaken, one_beat, one_beat_last, on_decision, after,
+                                neither_empty]
+
+
+def freeze_sweep_4k():
+    # Every offset near the lead region (beats 0 to 7) and the partner region (beats 503 to 511),
+    # and a few in between, rather than all 518, to keep the run short.
+    config = config_4k(0, 64, 1, 2, [4024, 4028, 4032])
+    offsets = list(range(-3, 12)) + list(range(64, 449, 64)) + list(range(496, 515))
+    pulses = [(1024 * index + offset, 1024 * index + offset) for index, offset in enumerate(offsets)]
+    session = Session("one-edge freeze around the regions from e0-3 to e0+514", config, seed=261, freeze=pulses,
+                      frame_limit=2 * len(offsets) + 1)
+    session.evaluate()
+    capture = session.capture
+    discarded = [offsets[frame // 2] for frame in capture.discarded_frames]
+    assert discarded == list(range(-2, 7)) + list(range(501, 511)), discarded
+    assert capture.kept == len(offsets) - len(discarded) + 1
+    return [session]
+
+
+def freeze_phases_4k():
+    during_hold = Session("start during a hold", config_4k(1280, 512, 2, 3, [800, 840, 880]), seed=271).evaluate()
+
+    long_hold = Session("hold that outlasts a fetch", config_4k(0, 512, 4, 3, [1200, 1216, 1232]), seed=272,
+                        freeze=[(560, 2032)]).evaluate()
+    assert long_hold.capture.kept_frames == [0, 4, 6, 8]
+
+    back_to_back = Session("windows fetched back to back", config_4k(0, 511, 4, 3, [2044, 2048, 2052]), seed=273,
+                           freeze=[(347, 1000), (1349, 1408)]).evaluate()
+    capture = back_to_back.capture
+    assert capture.kept_frames[:2] == [0, 2]
+    assert capture.fetch_start[2] == capture.fetch_start[0] + (511 + 24 + 1) + 60
+    assert capture.fetch_start[2] - 1 - (capture.sram_empty_edge[0]) == 8
+
+    generator = random.Random(274)
+    fetch_pulses = []
+    for frame in range(0, 8, 2):
+        base = 512 * frame + 515
+        for _ in range(3):
+            edge = base + generator.randint(0, 540)
+            fetch_pulses.append((edge, edge + generator.choice([0, 0, 1, 4, 17])))
+    fetch_pulses = merge(fetch_pulses)
+    in_fetch = Session("holds inside fetch and accumulation", config_4k(1280, 512, 4, 3, [800, 840, 880]),
+                       seed=275, freeze=fetch_pulses,
+                       post_freeze=[(1, 5), (40, 40), (90, 1200), (1680, 1684), (2400, 2444), (2800, 5200)]).evaluate()
+    assert not in_fetch.capture.discarded_frames
+
+    region_start = Session("hold on the first partner beat only", config_4k(0, 64, 1, 2, [4024, 4028, 4032]),
+                           seed=276, freeze=[(501, 501)]).evaluate()
+    assert region_start.capture.discarded_frames == [0] and region_start.capture.offered == 4
+
+    in_capture = Session("holds across capture", config_4k(1280, 512, 3, 3, [800, 840, 880]), seed=277,
+                         freeze=[(1200, 1201), (1320, 2800), (4400, 4402)],
+                         post_freeze=[(10, 5000)]).evaluate()
+    assert in_capture.capture.discarded_frames
+    on_decision = Session("hold over the last keep decision", config_4k(0, 64, 2, 2, [1200, 1204, 1208]), seed=278,
+                          freeze=[(1532, 1542)]).evaluate()
+    assert on_decision.capture.hold_at_last_decision and on_decision.capture.kept_frames == [0, 2]
+    return [during_hold, long_hold, back_to_back, in_fetch, region_start, in_capture, on_decision]
+
+
+def interrupt_4k():
+    return [Session("short run", config_4k(0, 8, 1, 0, [1200, 1204, 1208]), seed=281).evaluate()]
+
+
+def core_reset_4k():
+    # The bench cuts session 1 at edge 399, inside the hold from edge 303, and session 3 at edge 690.
+    sessions = [
+        Session("run before the resets", config_4k(384, 64, 2, 2, [1600, 1616, 1632]), seed=291),
+        Session("run cut by a core reset in a hold", config_4k(384, 512, 8, 2, [1600, 1616, 1632]), seed=292,
+                freeze=[(300, 1800)]),
+        Session("run after the core reset in a hold", config_4k(384, 64, 3, 2, [1600, 1616, 1632]), seed=293),
+        Session("run cut by a core reset", config_4k(384, 512, 8, 2, [1600, 1616, 1632]), seed=294),
+        Session("run after the core reset", config_4k(416, 400, 3, 2, [1640, 1616, 1632]), seed=295),
+    ]
+    return [session.evaluate() for session in sessions]
+
+
+def apb_reset_4k():
+    # The bench resets the APB side at edge 900 of session 0, which is still in capture.
+    generator = random.Random(301)
+    freeze = merge([(edge, edge + generator.randint(0, 6)) for edge in range(150, 1500, 131)])
+    sessions = [
+        Session("run across an APB reset", config_4k(384, 512, 3, 2, [1600, 1616, 1632]), seed=302, freeze=freeze,
+                probes=[(1170, model.REG_OFFERED, None)]),
+        Session("run to done before an APB reset", config_4k(384, 16, 1, 2, [1600, 1616, 1632]), seed=303),
+    ]
+    sessions = [session.evaluate() for session in sessions]
+    assert sessions[0].capture.last_decision > 1000
+    return sessions
+
+
+def saturation_4k():
+    quiet = Session("no component clipped", config_4k(48, 512, 8, 2, [1200, 1201, 1202]), seed=311).evaluate()
+    assert quiet.capture.saturated == 0
+
+    # The slots of table 4 are the base's, so the frames, shifts and extremes are too.
+    slot_runs = [
+        (9, 1, [131071, -131072, 131071]),
+        (13, 1, [131072, -131073, 131066]),
+        (8, 0, [131064, -131072, 131072]),
+        (26, 2, [131072, -131073, 131072]),
+        (18, 2, [131071, -131072, 131071]),
+        (41, 3, [-131072, -131072, 131071]),
+        (37, 3, [-131068, -131073, 131072]),
+    ]
+    bounds = []
+    for slot, (frames, shift, extremes) in enumerate(slot_runs):
+        config = config_4k(model.SLOT_BINS * slot, model.SLOT_LENGTH, frames, shift, model.SLOT_OFFSETS)
+        session = Session("%d frames at a shift of %d, lane extremes %s" % (frames, shift, extremes), config,
+                          mask=0, table=4).evaluate()
+        assert clip_extremes(session) == extremes, clip_extremes(session)
+        bounds.append(session)
+    assert [session.capture.saturated for session in bounds] == [0, 3, 4, 7, 0, 0, 6]
+
+    # The refusal here is the offsets' bound on the window: 1,200 bins between the offsets leave 328.
+    refused = Session("refused after lanes 1 and 2 clipped, 329 bins with offsets 1,200 apart",
+                      config_4k(model.SLOT_BINS * 6, 329, 37, 3, [512, 1100, 1712]), mask=0, table=4)
+    assert refused.refusal == "partner span"
+    every = Session("every lane clipped", config_4k(8, 512, 4, 0, [1200, 1216, 1232]), mask=0, table=1).evaluate()
+    assert every.capture.saturated == 7
+
+    # The drain and fit of a 512-bin window take about 2,100 edges, so the train is sparser than the
+    # base's to stay within the record's 192 intervals.
+    def wide(name, **options):
+        start, offsets, _ = model.wide_run(model.DERIVATIVE)
+        return Session(name, config_4k(start, 512, 4, 0, offsets), mask=0, table=4, **options).evaluate()
+
+    plain = wide("lanes 0 and 2 clipped at k = 511 and k = 0")
+    frozen = wide("the same with freeze through the drain and fit",
+                  post_freeze=freeze_train(random.Random(312), 3, 2600, longest_gap=26))
+    cut = wide("the same cut by a core reset in the fit")
+    after = wide("the same after the core reset")
+    for session in (plain, frozen, cut, after):
+        assert session.capture.saturated == 5 and session.capture.results == plain.capture.results
+        assert clip_extremes(session) == [131072, -65536, 131072]
+    return [quiet] + bounds + [refused, every, plain, frozen, cut, after]
+
+
+def workload_sustained_4k():
+    generator = random.Random(212)
+    config = config_4k(64, 512, 1024, 4, [1184, 1200, 1216])
+    stretch_frame = 1280
+    first = stretch_frame * 512 + 524
+    last = first + 32 * 512
+    probes = [(first, model.REG_KEPT, None), (last, model.REG_KEPT, None)]
+    probes += [(frame * 512 + 524, model.REG_KEPT, None) for frame in range(128, 2300, 256)]
+    probes += [(frame * 512 + 10, model.REG_OFFERED, None) for frame in range(200, 2300, 400)]
+    session = LongSession("sustained workload", config, freeze_seed=0x6A09E667, freeze_gap=3600,
+                          quiet=(first - 4096, last + 512), seed=0x2468ACE, mask=0xFFFFFFFF, table=0,
+                          post_freeze=drain_and_fit_pulses(generator, 3200, 106), probes=probes, flags=FLAG_FIGURE)
+    session.evaluate()
+    session.figure = [probe for probe in session.probes if probe[0] in (first, last)]
+    kept_first, kept_last = session.figure[0][2], session.figure[1][2]
+    assert kept_last - kept_first == 16 and kept_last < config.frames, (kept_first, kept_last)
+    assert session.capture.kept >= 1000
+    return [session]
+
+
+def workload_largest_4k():
+    # Offsets 0, 2 and 6 bins apart modulo 8, as in the base, give the same extremes.
+    generator = random.Random(213)
+    config = config_4k(200, 512, 32768, 13, [600, 602, 606])
+    probes = [(frame * 512 + 524, model.REG_KEPT, None) for frame in range(4096, 65000, 8192)]
+    probes += [(frame * 512 + 10, model.REG_OFFERED, None) for frame in range(8000, 65000, 16000)]
+    session = LongSession("largest frame count", config, freeze_seed=0xBB67AE85, freeze_gap=80000,
+                          edge_limit=1 << 26, seed=1, mask=0, table=3,
+                          post_freeze=drain_and_fit_pulses(generator, 3200, 106), probes=probes)
+    session.evaluate()
+    assert session.capture.kept == 32768 and session.extremes == (-1069547520, 1 << 30), session.extremes
+    return [session]
+
+
+RUNS_4K = {
+    "workload": workload_4k,
+    "windows": windows_4k,
+    "operands": operands_4k,
+    "registers": registers_4k,
+    "freeze_sweep": freeze_sweep_4k,
+    "freeze_phases": freeze_phases_4k,
+    "irq": interrupt_4k,
+    "core_reset": core_reset_4k,
+    "apb_reset": apb_reset_4k,
+    "saturation": saturation_4k,
+}
+
+LONG_RUNS_4K = {
+    "workload_sustained": workload_sustained_4k,
+    "workload_largest": workload_largest_4k,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    parser.add_argument("--derivative", action="store_true",
+                        help="write the cases of the 4,096-point derivative (4,096 bins a frame, windows up to 512)")
+    parser.add_argument("--out", help="case folder, tests/cases or tests/cases/4k by default")
     parser.add_argument("--result-offset", type=int, default=0,
                         help="add this to the first result word of every session, so that the bench must fail")
-    parser.add_argument("runs", nargs="*", default=sorted(RUNS),
+    parser.add_argument("runs", nargs="*",
                         help="runs to write, all but %s by default" % " and ".join(sorted(LONG_RUNS)))
     args = parser.parse_args()
-    unknown = [name for name in args.runs if name not in RUNS and name not in LONG_RUNS]
+    runs, long_runs, sizes, header = RUNS, LONG_RUNS, model.BASE, HEADER
+    out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    if args.derivative:
+        runs, long_runs, sizes = RUNS_4K, LONG_RUNS_4K, model.DERIVATIVE
+        header = HEADER.replace(".py ", ".py --derivative ")
+        out = os.path.join(out, "4k")
+    out = args.out or out
+    names = args.runs or sorted(runs)
+    unknown = [name for name in names if name not in runs and name not in long_runs]
     if unknown:
         parser.error("unknown run %s" % ", ".join(unknown))
-    os.makedirs(args.out, exist_ok=True)
-    write_tables(os.path.join(args.out, "signal_tables.hex"))
-    for name in args.runs:
-        sessions = {**RUNS, **LONG_RUNS}[name]()
-        write_cases(os.path.join(args.out, name + ".hex"), sessions, args.result_offset)
+    os.makedirs(out, exist_ok=True)
+    write_tables(os.path.join(out, "signal_tables.hex"), sizes, header)
+    for name in names:
+        sessions = {**runs, **long_runs}[name]()
+        write_cases(os.path.join(out, name + ".hex"), sessions, args.result_offset, header)
         for index, session in enumerate(sessions):
             print("%-14s %2d %s" % (name, index, session.summary()))
 

@@ -5,10 +5,6 @@ import random
 import sys
 
 NUM_LANES = 3
-FRAME_BEATS = 128
-FRAME_BINS = 1024
-LEAD_WORDS = 17
-PARTNER_WORDS = 47
 MAX_FRAMES = 32768
 MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
@@ -30,15 +26,44 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+# FRAME LENGTH AND WINDOW MAXIMUM
+
+class Sizes:
+    """The frame length and window maximum of a build, and the sizes that follow from them."""
+
+    def __init__(self, frame_bins, window_max, id_value):
+        self.frame_bins = frame_bins
+        self.window_max = window_max
+        self.id_value = id_value
+        self.frame_beats = frame_bins // 8
+        self.sram_words = window_max // 2
+        self.lead_words = window_max // 8 + 1            # a window that starts inside a beat spans one more
+        self.partner_words = self.sram_words - self.lead_words
+        self.bin_mask = frame_bins - 1
+        self.length_mask = (1 << window_max.bit_length()) - 1
+        self.unwrap_bits = window_max.bit_length() + 16
+        self.table_cache = None
+
+    def tables(self):
+        if self.table_cache is None:
+            self.table_cache = [table_words(kind, self) for kind in range(5)]
+        return self.table_cache
+
+
+BASE = Sizes(1024, 128, 0x43444523)
+DERIVATIVE = Sizes(4096, 512, 0x43444B23)
+
+
 # CONFIGURATION AND START CHECKS
 
 class RunConfig:
-    def __init__(self, start, length, frames, shift, offsets):
-        self.start = start & 0x3FF
-        self.length = length & 0xFF
+    def __init__(self, start, length, frames, shift, offsets, sizes=BASE):
+        self.sizes = sizes
+        self.start = start & sizes.bin_mask
+        self.length = length & sizes.length_mask
         self.frames = frames & 0xFFFF
         self.shift = shift & 0x1F
-        self.offsets = [offset & 0x3FF for offset in offsets[:NUM_LANES]]
+        self.offsets = [offset & sizes.bin_mask for offset in offsets[:NUM_LANES]]
 
     def window_register(self):
         return self.start | (self.length << 16)
@@ -48,37 +73,37 @@ class RunConfig:
         lead_count = ((self.start & 7) + self.length + 7) >> 3
         pmin = min(self.offsets)
         pmax = max(self.offsets)
-        partner_bin = (self.start + pmin) % FRAME_BINS
+        partner_bin = (self.start + pmin) % self.sizes.frame_bins
         partner_beat = partner_bin >> 3
         partner_count = ((partner_bin & 7) + (pmax - pmin) + self.length + 7) >> 3
         return lead_beat, lead_count, partner_beat, partner_count
 
     def refusal(self):
         """Return the reason a start is refused, or None when it is accepted."""
-        if self.length == 0 or self.length > 128:
+        sizes = self.sizes
+        if self.length == 0 or self.length > sizes.window_max:
             return "window length"
         if self.frames == 0 or self.frames > MAX_FRAMES:
             return "frame count"
         lead_beat, lead_count, partner_beat, partner_count = self.regions()
-        if partner_count > PARTNER_WORDS:
+        if partner_count > sizes.partner_words:
             return "partner span"
-        lead = {(lead_beat + i) % FRAME_BEATS for i in range(lead_count)}
-        partner = {(partner_beat + i) % FRAME_BEATS for i in range(partner_count)}
+        lead = {(lead_beat + i) % sizes.frame_beats for i in range(lead_count)}
+        partner = {(partner_beat + i) % sizes.frame_beats for i in range(partner_count)}
         if lead & partner:
             return "region overlap"
         return None
 
     def wanted(self, beat):
-        lead_beat, lead_count, partner_beat, partner_count = self.regions()
-        return ((beat - lead_beat) % FRAME_BEATS < lead_count
-                or (beat - partner_beat) % FRAME_BEATS < partner_count)
+        return self.capture_address(beat) is not None
 
     def capture_address(self, beat):
         lead_beat, lead_count, partner_beat, partner_count = self.regions()
-        if (beat - lead_beat) % FRAME_BEATS < lead_count:
-            return (beat - lead_beat) % FRAME_BEATS
-        if (beat - partner_beat) % FRAME_BEATS < partner_count:
-            return LEAD_WORDS + (beat - partner_beat) % FRAME_BEATS
+        beats = self.sizes.frame_beats
+        if (beat - lead_beat) % beats < lead_count:
+            return (beat - lead_beat) % beats
+        if (beat - partner_beat) % beats < partner_count:
+            return self.sizes.lead_words + (beat - partner_beat) % beats
         return None
 
 
@@ -98,9 +123,11 @@ def frame_seed(seed, frame):
 
 def frame_bins(seed, frame, mask, table):
     """Bin words of one frame, in FFT order, as the testbench generates them."""
+    if not mask:
+        return table
     state = frame_seed(seed, frame)
     words = []
-    for index in range(FRAME_BINS):
+    for index in range(len(table)):
         state = xorshift32(state)
         words.append(table[index] ^ (state & mask))
     return words
@@ -130,42 +157,70 @@ def lane_product(lead_word, partner_word):
 def capture_image(config, bins):
     """Capture SRAM words written by the wanted beats of a kept frame."""
     image = {}
-    for beat in range(FRAME_BEATS):
+    for beat in range(config.sizes.frame_beats):
         address = config.capture_address(beat)
         if address is not None:
-            assert address not in image and address < LEAD_WORDS + PARTNER_WORDS
+            assert address not in image and address < config.sizes.sram_words
             image[address] = bins[8 * beat:8 * beat + 8]
     return image
 
 
 def fetch_bin(config, image, index, partner):
     """One bin as the fetch unit reads it from the capture SRAM."""
+    sizes = config.sizes
     lead_beat, lead_count, partner_beat, partner_count = config.regions()
-    beat = (index % FRAME_BINS) >> 3
+    beat = (index % sizes.frame_bins) >> 3
     if partner:
-        offset = (beat - partner_beat) % FRAME_BEATS
+        offset = (beat - partner_beat) % sizes.frame_beats
         assert offset < partner_count
-        address = LEAD_WORDS + offset
+        address = sizes.lead_words + offset
     else:
-        offset = (beat - lead_beat) % FRAME_BEATS
+        offset = (beat - lead_beat) % sizes.frame_beats
         assert offset < lead_count
         address = offset
     return image[address][index & 7]
 
 
+def frame_products(config, bins):
+    """Each lane's products of one frame, by window index."""
+    image = capture_image(config, bins)
+    products = [[] for _ in range(NUM_LANES)]
+    for k in range(config.length):
+        lead = fetch_bin(config, image, config.start + k, False)
+        for lane in range(NUM_LANES):
+            partner = fetch_bin(config, image, config.start + k + config.offsets[lane], True)
+            products[lane].append(lane_product(lead, partner))
+    return products
+
+
 def accumulate(config, frames):
-    """Accumulator words per lane and window index over the kept frames."""
+    """Accumulator words per lane and window index over the kept frames.
+
+    Window index k lives at address k >> 1 of bank k & 1. A run of identical
+    frames (the same list) adds its product times the run's length, which is
+    the same modulo 2^32 and keeps the largest run short.
+    """
+    assert (config.length - 1) >> 1 < config.sizes.sram_words
     acc = [[[0] * 8 for _ in range(config.length)] for _ in range(NUM_LANES)]
-    for bins in frames:
-        image = capture_image(config, bins)
-        for k in range(config.length):
-            lead = fetch_bin(config, image, config.start + k, False)
-            for lane in range(NUM_LANES):
-                partner = fetch_bin(config, image, config.start + k + config.offsets[lane], True)
-                product = lane_product(lead, partner)
-                word = acc[lane][k]
+
+    def add(bins, count):
+        for lane, lane_products in enumerate(frame_products(config, bins)):
+            for word, product in zip(acc[lane], lane_products):
                 for index in range(8):
-                    word[index] = (word[index] + product[index]) & MASK32
+                    word[index] = (word[index] + count * product[index]) & MASK32
+
+    previous = None
+    count = 0
+    for bins in frames:
+        if bins is previous:
+            count += 1
+            continue
+        if count:
+            add(previous, count)
+        previous = bins
+        count = 1
+    if count:
+        add(previous, count)
     return acc
 
 
@@ -216,7 +271,7 @@ def fit_bin(word, shift):
     }
 
 
-def fit_lane(words, shift):
+def fit_lane(words, shift, sizes=BASE):
     sums = [0, 0, 0, 0]
     previous = None
     unwrapped = 0
@@ -227,7 +282,7 @@ def fit_lane(words, shift):
             unwrapped = values["phase"]
         else:
             delta = signed(values["phase"] - previous, 16)
-            unwrapped = signed(unwrapped + delta, 24)
+            unwrapped = signed(unwrapped + delta, sizes.unwrap_bits)
         previous = values["phase"]
         values["unwrapped"] = unwrapped
         details.append(values)
@@ -235,11 +290,12 @@ def fit_lane(words, shift):
         sums[1] += k * unwrapped
         sums[2] += values["magnitude"] << values["exponent"]
         sums[3] += values["trace_power"]
-    return [signed(total, 48) for total in sums], details
+    assert all(-(1 << 47) <= total < 1 << 47 for total in sums)
+    return sums, details
 
 
 def fit(config, acc):
-    return [fit_lane(acc[lane], config.shift)[0] for lane in range(NUM_LANES)]
+    return [fit_lane(acc[lane], config.shift, config.sizes)[0] for lane in range(NUM_LANES)]
 
 
 def saturation(config, acc):
@@ -307,8 +363,7 @@ class Schedule:
     def freeze(self, edge):
         return edge in self.freeze_edges
 
-    def frame_length(self, frame):
-        beats = FRAME_BEATS
+    def frame_length(self, frame, beats):
         if frame == self.truncate_frame:
             beats = self.truncate_beats
         edges = beats
@@ -316,8 +371,8 @@ class Schedule:
             edges += (beats - 1) // self.stall_period
         return beats, edges
 
-    def beat_edges(self, frame, first_edge):
-        beats, _ = self.frame_length(frame)
+    def beat_edges(self, frame, first_edge, beats):
+        beats, _ = self.frame_length(frame, beats)
         edge = first_edge
         result = []
         for beat in range(beats):
@@ -339,6 +394,8 @@ def simulate_capture(config, schedule, frame_limit=None, stop_after=200000):
     capture phase from edge -schedule.lead on, with both capture SRAMs empty.
     """
     length = config.length
+    beats = config.sizes.frame_beats
+    wanted = [config.wanted(beat) for beat in range(beats)]
     hold = lambda edge: schedule.freeze(edge - 3)
 
     srams = ["empty", "empty"]
@@ -380,9 +437,9 @@ def simulate_capture(config, schedule, frame_limit=None, stop_after=200000):
         # equalizer: a frame starts only while tap_req was high after the last edge
         if edge == next_frame_edge:
             if capture_phase and (frame_limit is None or frames_begun < frame_limit):
-                for beat, beat_edge in enumerate(schedule.beat_edges(frames_begun, edge)):
+                for beat, beat_edge in enumerate(schedule.beat_edges(frames_begun, edge, beats)):
                     beat_plan[beat_edge] = (frames_begun, beat)
-                _, frame_edges = schedule.frame_length(frames_begun)
+                _, frame_edges = schedule.frame_length(frames_begun, beats)
                 result.frame_start.append(edge)
                 frames_begun += 1
                 next_frame_edge = edge + frame_edges + schedule.gap
@@ -425,14 +482,14 @@ def simulate_capture(config, schedule, frame_limit=None, stop_after=200000):
                     capture_phase = False
                     result.last_decision = edge
                     result.hold_at_last_decision = holding
-                    end_edge = edge + 2 * FRAME_BEATS + 8
+                    end_edge = edge + 2 * beats + 8
 
         # port sample and frame tracker
         sample = beat_plan.pop(edge, None)
         if sample is not None:
             frame_id, beat = sample
             if beat == 0:
-                if current is not None and current["count"] < FRAME_BEATS and current["taken"]:
+                if current is not None and current["count"] < beats and current["taken"]:
                     current["bad"] = True
                     current["early"] = True
                     decisions.setdefault(edge + 1, []).append(current)
@@ -453,12 +510,12 @@ def simulate_capture(config, schedule, frame_limit=None, stop_after=200000):
                     undecided += 1
                     result.taken_frames.append(frame_id)
                 previous_taken = taken
-            if current is not None and current["count"] < FRAME_BEATS:
+            if current is not None and current["count"] < beats:
                 current["count"] += 1
-                if current["taken"] and config.wanted(beat):
+                if current["taken"] and wanted[beat]:
                     if hold(edge + 1) or hold(edge + 2):
                         current["bad"] = True
-                if current["count"] == FRAME_BEATS and current["taken"]:
+                if current["count"] == beats and current["taken"]:
                     decisions.setdefault(edge + 3, []).append(current)
 
         if end_edge is not None and edge >= end_edge and not beat_plan:
@@ -519,41 +576,50 @@ SATURATION_SLOTS = [
     [("Y", "Y", -128 - 125j, 111 - 113j), ("X", "Y", -122 - 116j, 122 + 116j), ("Y", "X", -122 - 116j, -122 - 116j)],
 ]
 
-# Bins 512 to 1015 serve a 128-bin window at s = 512 with the offsets below. Every field is 64,
-# except in lead bins 512 and 639 and in partner bins 767 and 888, where it is -128. Lane 0
-# meets -128 on both sides only at k = 127 and lane 2 only at k = 0, the last window index of
-# the first lane and the first of the last lane. A flag that took its lane from the window index
-# before or after would land on lane 1.
-WIDE_START = 512
-WIDE_OFFSETS = [128, 250, 376]
-WIDE_PEAKS = [512, 639, 767, 888]
+# The wide run is a window of the greatest length W at the start s and offsets below, which fill
+# bins s to s + off[2] + W - 1 (512 to 1015 in the base, 2048 to 4087 in the derivative). Every
+# field is 64, except in lead bins s and s + W - 1 and in partner bins s + off[0] + W - 1 and
+# s + off[2], where it is -128. Lane 0 meets -128 on both sides only at k = W - 1 and lane 2 only
+# at k = 0, the last window index of the first lane and the first of the last lane. Lane 1 sees
+# both partner peaks, each against a lead of 64, so a flag that took its lane from the window
+# index before or after would land on lane 1.
+WIDE_RUNS = {128: (512, [128, 250, 376]), 512: (2048, [512, 1018, 1528])}
 
 
-def saturation_table():
-    words = [0] * FRAME_BINS
+def wide_run(sizes):
+    start, offsets = WIDE_RUNS[sizes.window_max]
+    length = sizes.window_max
+    peaks = [start, start + length - 1, start + offsets[0] + length - 1, start + offsets[2]]
+    return start, offsets, peaks
+
+
+def saturation_table(sizes):
+    words = [0] * sizes.frame_bins
     for slot, lanes in enumerate(SATURATION_SLOTS):
         for lane, (row, column, lead, partner) in enumerate(lanes):
             lead_pair = (lead, 0) if row == "X" else (0, lead)
             partner_pair = (partner, 0) if column == "X" else (0, partner)
             words[SLOT_BINS * slot + lane] = pack(*lead_pair)
             words[SLOT_BINS * slot + SLOT_OFFSETS[0] + 9 * lane] = pack(*partner_pair)
-    for index in range(WIDE_START, WIDE_START + WIDE_OFFSETS[-1] + 128):
-        words[index] = 0x80808080 if index in WIDE_PEAKS else 0x40404040
+    start, offsets, peaks = wide_run(sizes)
+    for index in range(start, start + offsets[-1] + sizes.window_max):
+        words[index] = 0x80808080 if index in peaks else 0x40404040
     return words
 
 
 # WHOLE RUN
 
-def table_words(kind):
+def table_words(kind, sizes):
     """Signal tables shared by the model and the testbench."""
+    bins = sizes.frame_bins
     if kind == 0:
-        return [0] * FRAME_BINS
+        return [0] * bins
     if kind == 1:
-        return [0x80808080] * FRAME_BINS
+        return [0x80808080] * bins
     if kind == 2:
         words = []
-        for index in range(FRAME_BINS):
-            phase = 2 * math.pi * 0.37 * index * index / FRAME_BINS
+        for index in range(bins):
+            phase = 2 * math.pi * 0.37 * index * index / bins
             x = complex(90 * math.cos(phase), 90 * math.sin(phase))
             y = complex(60 * math.cos(phase + 1.1), 60 * math.sin(phase + 1.1))
             fields = [round(x.real), round(x.imag), round(y.real), round(y.imag)]
@@ -561,19 +627,16 @@ def table_words(kind):
         return words
     if kind == 3:
         pattern = [0x80, 0x7F, 0x80, 0x80, 0x7F, 0x7F, 0x80, 0x7F]
-        return [sum(pattern[(index + i) % 8] << (8 * i) for i in range(4)) for index in range(FRAME_BINS)]
+        return [sum(pattern[(index + i) % 8] << (8 * i) for i in range(4)) for index in range(bins)]
     if kind == 4:
-        return saturation_table()
+        return saturation_table(sizes)
     raise ValueError(kind)
-
-
-TABLES = [table_words(kind) for kind in range(5)]
 
 
 def run_model(config, schedule, seed, mask, table):
     """Kept frames, counts and the 24 result words of one accepted run."""
     capture = simulate_capture(config, schedule)
-    frames = [frame_bins(seed, frame, mask, TABLES[table]) for frame in capture.kept_frames]
+    frames = [frame_bins(seed, frame, mask, config.sizes.tables()[table]) for frame in capture.kept_frames]
     acc = accumulate(config, frames)
     capture.sums = fit(config, acc)
     capture.results = result_words(capture.sums)
@@ -646,7 +709,7 @@ def self_test(inject_fault=False):
     generator = random.Random(5)
     frames = []
     for _ in range(64):
-        bins = [0] * FRAME_BINS
+        bins = [0] * BASE.frame_bins
         for k in range(config.length):
             symbol = [complex(generator.choice((-1, 1)), generator.choice((-1, 1))) for _ in range(2)]
             for index in (config.start + k, config.start + k + offset):
@@ -654,7 +717,7 @@ def self_test(inject_fault=False):
                 x = rotation * (0.8 * symbol[0] - 0.6 * symbol[1]) * 60
                 y = rotation * (0.6 * symbol[0] + 0.8 * symbol[1]) * 60
                 fields = [round(x.real), round(x.imag), round(y.real), round(y.imag)]
-                bins[index % FRAME_BINS] = sum((field & 0xFF) << (8 * i) for i, field in enumerate(fields))
+                bins[index % BASE.frame_bins] = sum((field & 0xFF) << (8 * i) for i, field in enumerate(fields))
         frames.append(bins)
     sums = fit(config, accumulate(config, frames))[0]
     measured = fitted_slope(sums, config.length) / 32768
@@ -685,8 +748,8 @@ def self_test(inject_fault=False):
 
     # flags of -128 everywhere, three and four frames
     config = RunConfig(0, 8, 4, 0, [300, 304, 308])
-    check(saturation(config, accumulate(config, [TABLES[1]] * 4)) == 7, "-128 over four frames does not clip")
-    check(saturation(config, accumulate(config, [TABLES[1]] * 3)) == 0, "-128 over three frames clips")
+    check(saturation(config, accumulate(config, [BASE.tables()[1]] * 4)) == 7, "-128 over four frames does not clip")
+    check(saturation(config, accumulate(config, [BASE.tables()[1]] * 3)) == 0, "-128 over three frames clips")
 
     # flags across a run, a refused start, an accepted start and a core reset
     flags = SaturationFlags()
@@ -743,6 +806,68 @@ def self_test(inject_fault=False):
     capture = simulate_capture(config, Schedule(freeze_intervals=[(140, 508)]))
     check(capture.kept_frames == [0, 4, 6] and capture.discarded_frames == [2],
           "long hold keeps %s" % capture.kept_frames)
+
+    # derivative sizes and register fields
+    sizes = DERIVATIVE
+    check((sizes.frame_beats, sizes.sram_words, sizes.lead_words, sizes.partner_words, sizes.unwrap_bits)
+          == (512, 256, 65, 191, 26), "derivative sizes")
+    check((BASE.frame_beats, BASE.sram_words, BASE.lead_words, BASE.partner_words, BASE.unwrap_bits)
+          == (128, 64, 17, 47, 24), "base sizes")
+    check(RunConfig(0xFFFF, 0xFFFF, 1, 0, [0xFFFF] * 3, sizes).window_register() == 0x03FF0FFF, "derivative WINDOW")
+    check(RunConfig(0xFFFF, 0xFFFF, 1, 0, [0xFFFF] * 3).window_register() == 0x00FF03FF, "base WINDOW")
+    check(RunConfig(0, 1, 1, 0, [0xFFFF] * 3, sizes).offsets == [0xFFF] * 3, "derivative OFFSET")
+    check([hex(item.id_value) for item in (BASE, DERIVATIVE)] == ["0x43444523", "0x43444b23"], "ID")
+
+    # derivative start checks, each bound and its neighbour
+    bounds = [
+        ((0, 512, [512, 1018, 1528]), None), ((0, 512, [512, 1018, 1529]), "partner span"),
+        ((0, 513, [512, 1018, 1528]), "window length"), ((0, 0, [600] * 3), "window length"),
+        ((0, 512, [512, 513, 514]), None), ((0, 512, [511, 800, 1000]), "region overlap"),
+        ((0, 512, [3582, 3583, 3584]), None), ((0, 512, [3585, 3584, 3584]), "region overlap"),
+        ((0, 328, [512, 1100, 1712]), None), ((0, 329, [512, 1100, 1712]), "partner span"),
+        ((3, 512, [800, 832, 864]), None), ((4000, 16, [4092, 4, 8]), "partner span"),
+        ((0, 512, [512, 1000, 1528]), None), ((0, 512, [512, 1000, 1529]), "partner span"),
+        ((0, 512, [511, 1000, 1200]), "region overlap"), ((0, 512, [3584, 3000, 3200]), None),
+        ((0, 512, [3585, 3000, 3200]), "region overlap"), ((0, 512, [1248, 1256, 1272]), None),
+    ]
+    for (start, length, offsets), reason in bounds:
+        refusal = RunConfig(start, length, 4, 0, offsets, sizes).refusal()
+        check(refusal == reason, "s %d, W %d, offsets %s: %s" % (start, length, offsets, refusal))
+
+    # the largest window that the start and offsets leave, against the start checks
+    generator = random.Random(7)
+    for _ in range(3000):
+        start = generator.randrange(4096)
+        offsets = [generator.choice((generator.randrange(4096), generator.randrange(400, 2400))) for _ in range(3)]
+        low = start & 7
+        pmin = min(offsets)
+        largest = min(512, 8 * ((low + pmin) >> 3) - low, 4096 - low - max(offsets),
+                      1528 - (max(offsets) - pmin) - ((low + pmin) & 7))
+        if largest >= 1:
+            check(RunConfig(start, largest, 4, 0, offsets, sizes).refusal() is None,
+                  "s %d, offsets %s: %d bins refused" % (start, offsets, largest))
+        if largest < 512:
+            check(RunConfig(start, max(largest, 0) + 1, 4, 0, offsets, sizes).refusal() is not None,
+                  "s %d, offsets %s: %d bins accepted" % (start, offsets, max(largest, 0) + 1))
+
+    # derivative keep rule: one-edge freeze at each offset around a taken frame
+    config = RunConfig(0, 64, 1, 0, [4024, 4028, 4032], sizes)
+    discarding = []
+    for offset in range(-3, 515):
+        capture = simulate_capture(config, Schedule(freeze_intervals=[(offset, offset)]))
+        if capture.discarded_frames:
+            discarding.append(offset)
+    check(discarding == list(range(-2, 7)) + list(range(501, 511)), "derivative discards at %s" % discarding)
+
+    # a 512-bin ramp of nearly half a turn a bin unwraps past 24 bits
+    words = synthetic_lane(512, 0.99)
+    if inject_fault:
+        words = [[value if index % 2 == 0 else -value & MASK32 for index, value in enumerate(word)] for word in words]
+    sums, details = fit_lane(words, 0, sizes)
+    measured = fitted_slope(sums, 512) / 32768
+    top = max(abs(values["unwrapped"]) for values in details)
+    check(abs(measured - 0.99) < 0.002 and 1 << 23 < top < 1 << 24 and abs(sums[0]) < 1 << 33
+          and abs(sums[1]) < 1 << 42, "512-bin ramp: slope %.4f, top phase %d" % (measured, top))
 
     for text in failures:
         print("SELF-TEST FAIL %s" % text)
