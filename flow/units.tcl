@@ -42,8 +42,8 @@ proc stack_key {inst} {
     return $role
   }
   set names {}
-  foreach other [sram_instances] {
-    if {[stack_role $other] eq $role} {
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[[$other getMaster] getName] eq [[$inst getMaster] getName] && [stack_role $other] eq $role} {
       lappend names [$other getName]
     }
   }

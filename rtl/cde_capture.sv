@@ -1,37 +1,46 @@
 // Tap capture into the two ping-pong capture SRAMs.
-module cde_capture (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         hold_region,
+module cde_capture #(
+  parameter  int FRAME_BINS         = 1024,
+  parameter  int WINDOW_MAX         = 128,
+  localparam int BEAT_BITS          = $clog2(FRAME_BINS) - 3,
+  localparam int ADDRESS_BITS       = $clog2(WINDOW_MAX) - 1,
+  localparam int LEAD_WORDS         = WINDOW_MAX / 8 + 1,
+  localparam int PARTNER_WORDS      = 2 ** ADDRESS_BITS - LEAD_WORDS,
+  localparam int LEAD_COUNT_BITS    = $clog2(LEAD_WORDS + 1),
+  localparam int PARTNER_COUNT_BITS = $clog2(PARTNER_WORDS + 1)
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          hold_region,
 
   // EQUALIZER TAP
-  input  logic [255:0] tap_data,
-  input  logic         tap_valid,
-  input  logic         tap_sof,
-  output logic         tap_req,
+  input  logic [255:0]                  tap_data,
+  input  logic                          tap_valid,
+  input  logic                          tap_sof,
+  output logic                          tap_req,
 
   // RUN CONFIGURATION AND COUNTS
-  input  logic         capture_phase,
-  input  logic [15:0]  cfg_frames,
-  input  logic [6:0]   cfg_lead_beat,
-  input  logic [4:0]   cfg_lead_count,
-  input  logic [6:0]   cfg_partner_beat,
-  input  logic [5:0]   cfg_partner_count,
-  output logic [15:0]  kept_count,
-  output logic [31:0]  offered_count,
+  input  logic                          capture_phase,
+  input  logic [15:0]                   cfg_frames,
+  input  logic [BEAT_BITS-1:0]          cfg_lead_beat,
+  input  logic [LEAD_COUNT_BITS-1:0]    cfg_lead_count,
+  input  logic [BEAT_BITS-1:0]          cfg_partner_beat,
+  input  logic [PARTNER_COUNT_BITS-1:0] cfg_partner_count,
+  output logic [15:0]                   kept_count,
+  output logic [31:0]                   offered_count,
 
   // CAPTURE SRAM STATE
-  output logic [1:0]   sram_full,
-  output logic [1:0]   sram_first,        // holds the first kept frame of the run
-  output logic         sram_oldest,       // fetched first when both are full
-  input  logic [1:0]   sram_release,
+  output logic [1:0]                    sram_full,
+  output logic [1:0]                    sram_first,        // holds the first kept frame of the run
+  output logic                          sram_oldest,       // fetched first when both are full
+  input  logic [1:0]                    sram_release,
 
   // FETCH READ PORT
-  input  logic         read_enable,
-  input  logic         read_sram,
-  input  logic [5:0]   read_address,
-  output logic [255:0] read_data
+  input  logic                          read_enable,
+  input  logic                          read_sram,
+  input  logic [ADDRESS_BITS-1:0]       read_address,
+  output logic [255:0]                  read_data
 );
 
   // FREEZE COPIES
@@ -60,23 +69,25 @@ module cde_capture (
 
   // FRAME TRACKER
 
-  logic       frame_open_q;               // the frame has had fewer than 128 beats
-  logic [6:0] beat_count_q;
-  logic       sof;
-  logic       frame_beat;
-  logic [6:0] beat_index;
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(FRAME_BINS / 8 - 1);
+
+  logic                 frame_open_q;     // the frame has not had its last beat
+  logic [BEAT_BITS-1:0] beat_count_q;
+  logic                 sof;
+  logic                 frame_beat;
+  logic [BEAT_BITS-1:0] beat_index;
 
   assign sof        = tap_valid_q & tap_sof_q;
   assign frame_beat = tap_valid_q & (tap_sof_q | frame_open_q);
-  assign beat_index = tap_sof_q ? 7'd0 : beat_count_q;
+  assign beat_index = tap_sof_q ? BEAT_BITS'(0) : beat_count_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open_q <= 1'b0;
       beat_count_q <= '0;
     end else if (frame_beat) begin
-      frame_open_q <= beat_index != 7'd127;
-      beat_count_q <= beat_index + 7'd1;
+      frame_open_q <= beat_index != LAST_BEAT;
+      beat_count_q <= beat_index + BEAT_BITS'(1);
     end
   end
 
@@ -121,25 +132,25 @@ module cde_capture (
 
   // WANTED BEATS
 
-  logic       beat_taken;
-  logic       beat_sram;
-  logic [6:0] lead_offset;
-  logic [6:0] partner_offset;
-  logic       lead_hit;
-  logic       partner_hit;
-  logic       wanted;
-  logic [5:0] beat_address;
-  logic       last_beat;
+  logic                    beat_taken;
+  logic                    beat_sram;
+  logic [BEAT_BITS-1:0]    lead_offset;
+  logic [BEAT_BITS-1:0]    partner_offset;
+  logic                    lead_hit;
+  logic                    partner_hit;
+  logic                    wanted;
+  logic [ADDRESS_BITS-1:0] beat_address;
+  logic                    last_beat;
 
   assign beat_taken     = frame_beat & (tap_sof_q ? take : frame_taken_q);
   assign beat_sram      = tap_sof_q ? chosen_sram : frame_sram_q;
   assign lead_offset    = beat_index - cfg_lead_beat;
   assign partner_offset = beat_index - cfg_partner_beat;
-  assign lead_hit       = lead_offset < 7'(cfg_lead_count);
-  assign partner_hit    = partner_offset < 7'(cfg_partner_count);
+  assign lead_hit       = lead_offset < BEAT_BITS'(cfg_lead_count);
+  assign partner_hit    = partner_offset < BEAT_BITS'(cfg_partner_count);
   assign wanted         = beat_taken & (lead_hit | partner_hit);
-  assign beat_address   = lead_hit ? 6'(lead_offset) : 6'd17 + 6'(partner_offset);
-  assign last_beat      = beat_taken & (beat_index == 7'd127);
+  assign beat_address   = lead_hit ? ADDRESS_BITS'(lead_offset) : ADDRESS_BITS'(LEAD_WORDS) + ADDRESS_BITS'(partner_offset);
+  assign last_beat      = beat_taken & (beat_index == LAST_BEAT);
 
   // KEEP RULE
 
@@ -263,12 +274,12 @@ module cde_capture (
 
   // WRITE STAGE
 
-  logic         write_hold;
-  logic         write_valid_q;
-  logic         write_sram_q;
-  logic [5:0]   write_address_q;
-  logic [255:0] write_data_q;
-  logic         write_clk;
+  logic                    write_hold;
+  logic                    write_valid_q;
+  logic                    write_sram_q;
+  logic [ADDRESS_BITS-1:0] write_address_q;
+  logic [255:0]            write_data_q;
+  logic                    write_clk;
 
   assign write_hold = hold_local_q[1];
 
@@ -305,11 +316,13 @@ module cde_capture (
   assign sram_enable  = {2{~rst & ~write_hold}} & (write_select | read_select);
 
   for (genvar i = 0; i < 2; i++) begin : g_sram
-    logic [5:0] address;
+    logic [ADDRESS_BITS-1:0] address;
 
     assign address = write_select[i] ? write_address_q : read_address;
 
-    cde_sram u_sram (
+    cde_sram #(
+      .ADDRESS_BITS (ADDRESS_BITS)
+    ) u_sram (
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),

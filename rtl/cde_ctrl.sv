@@ -1,49 +1,59 @@
 // Run sequencer, register file and freeze distribution.
 module cde_ctrl #(
-  parameter int NUM_LANES = 3
+  parameter  int NUM_LANES          = 3,
+  parameter  int FRAME_BINS         = 1024,
+  parameter  int WINDOW_MAX         = 128,
+  localparam int BIN_BITS           = $clog2(FRAME_BINS),
+  localparam int BEAT_BITS          = BIN_BITS - 3,
+  localparam int LENGTH_BITS        = $clog2(WINDOW_MAX) + 1,
+  localparam int ADDRESS_BITS       = $clog2(WINDOW_MAX) - 1,
+  localparam int LEAD_WORDS         = WINDOW_MAX / 8 + 1,
+  localparam int PARTNER_WORDS      = 2 ** ADDRESS_BITS - LEAD_WORDS,
+  localparam int LEAD_COUNT_BITS    = $clog2(LEAD_WORDS + 1),
+  localparam int PARTNER_COUNT_BITS = $clog2(PARTNER_WORDS + 1)
 ) (
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic                       scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
   // FREEZE
-  input  logic                       freeze,
-  output logic                       hold_capture,
-  output logic                       hold_fetch,
-  output logic                       hold_fit,
-  output logic [NUM_LANES-1:0]       hold_lane,
+  input  logic                          freeze,
+  output logic                          hold_capture,
+  output logic                          hold_fetch,
+  output logic                          hold_fit,
+  output logic [NUM_LANES-1:0]          hold_lane,
 
   // REQUEST FROM THE APB BRIDGE
-  input  logic                       req,
-  input  logic [11:0]                req_address,
-  input  logic                       req_write,
-  input  logic [31:0]                req_write_data,
-  input  logic [3:0]                 req_strobe,
-  output logic                       ack,
-  output logic [31:0]                ack_read_data,
-  output logic                       ack_error,
-  output logic                       done_flag,
+  input  logic                          req,
+  input  logic [11:0]                   req_address,
+  input  logic                          req_write,
+  input  logic [31:0]                   req_write_data,
+  input  logic [3:0]                    req_strobe,
+  output logic                          ack,
+  output logic [31:0]                   ack_read_data,
+  output logic                          ack_error,
+  output logic                          done_flag,
 
   // RUN CONFIGURATION
-  output logic [9:0]                 cfg_window_start,
-  output logic [7:0]                 cfg_window_length,
-  output logic [NUM_LANES*10-1:0]    cfg_offsets,
-  output logic [15:0]                cfg_frames,
-  output logic [4:0]                 cfg_shift,
-  output logic [6:0]                 cfg_lead_beat,
-  output logic [4:0]                 cfg_lead_count,
-  output logic [6:0]                 cfg_partner_beat,
-  output logic [5:0]                 cfg_partner_count,
+  output logic [BIN_BITS-1:0]           cfg_window_start,
+  output logic [LENGTH_BITS-1:0]        cfg_window_length,
+  output logic [NUM_LANES*BIN_BITS-1:0] cfg_offsets,
+  output logic [15:0]                   cfg_frames,
+  output logic [4:0]                    cfg_shift,
+  output logic [BEAT_BITS-1:0]          cfg_lead_beat,
+  output logic [LEAD_COUNT_BITS-1:0]    cfg_lead_count,
+  output logic [BEAT_BITS-1:0]          cfg_partner_beat,
+  output logic [PARTNER_COUNT_BITS-1:0] cfg_partner_count,
 
   // SEQUENCER
-  output logic                       capture_phase,
-  input  logic [15:0]                kept_count,
-  input  logic [31:0]                offered_count,
-  input  logic                       datapath_idle,
-  output logic                       fit_start,
-  input  logic                       fit_done,
-  input  logic [NUM_LANES*4*48-1:0]  result_sums,
-  input  logic [NUM_LANES-1:0]       fit_clipped
+  output logic                          capture_phase,
+  input  logic [15:0]                   kept_count,
+  input  logic [31:0]                   offered_count,
+  input  logic                          datapath_idle,
+  output logic                          fit_start,
+  input  logic                          fit_done,
+  input  logic [NUM_LANES*4*48-1:0]     result_sums,
+  input  logic [NUM_LANES-1:0]          fit_clipped
 );
 
   localparam logic [9:0] WORD_ID      = 10'h000;
@@ -56,7 +66,9 @@ module cde_ctrl #(
   localparam logic [9:0] WORD_KEPT    = 10'h00C;
   localparam logic [9:0] WORD_OFFERED = 10'h00D;
 
-  localparam logic [31:0] ID_VALUE = {24'h434445, 4'd2, 4'(NUM_LANES)};
+  // "CDE" on the 1,024-point frame, "CDK" on any other
+  localparam logic [23:0] ID_NAME  = FRAME_BINS == 1024 ? 24'h434445 : 24'h43444B;
+  localparam logic [31:0] ID_VALUE = {ID_NAME, 4'd2, 4'(NUM_LANES)};
 
   typedef enum logic [1:0] {
     PHASE_IDLE    = 2'd0,
@@ -143,12 +155,16 @@ module cde_ctrl #(
 
   // REQUEST CAPTURE
 
-  logic        request_clk;
-  logic [9:0]  access_word_q;
-  logic        access_write_q;
-  logic [2:0]  access_strobe_q;
-  logic [23:0] access_data_q;
-  logic        unused_request_bits;
+  // The highest written field is WINDOW.LENGTH, from bit 16
+  localparam int DATA_BITS   = 16 + LENGTH_BITS;
+  localparam int STROBE_BITS = (DATA_BITS + 7) / 8;
+
+  logic                   request_clk;
+  logic [9:0]             access_word_q;
+  logic                   access_write_q;
+  logic [STROBE_BITS-1:0] access_strobe_q;
+  logic [DATA_BITS-1:0]   access_data_q;
+  logic                   unused_request_bits;
 
   // Loaded only on the synchronized request edge, when the held bus is stable.
   cde_clock_gate u_request_gate (
@@ -161,11 +177,11 @@ module cde_ctrl #(
   always_ff @(posedge request_clk) begin
     access_word_q   <= req_address[11:2];
     access_write_q  <= req_write;
-    access_strobe_q <= req_strobe[2:0];
-    access_data_q   <= req_write_data[23:0];
+    access_strobe_q <= req_strobe[STROBE_BITS-1:0];
+    access_data_q   <= req_write_data[DATA_BITS-1:0];
   end
 
-  assign unused_request_bits = ^{req_address[1:0], req_strobe[3], req_write_data[31:24]};
+  assign unused_request_bits = ^{req_address[1:0], req_strobe >> STROBE_BITS, req_write_data >> DATA_BITS};
 
   // ADDRESS DECODE
 
@@ -233,14 +249,14 @@ module cde_ctrl #(
 
   // CONFIGURATION REGISTERS
 
-  logic        window_clk;
-  logic        frames_clk;
-  logic        shift_clk;
-  logic [9:0]  window_start_q;
-  logic [7:0]  window_length_q;
-  logic [15:0] frames_q;
-  logic [4:0]  shift_q;
-  logic [9:0]  offset_q [NUM_LANES];
+  logic                   window_clk;
+  logic                   frames_clk;
+  logic                   shift_clk;
+  logic [BIN_BITS-1:0]    window_start_q;
+  logic [LENGTH_BITS-1:0] window_length_q;
+  logic [15:0]            frames_q;
+  logic [4:0]             shift_q;
+  logic [BIN_BITS-1:0]    offset_q [NUM_LANES];
 
   cde_clock_gate u_window_gate (
     .clk         (clk),
@@ -258,10 +274,16 @@ module cde_ctrl #(
         window_start_q[7:0] <= access_data_q[7:0];
       end
       if (access_strobe_q[1]) begin
-        window_start_q[9:8] <= access_data_q[9:8];
+        window_start_q[BIN_BITS-1:8] <= access_data_q[BIN_BITS-1:8];
       end
       if (access_strobe_q[2]) begin
-        window_length_q <= access_data_q[23:16];
+        window_length_q[7:0] <= access_data_q[23:16];
+      end
+      // Length bits from 8 up lie in the top byte lane
+      for (int i = 8; i < LENGTH_BITS; i++) begin
+        if (access_strobe_q[STROBE_BITS-1]) begin
+          window_length_q[i] <= access_data_q[16 + i];
+        end
       end
     end
   end
@@ -302,8 +324,8 @@ module cde_ctrl #(
   end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_offset
-    logic       offset_clk;
-    logic [9:0] offset_value_q;
+    logic                offset_clk;
+    logic [BIN_BITS-1:0] offset_value_q;
 
     cde_clock_gate u_offset_gate (
       .clk         (clk),
@@ -320,7 +342,7 @@ module cde_ctrl #(
           offset_value_q[7:0] <= access_data_q[7:0];
         end
         if (access_strobe_q[1]) begin
-          offset_value_q[9:8] <= access_data_q[9:8];
+          offset_value_q[BIN_BITS-1:8] <= access_data_q[BIN_BITS-1:8];
         end
       end
     end
@@ -330,24 +352,30 @@ module cde_ctrl #(
 
   // START CHECKS
 
-  logic       check_clk;
-  logic [2:0] check_settle_q;
-  logic [9:0] offset_min;
-  logic [9:0] offset_max;
-  logic [9:0] offset_min_q;
-  logic [9:0] offset_max_q;
-  logic [5:0] lead_count;          // up to 33 before the length check
-  logic [5:0] lead_count_q;
-  logic [9:0] partner_bin;
-  logic [9:0] offset_span;
-  logic [7:0] partner_count;       // up to 161 before the count check
-  logic [6:0] partner_beat_q;
-  logic [7:0] partner_count_q;
-  logic [6:0] lead_gap;
-  logic [6:0] partner_gap;
-  logic       beats_overlap;
-  logic       window_ok;
-  logic       frames_ok;
+  // Both counts are formed before the length check, for any length up to 2 * WINDOW_MAX - 1
+  localparam int LEAD_SPAN_BITS    = $clog2((2 * WINDOW_MAX + 13) / 8 + 1);
+  localparam int PARTNER_SPAN_BITS = $clog2((FRAME_BINS + 2 * WINDOW_MAX + 12) / 8 + 1);
+  localparam int LEAD_SUM_BITS     = LENGTH_BITS + 2;
+  localparam int SPAN_SUM_BITS     = BIN_BITS + 1;
+
+  logic                         check_clk;
+  logic [2:0]                   check_settle_q;
+  logic [BIN_BITS-1:0]          offset_min;
+  logic [BIN_BITS-1:0]          offset_max;
+  logic [BIN_BITS-1:0]          offset_min_q;
+  logic [BIN_BITS-1:0]          offset_max_q;
+  logic [LEAD_SPAN_BITS-1:0]    lead_count;
+  logic [LEAD_SPAN_BITS-1:0]    lead_count_q;
+  logic [BIN_BITS-1:0]          partner_bin;
+  logic [BIN_BITS-1:0]          offset_span;
+  logic [PARTNER_SPAN_BITS-1:0] partner_count;
+  logic [BEAT_BITS-1:0]         partner_beat_q;
+  logic [PARTNER_SPAN_BITS-1:0] partner_count_q;
+  logic [BEAT_BITS-1:0]         lead_gap;
+  logic [BEAT_BITS-1:0]         partner_gap;
+  logic                         beats_overlap;
+  logic                         window_ok;
+  logic                         frames_ok;
 
   // The check stages are clocked for three edges after a configuration write. The handshake round trip is far
   // longer, and start_ok_q has settled before the next access can be a start.
@@ -380,27 +408,27 @@ module cde_ctrl #(
     end
   end
 
-  assign lead_count = 6'((10'(window_start_q[2:0]) + 10'(window_length_q) + 10'd7) >> 3);
+  assign lead_count = LEAD_SPAN_BITS'((LEAD_SUM_BITS'(window_start_q[2:0]) + LEAD_SUM_BITS'(window_length_q) + LEAD_SUM_BITS'(7)) >> 3);
 
   // Partner span
   assign partner_bin = window_start_q + offset_min_q;
   assign offset_span = offset_max_q - offset_min_q;
-  assign partner_count = 8'((11'(partner_bin[2:0]) + 11'(offset_span) + 11'(window_length_q) + 11'd7) >> 3);
+  assign partner_count = PARTNER_SPAN_BITS'((SPAN_SUM_BITS'(partner_bin[2:0]) + SPAN_SUM_BITS'(offset_span) + SPAN_SUM_BITS'(window_length_q) + SPAN_SUM_BITS'(7)) >> 3);
 
   // Region overlap and limits
-  assign lead_gap      = partner_beat_q - window_start_q[9:3];
-  assign partner_gap   = window_start_q[9:3] - partner_beat_q;
-  assign beats_overlap = (8'(lead_gap) < 8'(lead_count_q)) | (8'(partner_gap) < partner_count_q);
-  assign window_ok     = (window_length_q != 8'd0) & (window_length_q <= 8'd128);
+  assign lead_gap      = partner_beat_q - window_start_q[BIN_BITS-1:3];
+  assign partner_gap   = window_start_q[BIN_BITS-1:3] - partner_beat_q;
+  assign beats_overlap = (PARTNER_SPAN_BITS'(lead_gap) < PARTNER_SPAN_BITS'(lead_count_q)) | (PARTNER_SPAN_BITS'(partner_gap) < partner_count_q);
+  assign window_ok     = (window_length_q != LENGTH_BITS'(0)) & (window_length_q <= LENGTH_BITS'(WINDOW_MAX));
   assign frames_ok     = (frames_q != 16'd0) & (frames_q <= 16'h8000);
 
   always_ff @(posedge check_clk) begin
     offset_min_q    <= offset_min;
     offset_max_q    <= offset_max;
     lead_count_q    <= lead_count;
-    partner_beat_q  <= partner_bin[9:3];
+    partner_beat_q  <= partner_bin[BIN_BITS-1:3];
     partner_count_q <= partner_count;
-    start_ok_q      <= window_ok & frames_ok & (partner_count_q <= 8'd47) & ~beats_overlap;
+    start_ok_q      <= window_ok & frames_ok & (partner_count_q <= PARTNER_SPAN_BITS'(PARTNER_WORDS)) & ~beats_overlap;
   end
 
   // RUN SNAPSHOT
@@ -429,14 +457,14 @@ module cde_ctrl #(
       cfg_window_start  <= window_start_q;
       cfg_window_length <= window_length_q;
       for (int l = 0; l < NUM_LANES; l++) begin
-        cfg_offsets[l*10 +: 10] <= offset_q[l];
+        cfg_offsets[l*BIN_BITS +: BIN_BITS] <= offset_q[l];
       end
       cfg_frames        <= frames_q;
       cfg_shift         <= shift_q;
-      cfg_lead_beat     <= window_start_q[9:3];
-      cfg_lead_count    <= lead_count_q[4:0];
+      cfg_lead_beat     <= window_start_q[BIN_BITS-1:3];
+      cfg_lead_count    <= lead_count_q[LEAD_COUNT_BITS-1:0];
       cfg_partner_beat  <= partner_beat_q;
-      cfg_partner_count <= partner_count_q[5:0];
+      cfg_partner_count <= partner_count_q[PARTNER_COUNT_BITS-1:0];
     end
   end
 
@@ -545,11 +573,11 @@ module cde_ctrl #(
     register_word = '0;
     register_word |= {32{is_id}} & ID_VALUE;
     register_word |= {32{is_status}} & {20'd0, 4'(saturated_q), 2'd0, state_q, 1'b0, refused_q, done_q, busy};
-    register_word |= {32{is_window}} & {8'd0, window_length_q, 6'd0, window_start_q};
+    register_word |= {32{is_window}} & {16'(window_length_q), 16'(window_start_q)};
     register_word |= {32{is_frames}} & {16'd0, frames_q};
     register_word |= {32{is_shift}} & {27'd0, shift_q};
     for (int l = 0; l < NUM_LANES; l++) begin
-      register_word |= {32{is_offset[l]}} & {22'd0, offset_q[l]};
+      register_word |= {32{is_offset[l]}} & 32'(offset_q[l]);
     end
     register_word |= {32{is_kept & ~counts_stale_q}} & {16'd0, kept_count};
     register_word |= {32{is_offered & ~counts_stale_q}} & offered_count;

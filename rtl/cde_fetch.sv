@@ -1,45 +1,54 @@
 // Capture SRAM reader that delivers one window index a cycle to the lanes.
 module cde_fetch #(
-  parameter int NUM_LANES = 3
+  parameter  int NUM_LANES    = 3,
+  parameter  int FRAME_BINS   = 1024,
+  parameter  int WINDOW_MAX   = 128,
+  localparam int BIN_BITS     = $clog2(FRAME_BINS),
+  localparam int BEAT_BITS    = BIN_BITS - 3,
+  localparam int INDEX_BITS   = $clog2(WINDOW_MAX),
+  localparam int LENGTH_BITS  = INDEX_BITS + 1,
+  localparam int ADDRESS_BITS = INDEX_BITS - 1
 ) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    hold_region,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          hold_region,
 
   // RUN CONFIGURATION
-  input  logic [9:0]              cfg_window_start,
-  input  logic [7:0]              cfg_window_length,
-  input  logic [NUM_LANES*10-1:0] cfg_offsets,
-  input  logic [6:0]              cfg_partner_beat,
+  input  logic [BIN_BITS-1:0]           cfg_window_start,
+  input  logic [LENGTH_BITS-1:0]        cfg_window_length,
+  input  logic [NUM_LANES*BIN_BITS-1:0] cfg_offsets,
+  input  logic [BEAT_BITS-1:0]          cfg_partner_beat,
 
   // CAPTURE SRAMS
-  input  logic [1:0]              sram_full,
-  input  logic [1:0]              sram_first,
-  input  logic                    sram_oldest,
-  output logic [1:0]              sram_release,
-  output logic                    read_enable,
-  output logic                    read_sram,
-  output logic [5:0]              read_address,
-  input  logic [255:0]            read_data,
+  input  logic [1:0]                    sram_full,
+  input  logic [1:0]                    sram_first,
+  input  logic                          sram_oldest,
+  output logic [1:0]                    sram_release,
+  output logic                          read_enable,
+  output logic                          read_sram,
+  output logic [ADDRESS_BITS-1:0]       read_address,
+  input  logic [255:0]                  read_data,
 
   // LANES
-  output logic                    bin_valid,
-  output logic                    bin_first,
-  output logic [6:0]              bin_index,
-  output logic [31:0]             lead_bin,
-  output logic [NUM_LANES*32-1:0] partner_bins,
-  output logic                    datapath_idle
+  output logic                          bin_valid,
+  output logic                          bin_first,
+  output logic [INDEX_BITS-1:0]         bin_index,
+  output logic [31:0]                   lead_bin,
+  output logic [NUM_LANES*32-1:0]       partner_bins,
+  output logic                          datapath_idle
 );
 
-  localparam int STREAMS = NUM_LANES + 1;  // lead stream first
+  localparam int STREAMS       = NUM_LANES + 1;  // lead stream first
+  localparam int LEAD_WORDS    = WINDOW_MAX / 8 + 1;
+  localparam int PARTNER_WORDS = 2 ** ADDRESS_BITS - LEAD_WORDS;
 
   // count_q is 0 after the start edge t0 and then counts active edges. Window index 0 leaves at
   // t0 + 13, when every stream holds two words, the SRAM is released at t0 + W + 16 and the fetch
   // stays busy through t0 + W + 24.
-  localparam logic [7:0] OUTPUT_COUNT  = 8'd12;
-  localparam logic [7:0] RELEASE_COUNT = 8'd15;
-  localparam logic [7:0] END_COUNT     = 8'd23;
+  localparam logic [LENGTH_BITS-1:0] OUTPUT_COUNT  = LENGTH_BITS'(12);
+  localparam logic [LENGTH_BITS-1:0] RELEASE_COUNT = LENGTH_BITS'(15);
+  localparam logic [LENGTH_BITS-1:0] END_COUNT     = LENGTH_BITS'(23);
 
   // FREEZE COPIES
 
@@ -58,14 +67,14 @@ module cde_fetch #(
 
   // WINDOW SEQUENCE
 
-  logic       busy_q;
-  logic [7:0] count_q;
-  logic       sram_q;
-  logic       first_q;
-  logic       start;
-  logic       start_sram;
-  logic [7:0] emit_index;
-  logic       emit;
+  logic                   busy_q;
+  logic [LENGTH_BITS-1:0] count_q;
+  logic                   sram_q;
+  logic                   first_q;
+  logic                   start;
+  logic                   start_sram;
+  logic [LENGTH_BITS-1:0] emit_index;
+  logic                   emit;
 
   assign start      = ~busy_q & (|sram_full) & ~hold;
   assign start_sram = (&sram_full) ? sram_oldest : sram_full[1];
@@ -85,7 +94,7 @@ module cde_fetch #(
         sram_q  <= start_sram;
         first_q <= sram_first[start_sram];
       end else if (busy_q) begin
-        count_q <= count_q + 8'd1;
+        count_q <= count_q + LENGTH_BITS'(1);
         if (count_q == cfg_window_length + END_COUNT) begin
           busy_q <= 1'b0;
         end
@@ -98,39 +107,41 @@ module cde_fetch #(
 
   // STREAM START POINTS
 
-  logic [STREAMS-1:0][2:0] stream_phase;
-  logic [STREAMS-1:0][5:0] stream_word;
+  localparam int POSITION_BITS = $clog2(PARTNER_WORDS * 8);
+
+  logic [STREAMS-1:0][2:0]              stream_phase;
+  logic [STREAMS-1:0][ADDRESS_BITS-1:0] stream_word;
 
   assign stream_phase[0] = cfg_window_start[2:0];
   assign stream_word[0]  = '0;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_partner
-    // Partner bin of window index 0, counted from the first bin of the partner region (below 376)
-    logic [8:0] position;
+    // Partner bin of window index 0, counted from the first bin of the partner region (below PARTNER_WORDS * 8)
+    logic [POSITION_BITS-1:0] position;
 
-    assign position            = 9'(cfg_window_start + cfg_offsets[l*10 +: 10] - {cfg_partner_beat, 3'd0});
+    assign position            = POSITION_BITS'(cfg_window_start + cfg_offsets[l*BIN_BITS +: BIN_BITS] - {cfg_partner_beat, 3'd0});
     assign stream_phase[l + 1] = position[2:0];
-    assign stream_word[l + 1]  = 6'd17 + 6'(position[8:3]);
+    assign stream_word[l + 1]  = ADDRESS_BITS'(LEAD_WORDS) + ADDRESS_BITS'(position[POSITION_BITS-1:3]);
   end
 
   // READ ARBITER
 
-  logic [STREAMS-1:0]      request;
-  logic [STREAMS-1:0]      grant;
-  logic [STREAMS-1:0][5:0] request_address;
-  logic [5:0]              grant_address;
-  logic                    read_valid_q;
-  logic [STREAMS-1:0]      read_stream_q;
-  logic [5:0]              read_address_q;
-  logic                    land_valid_q;
-  logic [STREAMS-1:0]      land_stream_q;
+  logic [STREAMS-1:0]                   request;
+  logic [STREAMS-1:0]                   grant;
+  logic [STREAMS-1:0][ADDRESS_BITS-1:0] request_address;
+  logic [ADDRESS_BITS-1:0]              grant_address;
+  logic                                 read_valid_q;
+  logic [STREAMS-1:0]                   read_stream_q;
+  logic [ADDRESS_BITS-1:0]              read_address_q;
+  logic                                 land_valid_q;
+  logic [STREAMS-1:0]                   land_stream_q;
 
   assign grant = request & (~request + 1'b1);
 
   always_comb begin
     grant_address = '0;
     for (int i = 0; i < STREAMS; i++) begin
-      grant_address = grant_address | (request_address[i] & {6{grant[i]}});
+      grant_address = grant_address | (request_address[i] & {ADDRESS_BITS{grant[i]}});
     end
   end
 
@@ -157,7 +168,9 @@ module cde_fetch #(
   logic [STREAMS-1:0][31:0] stream_bin;
 
   for (genvar i = 0; i < STREAMS; i++) begin : g_stream
-    cde_fetch_stream u_stream (
+    cde_fetch_stream #(
+      .WINDOW_MAX (WINDOW_MAX)
+    ) u_stream (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
@@ -180,7 +193,7 @@ module cde_fetch #(
 
   logic                    bin_valid_q;
   logic                    bin_first_q;
-  logic [6:0]              bin_index_q;
+  logic [INDEX_BITS-1:0]   bin_index_q;
   logic [31:0]             lead_bin_q;
   logic [NUM_LANES*32-1:0] partner_bins_q;
   logic                    output_clk;
@@ -202,7 +215,7 @@ module cde_fetch #(
 
   always_ff @(posedge output_clk) begin
     bin_first_q    <= first_q;
-    bin_index_q    <= emit_index[6:0];
+    bin_index_q    <= emit_index[INDEX_BITS-1:0];
     lead_bin_q     <= stream_bin[0];
     partner_bins_q <= stream_bin[STREAMS-1:1];
   end

@@ -1,21 +1,32 @@
 // Shared fit unit that turns each lane's accumulated matrices into four sums.
 module cde_fit #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES  = 3,
+  parameter int WINDOW_MAX = 128
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      scan_en,
-  input  logic                      hold_region,
-  input  logic                      fit_start,
-  output logic                      fit_done,
-  input  logic [7:0]                cfg_window_length,
-  input  logic [4:0]                cfg_shift,
-  output logic [NUM_LANES-1:0]      fit_read,
-  output logic [6:0]                fit_bin,
-  input  logic [NUM_LANES*256-1:0]  fit_word,
-  output logic [NUM_LANES*4*48-1:0] result_sums,
-  output logic [NUM_LANES-1:0]      fit_clipped     // a component of this lane saturates at this edge
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          hold_region,
+  input  logic                          fit_start,
+  output logic                          fit_done,
+  input  logic [$clog2(WINDOW_MAX):0]   cfg_window_length,
+  input  logic [4:0]                    cfg_shift,
+  output logic [NUM_LANES-1:0]          fit_read,
+  output logic [$clog2(WINDOW_MAX)-1:0] fit_bin,
+  input  logic [NUM_LANES*256-1:0]      fit_word,
+  output logic [NUM_LANES*4*48-1:0]     result_sums,
+  output logic [NUM_LANES-1:0]          fit_clipped     // a component of this lane saturates at this edge
 );
+
+  // The unwrapped phase moves by at most half a turn a bin, so its count of
+  // turns never wraps at one bit more than the window index.
+  localparam int INDEX_BITS      = $clog2(WINDOW_MAX);
+  localparam int LENGTH_BITS     = INDEX_BITS + 1;
+  localparam int TURN_BITS       = INDEX_BITS + 1;
+  localparam int UNWRAP_BITS     = TURN_BITS + 16;
+  localparam int SLOPE_BYTE_BITS = INDEX_BITS + 8;
+  localparam int SLOPE_LOW_BITS  = INDEX_BITS + 16;
+  localparam int SLOPE_HIGH_BITS = INDEX_BITS + 1 + TURN_BITS;
 
   // Pipeline positions, counted in active edges after the read request
   localparam int SAT          = 3;
@@ -35,9 +46,9 @@ module cde_fit #(
   localparam int SUM_TRACE = 3;
 
   typedef struct packed {
-    logic [1:0] lane;
-    logic [6:0] bin;
-    logic       last;  // last bin of the last lane
+    logic [1:0]            lane;
+    logic [INDEX_BITS-1:0] bin;
+    logic                  last;  // last bin of the last lane
   } tag_t;
 
   function automatic logic [NUM_LANES-1:0] lane_select(logic [1:0] lane);
@@ -65,15 +76,15 @@ module cde_fit #(
   assign hold_back    = hold_local_q[3];
 
   // READ REQUESTS
-  logic [NUM_LANES-1:0] fit_read_q;
-  logic [6:0]           fit_bin_q;
-  logic [1:0]           request_lane_q;
-  logic [6:0]           window_last_q;
-  logic [15:0][4:0]     shift_q;          // one copy for each half of a component's shifter
-  logic [13:0]          overflow_mask_q;  // bit m checks bit 17+m of a component
-  logic                 request_valid;
-  logic                 request_bin_last;
-  tag_t                 request_tag;
+  logic [NUM_LANES-1:0]  fit_read_q;
+  logic [INDEX_BITS-1:0] fit_bin_q;
+  logic [1:0]            request_lane_q;
+  logic [INDEX_BITS-1:0] window_last_q;
+  logic [15:0][4:0]      shift_q;          // one copy for each half of a component's shifter
+  logic [13:0]           overflow_mask_q;  // bit m checks bit 17+m of a component
+  logic                  request_valid;
+  logic                  request_bin_last;
+  tag_t                  request_tag;
 
   assign request_valid    = |fit_read_q;
   assign request_bin_last = fit_bin_q == window_last_q;
@@ -94,7 +105,7 @@ module cde_fit #(
           fit_bin_q      <= '0;
           request_lane_q <= request_lane_q + 2'd1;
         end else begin
-          fit_bin_q <= fit_bin_q + 7'd1;
+          fit_bin_q <= fit_bin_q + INDEX_BITS'(1);
         end
       end
     end
@@ -108,7 +119,7 @@ module cde_fit #(
       shift_q         <= '0;
       overflow_mask_q <= '0;
     end else if (!hold_request && fit_start) begin
-      window_last_q   <= 7'(cfg_window_length - 8'd1);
+      window_last_q   <= INDEX_BITS'(cfg_window_length - LENGTH_BITS'(1));
       shift_q         <= {16{cfg_shift}};
       overflow_mask_q <= 14'h3fff << cfg_shift;
     end
@@ -518,27 +529,27 @@ module cde_fit #(
 
   // UNWRAP, MAGNITUDE AND SLOPE PRODUCTS
   // The low half of the unwrapped phase always equals the bin's own phase,
-  // so only the high byte is counted, up when the phase steps forward past
-  // a 16-bit wrap and down when it steps back past one. The products of k
-  // with the two low bytes start here, beside the unwrap.
-  logic [15:0]               phase;
+  // so only the turns above it are counted, up when the phase steps forward
+  // past a 16-bit wrap and down when it steps back past one. The products of
+  // k with the two low bytes start here, beside the unwrap.
+  logic [15:0]                     phase;
   // verilator lint_off UNUSEDSIGNAL
-  logic [16:0]               phase_step;  // only the borrow and the sign are read
+  logic [16:0]                     phase_step;  // only the borrow and the sign are read
   // verilator lint_on UNUSEDSIGNAL
-  logic                      count_up;
-  logic                      count_down;
-  logic [6:0]                bin;
-  logic [15:0]               magnitude;
-  logic                      first_bin;
-  logic                      clk_unwrap;
-  logic [23:0]               unwrap_phase_q;
-  logic [35:0]               unwrap_magnitude_q;
-  logic [2:0][NUM_LANES-1:0] unwrap_phase_select_q;  // one lane select for each third of a sum
-  logic [2:0][NUM_LANES-1:0] unwrap_mag_select_q;
-  logic [1:0][14:0]          unwrap_slope_byte_q;    // k times each low byte of u
-  logic [6:0]                unwrap_bin_q;
-  logic [1:0]                unwrap_lane_q;
-  logic                      unwrap_last_q;
+  logic                            count_up;
+  logic                            count_down;
+  logic [INDEX_BITS-1:0]           bin;
+  logic [15:0]                     magnitude;
+  logic                            first_bin;
+  logic                            clk_unwrap;
+  logic [UNWRAP_BITS-1:0]          unwrap_phase_q;
+  logic [35:0]                     unwrap_magnitude_q;
+  logic [2:0][NUM_LANES-1:0]       unwrap_phase_select_q;  // one lane select for each third of a sum
+  logic [2:0][NUM_LANES-1:0]       unwrap_mag_select_q;
+  logic [1:0][SLOPE_BYTE_BITS-1:0] unwrap_slope_byte_q;    // k times each low byte of u
+  logic [INDEX_BITS-1:0]           unwrap_bin_q;
+  logic [1:0]                      unwrap_lane_q;
+  logic                            unwrap_last_q;
 
   assign phase      = cordic_z[ITERATIONS];
   assign phase_step = {1'b0, phase} - {1'b0, unwrap_phase_q[15:0]};
@@ -546,7 +557,7 @@ module cde_fit #(
   assign count_down = ~phase_step[16] & phase_step[15];
   assign bin        = cordic_tag[ITERATIONS].bin;
   assign magnitude  = cordic_x[ITERATIONS][18:3];
-  assign first_bin  = bin == 7'd0;
+  assign first_bin  = bin == '0;
 
   cde_clock_gate u_gate_unwrap (
     .clk         (clk),
@@ -558,9 +569,9 @@ module cde_fit #(
   always_ff @(posedge clk_unwrap) begin
     unwrap_phase_q[15:0] <= phase;
     if (first_bin) begin
-      unwrap_phase_q[23:16] <= {8{phase[15]}};
+      unwrap_phase_q[UNWRAP_BITS-1:16] <= {TURN_BITS{phase[15]}};
     end else begin
-      unwrap_phase_q[23:16] <= unwrap_phase_q[23:16] + {{7{count_down}}, count_up | count_down};
+      unwrap_phase_q[UNWRAP_BITS-1:16] <= unwrap_phase_q[UNWRAP_BITS-1:16] + {{(TURN_BITS-1){count_down}}, count_up | count_down};
     end
     unwrap_magnitude_q     <= 36'(magnitude) << cordic_exponent[ITERATIONS];
     unwrap_slope_byte_q[0] <= bin * phase[7:0];
@@ -573,16 +584,16 @@ module cde_fit #(
   end
 
   // SLOPE PRODUCTS
-  // k * u is split at the unwrapped phase's high byte. The slope sum adds
+  // k * u is split at bit 16 of the unwrapped phase. The slope sum adds
   // both parts in its own carry-save layer.
-  logic signed [15:0]        slope_high;
-  logic                      clk_slope;
-  logic [22:0]               slope_low_q;
-  logic [15:0]               slope_high_q;
-  logic [2:0][NUM_LANES-1:0] slope_select_q;
-  logic                      slope_last_q;
+  logic signed [SLOPE_HIGH_BITS-1:0] slope_high;
+  logic                              clk_slope;
+  logic [SLOPE_LOW_BITS-1:0]         slope_low_q;
+  logic [SLOPE_HIGH_BITS-1:0]        slope_high_q;
+  logic [2:0][NUM_LANES-1:0]         slope_select_q;
+  logic                              slope_last_q;
 
-  assign slope_high = $signed({1'b0, unwrap_bin_q}) * $signed(unwrap_phase_q[23:16]);
+  assign slope_high = $signed({1'b0, unwrap_bin_q}) * $signed(unwrap_phase_q[UNWRAP_BITS-1:16]);
 
   cde_clock_gate u_gate_slope (
     .clk         (clk),
@@ -592,7 +603,7 @@ module cde_fit #(
   );
 
   always_ff @(posedge clk_slope) begin
-    slope_low_q    <= 23'(unwrap_slope_byte_q[0]) + (23'(unwrap_slope_byte_q[1]) << 8);
+    slope_low_q    <= SLOPE_LOW_BITS'(unwrap_slope_byte_q[0]) + (SLOPE_LOW_BITS'(unwrap_slope_byte_q[1]) << 8);
     slope_high_q   <= slope_high;
     slope_select_q <= {3{lane_select(unwrap_lane_q)}};
     slope_last_q   <= unwrap_last_q;

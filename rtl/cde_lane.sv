@@ -1,22 +1,27 @@
 // One correlation lane with its even and odd accumulator banks.
-module cde_lane (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         hold_region,
+module cde_lane #(
+  parameter int WINDOW_MAX = 128
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          hold_region,
 
   // FETCH
-  input  logic         bin_valid,
-  input  logic         bin_first,
-  input  logic [6:0]   bin_index,
-  input  logic [31:0]  lead_bin,
-  input  logic [31:0]  partner_bin,
+  input  logic                          bin_valid,
+  input  logic                          bin_first,
+  input  logic [$clog2(WINDOW_MAX)-1:0] bin_index,
+  input  logic [31:0]                   lead_bin,
+  input  logic [31:0]                   partner_bin,
 
   // FIT
-  input  logic         fit_read,
-  input  logic [6:0]   fit_bin,
-  output logic [255:0] fit_word
+  input  logic                          fit_read,
+  input  logic [$clog2(WINDOW_MAX)-1:0] fit_bin,
+  output logic [255:0]                  fit_word
 );
+
+  localparam int INDEX_BITS   = $clog2(WINDOW_MAX);
+  localparam int ADDRESS_BITS = INDEX_BITS - 1;
 
   // FREEZE COPY
 
@@ -32,12 +37,12 @@ module cde_lane (
 
   // INPUT STAGE
 
-  logic        in_valid_q;
-  logic        in_first_q;
-  logic [6:0]  in_index_q;
-  logic [31:0] in_lead_q;
-  logic [31:0] in_partner_q;
-  logic        in_clk;
+  logic                  in_valid_q;
+  logic                  in_first_q;
+  logic [INDEX_BITS-1:0] in_index_q;
+  logic [31:0]           in_lead_q;
+  logic [31:0]           in_partner_q;
+  logic                  in_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,12 +110,12 @@ module cde_lane (
 
   // PRODUCT STAGE
 
-  logic             product_valid_q;
-  logic             product_first_q;
-  logic [6:0]       product_index_q;
-  logic [7:0][31:0] product_sum_q;
-  logic [7:0][31:0] product_carry_q;
-  logic             product_clk;
+  logic                  product_valid_q;
+  logic                  product_first_q;
+  logic [INDEX_BITS-1:0] product_index_q;
+  logic [7:0][31:0]      product_sum_q;
+  logic [7:0][31:0]      product_carry_q;
+  logic                  product_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,15 +142,15 @@ module cde_lane (
   // BANK READS
 
   // The first kept frame of a run reads nothing and adds the product to zero
-  logic       pipeline_read;
-  logic [1:0] read_select;
-  logic [5:0] read_address;
-  logic       fit_pending_q;
-  logic       fit_bank_q;
+  logic                    pipeline_read;
+  logic [1:0]              read_select;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic                    fit_pending_q;
+  logic                    fit_bank_q;
 
   assign pipeline_read = in_valid_q & ~in_first_q;
   assign read_select   = ({2{pipeline_read}} & {in_index_q[0], ~in_index_q[0]}) | ({2{fit_read}} & {fit_bin[0], ~fit_bin[0]});
-  assign read_address  = fit_read ? fit_bin[6:1] : in_index_q[6:1];
+  assign read_address  = fit_read ? fit_bin[INDEX_BITS-1:1] : in_index_q[INDEX_BITS-1:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,14 +168,14 @@ module cde_lane (
 
   // ACCUMULATE
 
-  logic [1:0]        bank_select;
-  logic [1:0][255:0] bank_data;
-  logic [255:0]      bank_word;
-  logic [7:0][31:0]  accumulate;
-  logic              acc_valid_q;
-  logic [6:0]        acc_index_q;
-  logic [255:0]      acc_q;
-  logic              acc_clk;
+  logic [1:0]            bank_select;
+  logic [1:0][255:0]     bank_data;
+  logic [255:0]          bank_word;
+  logic [7:0][31:0]      accumulate;
+  logic                  acc_valid_q;
+  logic [INDEX_BITS-1:0] acc_index_q;
+  logic [255:0]          acc_q;
+  logic                  acc_clk;
 
   assign bank_select = ({2{product_valid_q & ~product_first_q}} & {product_index_q[0], ~product_index_q[0]})
                      | ({2{fit_pending_q}} & {fit_bank_q, ~fit_bank_q});
@@ -221,10 +226,10 @@ module cde_lane (
   // WRITE BACK
 
   // The write trails the read of its bin by three edges, so it never meets a read of the same bank
-  logic         write_valid_q;
-  logic [6:0]   write_index_q;
-  logic [255:0] write_data_q;
-  logic         write_clk;
+  logic                  write_valid_q;
+  logic [INDEX_BITS-1:0] write_index_q;
+  logic [255:0]          write_data_q;
+  logic                  write_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,11 +260,13 @@ module cde_lane (
   assign bank_enable  = {2{~rst & ~hold_local_q}} & (write_select | read_select);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [5:0] address;
+    logic [ADDRESS_BITS-1:0] address;
 
-    assign address = write_select[b] ? write_index_q[6:1] : read_address;
+    assign address = write_select[b] ? write_index_q[INDEX_BITS-1:1] : read_address;
 
-    cde_sram u_bank (
+    cde_sram #(
+      .ADDRESS_BITS (ADDRESS_BITS)
+    ) u_bank (
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),

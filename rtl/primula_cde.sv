@@ -1,7 +1,19 @@
 // Dispersion and DGD estimator, top level.
-module primula_cde #(
-  parameter int NUM_LANES = 3
+
+// CDE_4K names the 4,096-point derivative and sets its sizes. Its instance paths are the base's.
+`ifdef CDE_4K
+module primula_cde_4k #(
+  parameter int NUM_LANES  = 3,
+  parameter int FRAME_BINS = 4096,
+  parameter int WINDOW_MAX = 512
 ) (
+`else
+module primula_cde #(
+  parameter int NUM_LANES  = 3,
+  parameter int FRAME_BINS = 1024,
+  parameter int WINDOW_MAX = 128
+) (
+`endif
   // CLOCKS AND RESETS
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -35,8 +47,17 @@ module primula_cde #(
   output logic [15:0]  scan_out
 );
 
-  localparam int OFFSET_BITS = NUM_LANES * 10;
-  localparam int SUM_BITS    = NUM_LANES * 4 * 48;
+  localparam int BIN_BITS           = $clog2(FRAME_BINS);
+  localparam int BEAT_BITS          = BIN_BITS - 3;
+  localparam int INDEX_BITS         = $clog2(WINDOW_MAX);
+  localparam int LENGTH_BITS        = INDEX_BITS + 1;
+  localparam int ADDRESS_BITS       = INDEX_BITS - 1;
+  localparam int LEAD_WORDS         = WINDOW_MAX / 8 + 1;
+  localparam int PARTNER_WORDS      = 2 ** ADDRESS_BITS - LEAD_WORDS;
+  localparam int LEAD_COUNT_BITS    = $clog2(LEAD_WORDS + 1);
+  localparam int PARTNER_COUNT_BITS = $clog2(PARTNER_WORDS + 1);
+  localparam int OFFSET_BITS        = NUM_LANES * BIN_BITS;
+  localparam int SUM_BITS           = NUM_LANES * 4 * 48;
 
   // RESETS AND CLOCKS
   logic core_rst;
@@ -101,30 +122,32 @@ module primula_cde #(
   );
 
   // CONTROL
-  logic                   hold_capture;
-  logic                   hold_fetch;
-  logic                   hold_fit;
-  logic [NUM_LANES-1:0]   hold_lane;
-  logic [9:0]             cfg_window_start;
-  logic [7:0]             cfg_window_length;
-  logic [OFFSET_BITS-1:0] cfg_offsets;
-  logic [15:0]            cfg_frames;
-  logic [4:0]             cfg_shift;
-  logic [6:0]             cfg_lead_beat;
-  logic [4:0]             cfg_lead_count;
-  logic [6:0]             cfg_partner_beat;
-  logic [5:0]             cfg_partner_count;
-  logic                   capture_phase;
-  logic [15:0]            kept_count;
-  logic [31:0]            offered_count;
-  logic                   datapath_idle;
-  logic                   fit_start;
-  logic                   fit_done;
-  logic [SUM_BITS-1:0]    result_sums;
-  logic [NUM_LANES-1:0]   fit_clipped;
+  logic                          hold_capture;
+  logic                          hold_fetch;
+  logic                          hold_fit;
+  logic [NUM_LANES-1:0]          hold_lane;
+  logic [BIN_BITS-1:0]           cfg_window_start;
+  logic [LENGTH_BITS-1:0]        cfg_window_length;
+  logic [OFFSET_BITS-1:0]        cfg_offsets;
+  logic [15:0]                   cfg_frames;
+  logic [4:0]                    cfg_shift;
+  logic [BEAT_BITS-1:0]          cfg_lead_beat;
+  logic [LEAD_COUNT_BITS-1:0]    cfg_lead_count;
+  logic [BEAT_BITS-1:0]          cfg_partner_beat;
+  logic [PARTNER_COUNT_BITS-1:0] cfg_partner_count;
+  logic                          capture_phase;
+  logic [15:0]                   kept_count;
+  logic [31:0]                   offered_count;
+  logic                          datapath_idle;
+  logic                          fit_start;
+  logic                          fit_done;
+  logic [SUM_BITS-1:0]           result_sums;
+  logic [NUM_LANES-1:0]          fit_clipped;
 
   cde_ctrl #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES  (NUM_LANES),
+    .FRAME_BINS (FRAME_BINS),
+    .WINDOW_MAX (WINDOW_MAX)
   ) u_ctrl (
     .clk               (core_clk),
     .rst               (core_rst),
@@ -163,16 +186,19 @@ module primula_cde #(
   );
 
   // CAPTURE
-  logic [1:0]   sram_full;
-  logic [1:0]   sram_first;
-  logic         sram_oldest;
-  logic [1:0]   sram_release;
-  logic         read_enable;
-  logic         read_sram;
-  logic [5:0]   read_address;
-  logic [255:0] read_data;
+  logic [1:0]              sram_full;
+  logic [1:0]              sram_first;
+  logic                    sram_oldest;
+  logic [1:0]              sram_release;
+  logic                    read_enable;
+  logic                    read_sram;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [255:0]            read_data;
 
-  cde_capture u_capture (
+  cde_capture #(
+    .FRAME_BINS (FRAME_BINS),
+    .WINDOW_MAX (WINDOW_MAX)
+  ) u_capture (
     .clk               (core_clk),
     .rst               (core_rst),
     .scan_en           (scan_en),
@@ -200,14 +226,16 @@ module primula_cde #(
   );
 
   // FETCH
-  logic                   bin_valid;
-  logic                   bin_first;
-  logic [6:0]             bin_index;
-  logic [31:0]            lead_bin;
+  logic                    bin_valid;
+  logic                    bin_first;
+  logic [INDEX_BITS-1:0]   bin_index;
+  logic [31:0]             lead_bin;
   logic [NUM_LANES*32-1:0] partner_bins;
 
   cde_fetch #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES  (NUM_LANES),
+    .FRAME_BINS (FRAME_BINS),
+    .WINDOW_MAX (WINDOW_MAX)
   ) u_fetch (
     .clk               (core_clk),
     .rst               (core_rst),
@@ -235,11 +263,13 @@ module primula_cde #(
 
   // LANES
   logic [NUM_LANES-1:0]     fit_read;
-  logic [6:0]               fit_bin;
+  logic [INDEX_BITS-1:0]    fit_bin;
   logic [NUM_LANES*256-1:0] fit_word;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    cde_lane u_lane (
+    cde_lane #(
+      .WINDOW_MAX (WINDOW_MAX)
+    ) u_lane (
       .clk         (core_clk),
       .rst         (core_rst),
       .scan_en     (scan_en),
@@ -257,7 +287,8 @@ module primula_cde #(
 
   // FIT
   cde_fit #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES  (NUM_LANES),
+    .WINDOW_MAX (WINDOW_MAX)
   ) u_fit (
     .clk               (core_clk),
     .rst               (core_rst),

@@ -289,8 +289,12 @@ foreach entry $south {
 result [expr {[llength $strays] == 0}] tap_registers "$registers registers, [llength $strays] away from their pins [lrange $strays 0 3]"
 
 set centre_x [property flow_centre_x]
+# The APB group stands over the centre gap, or, where the gap is narrower than the group, within
+# a quarter of the group's span of the core_clk entry.
 set apb_centre [expr {[tcl::mathop::+ 0.0 {*}$apb_x] / max(1, [llength $apb_x])}]
-result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $centre_gap / 2}] apb_pins [format "APB group centred at %.1f um, core_clk entry at %.1f um" $apb_centre $centre_x]
+set apb_reach [expr {max($centre_gap / 2, [llength $apb_x] * $north_pin_pitch / 4)}]
+result [expr {[llength $apb_x] > 0 && abs($apb_centre - $centre_x) < $apb_reach}] apb_pins \
+  [format "APB group centred at %.1f um, core_clk entry at %.1f um (within %.1f um)" $apb_centre $centre_x $apb_reach]
 
 # ROUTING LAYERS
 # Straps off M1, M2, M8 and M9 are the SRAM connections, and lie over an SRAM and its halo, or
