@@ -485,7 +485,7 @@ each of its two estimators (:doc:`specification`, section Outlines). The
 compact outline serves the 1.0 GHz grade alone: its placement, tree,
 repairs and ECO stage time ``func`` at 1000 ps with the 650 ps tap budget,
 and every stage log names the outline and the period (``func
-constraints: outline compact, core_clk 1000 ps, tap budget 650 ps``).
+constraints: layout compact, core_clk 1000 ps, tap budget 650 ps``).
 ``make ... LAYOUT=compact`` builds it in ``build/flow_compact`` with the
 settings of ``flow/settings.tcl`` and then those of
 ``flow/outline_compact.tcl``, which holds only what differs: the core, the
@@ -606,6 +606,136 @@ tracks``), and the global route's overflow over the adjusted capacity is
 at most 25 tracks. That is the rule the earlier releases routed clean
 under (23 tracks in 1.0, 16 in 1.1, 3 in 3.0); a run over it goes back
 to placement.
+
+The 4,096-point derivative
+--------------------------
+
+The derivative ``primula_cde_4k`` (:doc:`specification`, section The
+4,096-point derivative) has its own netlist, synthesized at 1,000 ps, and
+its own outline in the slot that the long-haul line card reserves for it.
+``make ... LAYOUT=4k`` builds it in ``build/flow_4k`` with the settings of
+``flow/settings.tcl`` and then ``flow/outline_4k.tcl``, which names the top
+and the SRAM master and holds the core, the SRAM row and its channels.
+Every stage times ``func`` at 1,000 ps with the 650 ps tap budget, and
+its logs name the layout (``func constraints: layout 4k, core_clk 1000
+ps, tap budget 650 ps``). Pins, halos, pin bands, grid pitches, tree,
+spares and fill are the base's.
+
+Outline
+~~~~~~~
+
+The trial synthesis gives 50,392 cells (10,650 registers), against an
+estimate of about 51,000. The outline follows from it by the rule: 2:1,
+54% of the core counting cells, taps and SRAMs, and 2.16 um margins. The
+floorplan script counts:
+
+=============================  ==============
+item                           um2
+=============================  ==============
+standard cells                 7,580.1
+scan flops as their twins      775.5 more
+eight fakeram7_256x256         22,344.0
+taps and endcaps               about 300
+core 340.74 x 168.21 um        57,315.9
+=============================  ==============
+
+That is a die of 345.06 x 172.53 um (59,533 um2, 2.000:1) and a core of
+6,310 sites by 623 rows, which starts at 54.1%. The core is fixed in
+``flow/outline_4k.tcl`` from this count and stays so at the RTL freeze
+unless the frozen netlist moves the start out of 54% +- 1.
+
+SRAM row
+~~~~~~~~
+
+A stack of two 84 um SRAMs would stand 169 um tall, more than the core,
+so the eight SRAMs stand in one row against the north core edge
+(``stack_depth`` 1), in the base's order west to east: lane 0, lane 1,
+capture, lane 2. Each pair is mirrored, bank 0 flipped (``MY``), so that
+both pin edges face the pair's own channel, and the pairs meet back to
+back across a gap of two halos (2.16 um), where no row is left. The
+clock entry and the APB group take the gap nearest the middle, between
+lane 1 and the capture pair.
+
+=============  ==============  ========================
+channel        width (um)      a pin edge (um)
+=============  ==============  ========================
+lane 0         18.32           9.16
+lane 1         17.73           8.86
+capture        17.73           8.86
+lane 2         14.45           7.22
+=============  ==============  ========================
+
+The channels would be 17.06 um each, but every SRAM's grid ends are kept
+clear of the M9 straps (section Power grid), which moves each SRAM by a
+few sites. The last pair stands against the east core edge, so the
+moves add up in lane 2's channel. The least pin edge is set at 7.0 um,
+the pin band (at most 50% full) with its halo, because the lanes'
+datapaths stand in the band below and the channel holds only the escape
+wires and the hold buffers of the SRAM inputs.
+
+Band and units
+~~~~~~~~~~~~~~
+
+Below the row and its halo lies a band of 83.1 um over the whole core
+width, about 28,300 um2 of rows, for about 9,100 um2 of routed cells, so
+the band is about a third full. Each lane's datapath stands below its
+own pair, the fetch below the capture pair, the fit and the control unit
+in the band between them and below, and the capture write path above the
+three rows of tap port registers. The placer's target density stays at
+the base's 0.62, which keeps each unit together near its pins. No unit
+region is set at first; the trial placement put every unit where the
+list above says.
+
+Pin escape
+~~~~~~~~~~
+
+Each pair has 1,046 SRAM signal nets (256 write data, 256 read data, 8
+address, enable, write enable and the clock, for each SRAM). The SRAMs
+block M1 to M4 only, so these nets leave their pins on M4 into the
+channel and run down to the band on M5 and M7 over the channel and both
+SRAMs, and on M3 in the channel.
+
+=============================  ============  =============  ============
+layer over a pair (84.2 um)    pitch (um)    tracks         after the
+                                                            router's share
+=============================  ============  =============  ============
+M5, vertical                   0.048         1,754          1,316
+M7, vertical                   0.064         1,316          1,118
+=============================  ============  =============  ============
+
+About 2,430 vertical tracks, less some 40 a SRAM under the grid's M5
+straps, serve 1,046 nets, about 2.3 times the demand (2.2 over lane 2's
+narrower pair). The band's horizontal supply is about 1,300 M4 and 1,100
+M6 tracks through any vertical cut. The wires that run along the band
+are the lead broadcast and the partner bins from the fetch to the lanes
+(about 130 wires, the farthest about 170 um to lane 0), the fit's reads
+of the three lanes' read data (768), the freeze stages and the capture
+write path (256 wires up through the capture pair's channel). The worst
+cut, between lane 1 and the capture pair, carries well under a third of
+the horizontal supply.
+
+Freeze, tap and north pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Freeze enters at the middle of the south edge and reaches the farthest
+SRAM enable, lane 0's bank 0, about 280 um away in the base's three
+stages. The 260 tap pins stand about 1.31 um apart along the south edge
+(1.06 um on the standard outline), in bit order with the controls
+between bits 127 and 128. The APB group, the clocks, the resets and the
+scan ports are on the north edge, centred on the core_clk entry above
+the gap between lane 1 and the capture pair.
+
+Global-route criterion
+~~~~~~~~~~~~~~~~~~~~~~
+
+As for the base: detailed routing starts only when the placement's
+congestion estimate and the global route both end with no gcell edge
+short of real tracks, and the global route's overflow over the adjusted
+capacity is at most 25 tracks. If the global route shows a channel short
+of tracks, the plan's second arrangement (pairs back to back with each
+pin edge facing its own channel, or the capture pair moved into the
+band) is tried next. The outline is the rule's and is not enlarged to
+make a floorplan fit.
 
 Open items
 ----------

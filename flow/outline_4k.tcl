@@ -8,9 +8,8 @@ set design_top primula_cde_4k
 set sram_master fakeram7_256x256
 
 # FLOORPLAN
-# Until the RTL freeze the core follows the netlist by the rule, 2:1 at 54%.
-set core_width_fixed {}
-set core_height_fixed {}
+set core_width_fixed 340.74              ;# 6,310 sites, by the rule from the trial netlist: a die of 345.06 x 172.53 um
+set core_height_fixed 168.21             ;# 623 rows
 set core_utilization 0.54
 
 # A stack of two would stand 169 um tall, more than the core, so every SRAM stands alone in one
