@@ -83,6 +83,7 @@ foreach net [$block getNets] {
     }
   }
 }
+set far_spares [dict create]
 foreach flop $spare_flops {
   set box [$flop getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -95,6 +96,9 @@ foreach flop $spare_flops {
     }
   }
   [$flop findITerm CLK] connect [lindex $best 1]
+  if {$spare_clock_reach ne {} && [lindex $best 0] > [dbu $spare_clock_reach]} {
+    dict lappend far_spares [lindex $best 1] $flop
+  }
 }
 puts "Spare flops: [llength $spare_flops] on [llength $leaves] leaf nets"
 estimate_parasitics -placement
@@ -343,6 +347,33 @@ foreach start $scan_flops {
   }
 }
 puts "Scan links between two leaves in $runs direct runs: $links_before before, $links_after after"
+
+# Spare flops farther than spare_clock_reach from every ungated leaf buffer, as in the channels
+# of a row of single SRAMs, whose registers are all gated, get a buffer of their own beside
+# them on that leaf, or the long wire slows their clock edge past the slew limit.
+set index 0
+dict for {leaf flops} $far_spares {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    incr x [expr {[$box xMin] / [llength $flops]}]
+    incr y [expr {[$box yMin] / [llength $flops]}]
+  }
+  set buffer [new_cell $spare_clock_buffer spare_clock_buffer_$index $x $y]
+  set net [clock_net spare_clock_net_$index]
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+  }
+  incr index
+}
+if {$index > 0} {
+  global_connect
+  puts "Spare flops: $index buffers for groups over $spare_clock_reach um from their leaf"
+}
 
 detailed_placement
 check_placement -verbose

@@ -188,6 +188,7 @@ proc clear_of_straps {x} {
 }
 
 set x $core_llx
+set nominal_x $core_llx
 set upper_y [expr {floor(($core_ury - $sram_height) / 0.048) * 0.048}]
 set lower_y [expr {floor(($upper_y - $stack_gap - $sram_height) / 0.048) * 0.048}]
 set stack_x [dict create]
@@ -203,10 +204,13 @@ for {set k 0} {$k < $stack_count} {incr k} {
   }
   dict set stack_x $role [list $x [lindex $facing $k]]
   puts [format "Stack %-8s x %7.3f to %7.3f, pins %s" $role $x [expr {$x + $sram_width}] [lindex $facing $k]]
-  set x [expr {$x + $sram_width}]
+  # Where every SRAM stands alone, the next one starts from this one's share of the width and not
+  # from where the straps moved it, so the moves do not add up in the last channel.
+  set x [expr {($stack_depth == 1 ? $nominal_x : $x) + $sram_width}]
   if {$k < $stack_count - 1} {
     set x [expr {$x + ([lindex $spaces $k] eq "gap" ? $centre_gap : [lindex $edges $k] * $edge_width)}]
     set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
+    set nominal_x $x
     if {$k < $stack_count - 2} {
       for {set step 1} {![clear_of_straps $x] && $step < 200} {incr step} {
         set x [expr {$x + ($step % 2 ? $step : -$step) * $site_width}]
@@ -244,6 +248,22 @@ if {$gap_x ne {}} {
   set centre_x $gap_x
 }
 odb::dbDoubleProperty_create $block flow_centre_x $centre_x
+
+# Where every SRAM stands alone, the moves that clear the straps can open a back-to-back gap to a
+# sliver of rows that no strap of either net may cross, so nothing is placed there.
+if {$stack_depth == 1} {
+  for {set k 0} {$k < $stack_count - 1} {incr k} {
+    if {[lindex $spaces $k] ne "gap"} {
+      continue
+    }
+    set x0 [expr {[lindex [dict get $stack_x [lindex $order $k]] 0] + $sram_width + $macro_halo}]
+    set x1 [expr {[lindex [dict get $stack_x [lindex $order $k+1]] 0] - $macro_halo}]
+    if {$x1 > $x0} {
+      odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$upper_y - $macro_halo}]] [dbu $x1] [dbu $core_ury]
+      puts [format "Gap %s to %s: %.3f um of rows kept empty" [lindex $order $k] [lindex $order $k+1] [expr {$x1 - $x0}]]
+    }
+  }
+}
 
 # The band in front of each SRAM's pin edge is kept half empty for the escape routes and
 # for the hold buffers that its inputs will need.

@@ -20,3 +20,14 @@ set stack_order {lane0_0 lane0_1 lane1_0 lane1_1 capture_0 capture_1 lane2_0 lan
 set stack_facing {lane0_0 east lane0_1 west lane1_0 east lane1_1 west capture_0 east capture_1 west lane2_0 east lane2_1 west}
 set centre_gap 2.16
 set edge_width_min 7.0                   ;# um a pin edge, so a channel of 14 um: its pin bands and their hold buffers
+
+# POWER GRID
+# A channel holds about 15 um of rows, where the base's straps of one net come every 21.6 um: the
+# rows of a channel that no strap of a net crosses hang on the M3 edge straps for that net and
+# drop about 17%. At half the pitch every channel's rows have a strap of each net with its stacks.
+set m9_pitch 10.8
+
+# SPARE CELLS
+# The registers in the channels are all behind clock gates, so the nearest ungated leaf of a
+# spare group there can be 90 um away (68 ps of clock slew at TT, over the 60 ps limit).
+set spare_clock_reach 60
