@@ -84,18 +84,23 @@ foreach net [$block getNets] {
   }
 }
 set far_spares [dict create]
+set leaf_spares [dict create]
 foreach flop $spare_flops {
   set box [$flop getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   foreach leaf $leaves {
+    if {$spare_leaf_max ne {} && [dict exists $leaf_spares [lindex $leaf 2]] && [dict get $leaf_spares [lindex $leaf 2]] >= $spare_leaf_max} {
+      continue
+    }
     set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
       set best [list $distance [lindex $leaf 2]]
     }
   }
   [$flop findITerm CLK] connect [lindex $best 1]
+  dict incr leaf_spares [lindex $best 1]
   if {$spare_clock_reach ne {} && [lindex $best 0] > [dbu $spare_clock_reach]} {
     dict lappend far_spares [lindex $best 1] $flop
   }

@@ -28,6 +28,9 @@ set edge_width_min 7.0                   ;# um a pin edge, so a channel of 14 um
 set m9_pitch 10.8
 
 # SPARE CELLS
-# The registers in the channels are all behind clock gates, so the nearest ungated leaf of a
-# spare group there can be 90 um away (68 ps of clock slew at TT, over the 60 ps limit).
+# Most registers of the band and all of the channels are behind clock gates, so the nearest
+# ungated leaf of a spare group can be 90 um away, and in the second pass 20 spare flops shared
+# one leaf, whose registers then saw 59 ps of clock slew at TT and the spares 66 ps, over the
+# 60 ps limit. Spares take the nearest leaf with room, and those still far get a buffer.
 set spare_clock_reach 60
+set spare_leaf_max 4

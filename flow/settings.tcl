@@ -127,6 +127,7 @@ set spare_group_width 3.3                ;# um of row a group starts in
 set spare_clock core_clk                 ;# the spare flops' clock; the tree step hangs them on its leaves
 set spare_clock_reach {}                 ;# um to the leaf buffer beyond which spare flops get a buffer of their own; none given: never
 set spare_clock_buffer BUFx4_ASAP7_75t_L
+set spare_leaf_max {}                    ;# spare flops on one leaf at most; none given: no limit
 set spare_reach 35                       ;# um, Manhattan, from any register to a group, as placed
 set spare_reach_limit 40                 ;# um, the same in the finished layout, where legalization and repair have moved cells
 
