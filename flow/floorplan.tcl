@@ -249,22 +249,6 @@ if {$gap_x ne {}} {
 }
 odb::dbDoubleProperty_create $block flow_centre_x $centre_x
 
-# Where every SRAM stands alone, the moves that clear the straps can open a back-to-back gap to a
-# sliver of rows that no strap of either net may cross, so nothing is placed there.
-if {$stack_depth == 1} {
-  for {set k 0} {$k < $stack_count - 1} {incr k} {
-    if {[lindex $spaces $k] ne "gap"} {
-      continue
-    }
-    set x0 [expr {[lindex [dict get $stack_x [lindex $order $k]] 0] + $sram_width + $macro_halo}]
-    set x1 [expr {[lindex [dict get $stack_x [lindex $order $k+1]] 0] - $macro_halo}]
-    if {$x1 > $x0} {
-      odb::dbBlockage_create $block [dbu $x0] [dbu [expr {$upper_y - $macro_halo}]] [dbu $x1] [dbu $core_ury]
-      puts [format "Gap %s to %s: %.3f um of rows kept empty" [lindex $order $k] [lindex $order $k+1] [expr {$x1 - $x0}]]
-    }
-  }
-}
-
 # The band in front of each SRAM's pin edge is kept half empty for the escape routes and
 # for the hold buffers that its inputs will need.
 foreach inst [sram_instances] {
@@ -285,6 +269,36 @@ foreach inst [sram_instances] {
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Where every SRAM stands alone, the moves that clear the straps can open a back-to-back gap to a
+# sliver of rows that no M9 strap of either net crosses. Cells there hang on the edge straps, so
+# those rows go, with their taps.
+if {$stack_depth == 1} {
+  for {set k 0} {$k < $stack_count - 1} {incr k} {
+    if {[lindex $spaces $k] ne "gap"} {
+      continue
+    }
+    set x0 [dbu [expr {[lindex [dict get $stack_x [lindex $order $k]] 0] + $sram_width}]]
+    set x1 [dbu [lindex [dict get $stack_x [lindex $order $k+1]] 0]]
+    set removed 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        foreach inst [$block getInsts] {
+          set cell [$inst getBBox]
+          if {![[$inst getMaster] isBlock] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+              [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    puts [format "Gap %s to %s: %.3f um, %d row pieces removed" [lindex $order $k] [lindex $order $k+1] \
+      [expr {($x1 - $x0) / 1000.0}] $removed]
+  }
+}
 
 # PINS
 # South edge: the tap bus in bit order from west to east, with its controls between bits 127 and 128.
