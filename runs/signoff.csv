@@ -44,6 +44,21 @@ primula_cde_1g1,setup_slack_ns,0.022641
 primula_cde_1g1,synth_cells,50093
 primula_cde_1g1,timed_endpoints,44504
 primula_cde_1g1,wire_length_um,523683
+primula_cde_4k,bench_frame_interval_cycles,1024
+primula_cde_4k,cell_area_um2,9035.02
+primula_cde_4k,core_area_um2,57315.9
+primula_cde_4k,die_area_um2,59533.2
+primula_cde_4k,die_aspect_ratio,2
+primula_cde_4k,excepted_endpoints,176
+primula_cde_4k,exceptions,20
+primula_cde_4k,hold_slack_ns,0.012601
+primula_cde_4k,max_delays_ns,1
+primula_cde_4k,period_ns,1
+primula_cde_4k,power_mw,42.0206
+primula_cde_4k,setup_slack_ns,0.028481
+primula_cde_4k,synth_cells,50384
+primula_cde_4k,timed_endpoints,45176
+primula_cde_4k,wire_length_um,541131
 primula_cde_compact,bench_frame_interval_cycles,256
 primula_cde_compact,cell_area_um2,9023.8
 primula_cde_compact,core_area_um2,30715
