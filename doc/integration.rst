@@ -11,6 +11,9 @@ each receive channel. The ports and their behaviour are given in
 outline, the compact outline of 254.34 x 127.17 um at 1.0 GHz only, which
 the top may place instead of the standard one. It is described in section
 Compact outline, and the other sections describe the standard outline.
+The 4,096-point derivative ``primula_cde_4k``, for the long-haul line
+card, is a macro of its own with its own slot (section The 4,096-point
+derivative).
 
 On the standard outline ``make`` builds the layout of release 3.0, which
 release 4.0 keeps. It is one layout on the outline, pins, pin order, SRAM
@@ -775,3 +778,80 @@ that the compact lacks. The netlists, Liberty files and SDC files were
 compared with short Python reads and ``diff``, the SDC with its reference
 pins masked. ``make check-views LAYOUT=compact`` passed on these views
 and prints the same pin and strap figures.
+
+The 4,096-point derivative
+--------------------------
+
+``primula_cde_4k`` serves the long-haul line card, whose 4,096-point FFT
+equalizer sends frames of 512 beats (:doc:`specification`, section The
+4,096-point derivative). It has the base's ports, pin order on each edge,
+clocks, port budgets and scan, and eight fakeram7_256x256 SRAMs. Its die
+is 47% larger than the standard outline's, and its tap pins stand 1.31 um
+apart instead of 1.08 um, so it cannot take the base's slot: the line card
+reserves a slot of its own for it. It offers the 1.0 GHz grade only. The
+outline below is that of the derivative's RTL freeze, from which its die
+goal is set, and the figures come from its first full pass
+(``runs/derivative_first_pass.rst``), the sign-off run ``primula_cde_4k``
+and ``make views LAYOUT=4k``, which writes the views into
+``build/flow_4k/views``.
+
+=====  ==================================================
+item   4,096-point derivative
+=====  ==================================================
+die    345.06 x 172.53 um, 59,533 um2, 2.000:1
+core   340.74 x 168.21 um, 6,310 sites by 623 rows
+SRAMs  one row of eight at the north core edge
+=====  ==================================================
+
+The core lies 2.16 um inside every die edge. All 387 signal pins are on
+M5, 0.024 um wide and reaching 0.4 um in from the die edge, on the same
+edges and in the same order as the base's. Positions are pin centres
+from the west die edge.
+
+========================================================  ======  ========================================
+pins                                                      edge    x (um)
+========================================================  ======  ========================================
+``tap_data[0]`` to ``tap_data[127]``                      south   2.80 to 169.26, in bit order
+``tap_valid``, ``tap_sof``, ``freeze``, ``tap_req``       south   170.56, 171.85, 173.20, 174.49
+``tap_data[128]`` to ``tap_data[255]``                    south   175.79 to 342.25, in bit order
+APB, clocks, resets, ``irq``, ``scan_en``, ``scan_mode``  north   160.28 to 178.33
+``core_clk``                                              north   171.23
+``scan_in[i]``, ``scan_out[i]``                           north   7.07 to 337.79, in pairs
+========================================================  ======  ========================================
+
+The 260 south pins are 1.296 to 1.344 um apart, so the top's tap bus
+spans 339.46 um. The north group keeps the base's 0.192 um pitch and
+order, centred on the ``core_clk`` entry above the gap between lane 1's
+SRAMs and the capture SRAMs, 1.30 um west of the die's centre line.
+
+The M9 straps are 1.6 um wide with one strap of each net every 10.8 um,
+twice the base's density, so that every channel between the SRAMs has a
+strap of each net. They run from y = 2.1 to 170.4 um and are the supply
+pins of the abstract.
+
+=======  =====  ==========================================
+net      count  strap centres (um)
+=======  =====  ==========================================
+``VSS``  32     7.56 to 342.36, every 10.8 um
+``VDD``  31     12.96 to 336.96, every 10.8 um
+=======  =====  ==========================================
+
+The sign-off run analysed the static drop at TT (0.7 V) with 42.0 mW over
+the workload and the straps held at the ideal supply: 0.60% (4.21 mV) on
+VDD and 0.50% (3.48 mV) on VSS, both at a second-level buffer of the
+``core_clk`` tree in the band, against the 3% limit. These figures rest
+on the SRAM's typical view and are estimates.
+
+On ``core_clk`` the mean register arrival is 276.3 ps at SS and 165.4 ps
+at FF, and on ``apb_clk`` 211.3 ps and 128.2 ps. The clock of the top must
+lead by these figures. The port registers stay within 20.1 ps of the mean.
+The sign-off run gave +28.5 ps of setup slack at SS (a tap port) and
++12.6 ps of hold slack at FF with the port budgets of the 1.0 GHz column
+in section Speed grades.
+
+The views have the base's kinds and the derivative's names:
+``primula_cde_4k.gds`` (SRAM cells left empty), ``.lef``, ``.v``,
+``_SS.lib``, ``_FF.lib``, ``.spef`` and ``.sdc`` (1.0 GHz).
+``make check-views LAYOUT=4k`` passed on them. Firmware tells the
+derivative by its ``ID``, ``0x43444B23``, and programs the wider
+``WINDOW`` and ``OFFSETn`` fields (:doc:`interface`).

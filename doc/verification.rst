@@ -419,6 +419,95 @@ holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
 
+Release 5.0: the 4,096-point derivative
+---------------------------------------
+
+The derivative ``primula_cde_4k`` (:doc:`specification`, section The
+4,096-point derivative) has its own testbench, ``tb/primula_cde_4k_tb.sv``,
+its own cases in ``tests/cases/4k`` and its own SRAM model,
+``model/fakeram7_256x256.sv``. The base's bench, cases, SRAM model and SRAM
+clock bench stay as they are. The bench was written from the specification
+and the base's bench, by another author than the RTL's, and keeps the
+base's run names, so the records of both read alike. It instantiates
+``primula_cde_4k`` with the base's ports, reads the cases with 4,096-word
+signal tables, and applies every check of the base bench at the
+derivative's sizes. Before any traffic it works out each session's start
+outcome by the specification's rule, and fails if a case disagrees.
+
+``python3 model/generate_cases.py --derivative`` writes the cases from the
+same model with the frame length and the window maximum set to 4,096 and
+512. The base's cases regenerate byte for byte. The record format is the
+base's, with the window and offset words carrying the wider fields and the
+tables 4,096 words long.
+
+==================  ===========================================================  =========
+run                 what the derivative's cases hold                             simulated
+==================  ===========================================================  =========
+``workload``        full-scale random frames with random freeze, and a stretch   34 us
+                    of 16,384 cycles without freeze that prints the figure
+                    (``FIGURE frame_interval_cycles 1024``, at most 1,024)
+``windows``         W = 512 and near it, 191 partner words, a lead window and    66 us
+                    a partner region wrapped past bin 0, offsets all multiples
+                    of 8; the bench fails unless the cases reach each of these
+``operands``        extreme and random operands at several shifts                117 us
+``registers``       ID ``0x43444B23``, WINDOW and OFFSETn at their new widths    55 us
+                    and strobes, a refusal one past each bound (W = 513,
+                    N = 32,769, 192 partner words, a shared beat), writes
+                    while busy, SRAM clock edges without an access
+``freeze_sweep``    one-edge freeze at 41 offsets around a taken frame: every    44 us
+                    edge near both regions and one every 64 in between
+``freeze_phases``   freeze in each phase, a hold that outlasts a fetch           58 us
+``irq``             the interrupt and its clearing                               50 us
+``core_reset``      core reset in a hold, during a start write, mid-run          29 us
+``apb_reset``       APB reset just after a request                               15 us
+``saturation``      the saturation flags of every lane                           209 us
+==================  ===========================================================  =========
+
+The ten runs take about 6 s together in the sign-off command's simulator.
+The long runs ``workload_sustained`` (1,024 kept frames of random data
+with random freeze, figure 1,024) and ``workload_largest`` (32,768 frames
+at W = 512, the accumulators at 2^30 and -1,069,547,520) are made by
+``make workload-sustained workload-largest LAYOUT=4k`` into
+``build/long/4k``, as for the base. On the derivative's RTL both passed in
+the four-state simulator (22 s and 84 s with the model's case writing).
+
+The bench was seen to fail on bad inputs: cases with every expected result
+off by one (13 errors in ``windows``), a stuck ``rd_out`` bit and a stuck
+address bit in copies of the SRAM model, a session moved to 192 partner
+words but still marked accepted (stopped by the start-rule check before any
+traffic), and ``+sram_idle_edges=0``.
+
+Results
+~~~~~~~
+
+In the derivative's first full pass (``runs/derivative_first_pass.rst``)
+the sign-off run ``primula_cde_4k`` passed the bench (14 of 14), gate
+simulation (20 of 20, on the synthesized and routed netlists), coverage
+(100% of lines, 98.7% of branches) and mutants (100% over all modules,
+95% in control logic). The one control mutant that survives is the base's
+(``words_left_q`` of a fetch stream, bit 2 inverted), listed as a miss of
+the base bench above: the extra reads that it causes are never emitted,
+and no port sequence shows it.
+``make check-x`` and ``make check-scan`` passed on the derivative's RTL and
+routed netlist.
+
+Weaknesses
+~~~~~~~~~~
+
+- No case drives the unwrapped phase near its 26-bit width (the largest
+  is about 2^20.6) or the phase sum near its bound, so an RTL that kept
+  the base's 24 bits would pass the bench. The tap data are a fixed table
+  with noise that is independent by bin, which cannot give a steady ramp
+  of the determinant's phase. The model's self-test covers the width with
+  a ramp to 16,580,132, and the RTL's own unit check of the fit at
+  W = 512 matched the model at the sums' bounds, but neither is a bench
+  run. The base's cases have the same gap at 24 bits.
+- The trace sum reaches 2^45 in the cases, not the 2^46 of the
+  specification's bound.
+- The freeze sweep covers 41 of the 518 offsets around a taken frame.
+- The bench is for the most part a copy of the locked base bench, so a
+  fix to one must be made in the other by hand.
+
 Release 4.0
 -----------
 
