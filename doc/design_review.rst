@@ -679,7 +679,11 @@ the single row of eight SRAMs, the channels, the SRAM views, the supply of
 tracks for the pin nets, the lead broadcast, the freeze reach, the
 addressing and the 48-bit sums at ``W`` = 512 were found sound, and five
 faults were found (FR-01 to FR-05). The runs that cover them are made for
-this release, and their results are kept in the run records.
+this release, and their results are kept in the run records. In the
+derivative's first full pass (``runs/derivative_first_pass.rst``) the
+runs named for FR-02 to FR-05 passed, and the base's three hashes held.
+FR-01's die goal is set from the outline declared at the RTL freeze
+(345.06 x 172.53 um) and is not yet in the locked limits.
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,10 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``release_3_0.rst``, 1.0 GHz   50,093      sign-off         +54.6   0     +11.7   3         0      8,969
 ``release_3_0.rst``, 1.1 GHz   50,093      sign-off         +22.6   0     +11.7   3         0      8,969
 ``release_4_0.rst``, compact   50,093      sign-off         +49.8   0     +11.1   11        0      8,989
+``derivative_first_pass``, 1   50,384      sign-off         +24.2   0     +12.7   0         0      9,048
+``derivative_first_pass``, 2   50,384      sign-off         +25.8   0     +12.8   4         0      9,063
+``derivative_first_pass``, 3   50,384      sign-off         +24.7   0     +12.4   3         0      9,091
+``derivative_first_pass``, 4   50,384      sign-off         +28.5   0     +12.6   0         0      9,035
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -45,3 +49,7 @@ alone and failed only on two exceptions without a written reason. From
 release 4.0 the same netlist is also laid out on the compact outline and
 signed off at 1.0 GHz; its first floorplan closed, and its row is the
 sign-off run with ``--record``.
+From release 5.0 the 4,096-point derivative has its own netlist and
+outline; the rows of ``derivative_first_pass.rst`` are its four full
+passes, the fourth signed off with ``--record``, and its DRC column is the
+default draw of 126 of its 630 windows.
