@@ -656,22 +656,38 @@ back across a gap of two halos (2.16 um), where no row is left. The
 clock entry and the APB group take the gap nearest the middle, between
 lane 1 and the capture pair.
 
-=============  ==============  ========================
-channel        width (um)      a pin edge (um)
-=============  ==============  ========================
-lane 0         18.32           9.16
-lane 1         17.73           8.86
-capture        17.73           8.86
-lane 2         14.45           7.22
-=============  ==============  ========================
+=============  ==============  ========================  ========================
+channel        budget (um)     first pass (um)           standing layout (um)
+=============  ==============  ========================  ========================
+lane 0         17.06           18.32                     15.08
+lane 1         17.06           17.73                     15.67
+capture        17.06           17.73                     15.67
+lane 2         17.06           14.45                     15.63
+=============  ==============  ========================  ========================
 
 The channels would be 17.06 um each, but every SRAM's grid ends are kept
 clear of the M9 straps (section Power grid), which moves each SRAM by a
-few sites. The last pair stands against the east core edge, so the
-moves add up in lane 2's channel. The least pin edge is set at 7.0 um,
+few sites. In the first pass each SRAM started from where the previous
+one had been moved, so the moves added up in lane 2's channel. Each SRAM
+of the row now starts from its own share of the width, and the moves
+open the back-to-back gaps to 4.23 um instead, where the floorplan
+removes the rows (and their taps) that the halos leave, because no M9
+strap of either net crosses them. The least pin edge is set at 7.0 um,
 the pin band (at most 50% full) with its halo, because the lanes'
 datapaths stand in the band below and the channel holds only the escape
 wires and the hold buffers of the SRAM inputs.
+
+The grid's M9 straps come every 10.8 um for each net on this layout,
+half the base's pitch, so that every channel's rows have a strap of each
+net with its stacks. At the base's pitch lane 2's channel had no VSS
+strap in the first pass and dropped 16.9% (``runs/derivative_first_pass.rst``).
+
+Most registers of the band and all of those in the channels are behind
+clock gates, so spare groups can be far from an ungated leaf of the
+tree. On this layout the spare flops take the nearest leaf with room for
+them, at most four a leaf (``spare_leaf_max``), and a group still more
+than 60 um from its leaf (``spare_clock_reach``) gets a buffer of its own
+beside it.
 
 Band and units
 ~~~~~~~~~~~~~~
