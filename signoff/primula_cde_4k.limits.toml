@@ -65,7 +65,12 @@ load_ff = 5.0
 figure = "bench_frame_interval_cycles"
 max = 1024
 
-# A 2:1 outline, as the block's; its area is fixed at the derivative's RTL freeze.
+# Outline fixed at the derivative's RTL freeze: a 2:1 die for 54% starting utilization of its
+# frozen netlist (345.06 x 172.53 um).
+[[goal]]
+figure = "die_area_um2"
+max = 59600
+
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
