@@ -66,5 +66,8 @@ for name in orphans:
 if missing or orphans:
     sys.exit(1)
 
-merged.write(args.out)
+# No time stamps, so that the same layout always gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(args.out, options)
 print(f"gds_merge: {args.out}, {merged.cells()} cells")

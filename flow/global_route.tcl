@@ -9,6 +9,9 @@ foreach {layer adjustment} $route_layer_adjustment {
 set_dont_use $dont_use_cells
 
 # ROUTE
+# The router writes its congestion report only when it ends with overflow, so a report left by an
+# earlier run is removed first.
+file delete -force $report_dir/10_global_route.congestion.rpt
 utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $report_dir/10_global_route.congestion.rpt -verbose
 set route_text [utl::teeStringEnd]
