@@ -647,10 +647,23 @@ unwrapped phase ``u_k``                     24 bits                26 bits
 ``k * u_k``                                 30 bits                34 bits
 ==========================================  =====================  =====================
 
-Because ``p_0`` and every ``delta`` lie in -32,768 to 32,767,
-``|u_k| <= 2^15 * (k + 1)``, which is at most ``2^24`` at ``k = 511``. That
-needs 25 bits, and ``u_k`` is held at 26, one bit above the need as in the
-base (24 bits for ``2^22``). No unwrap can wrap.
+Because ``p_0`` and every ``delta`` lie in -32,768 to 32,767, ``u_k`` lies
+in ``-2^15 * (k + 1)`` to ``(2^15 - 1) * (k + 1)``, which at ``k = 511`` is
+``-2^24`` to ``2^24 - 512``. That needs 25 bits, and ``u_k`` is held at 26,
+one bit above the need as in the base (24 bits for ``2^22``). No unwrap can
+wrap. Note that every CORDIC phase is even, because ``z_0`` is even and
+an even number of the angles ``A_i`` (ten) are odd, so the positive side
+ends at ``2^24 - 1,024`` in practice.
+
+The derivative's unwrap test case reaches both ends with a determinant
+phase that steps by nearly half a turn a bin across a 512-bin window:
+
+- Falling, ``p_0`` is -32,768 and every ``delta`` is -32,768, so ``u_511``
+  is ``-2^24`` (-16,777,216).
+- Rising, ``p_0`` is 32,686 and every ``delta`` lies in 32,758 to 32,766,
+  so ``u_511`` is 16,775,774, 418 below the even bound. Its leads have
+  parts of at most 127, and the greatest phase below half a turn that such
+  a lead gives is 32,686.
 
 Sums at 512 bins
 ~~~~~~~~~~~~~~~~
@@ -675,7 +688,11 @@ Every bound lies below ``2^47``, so all four sums are exact at
 - ``SUM_PHASE`` and ``SUM_SLOPE`` take the largest ``|u_k|`` for every
   term, while ``|u_k|`` grows with ``k``. Summing ``2^15 * (k + 1)`` and
   ``k * 2^15 * (k + 1)`` gives the tighter bounds, about one and 1.6 bits
-  lower.
+  lower. The unwrap case's falling window reaches them exactly, with
+  ``SUM_PHASE`` at -4,303,355,904 and ``SUM_SLOPE`` at -1,466,009,911,296.
+  Its rising window gives 4,302,978,954 and 1,465,883,265,556, within
+  0.006% of the positive bounds ``(2^15 - 1) * 512 * 513 / 2`` and
+  ``(2^15 - 1) * 511 * 512 * 513 / 3``.
 - ``SUM_MAG`` takes the largest ``mag`` and the largest ``e`` at once,
   which no determinant gives. ``mag << e`` is about
   ``1.6468 / 8 = 0.206`` of ``|D|``, and

@@ -49,6 +49,13 @@ class Sizes:
             self.table_cache = [table_words(kind, self) for kind in range(5)]
         return self.table_cache
 
+    def add_table(self, words):
+        """Append a table that a case builds for itself, and return its kind."""
+        assert len(words) == self.frame_bins
+        tables = self.tables()
+        tables.append(list(words))
+        return len(tables) - 1
+
 
 BASE = Sizes(1024, 128, 0x43444523)
 DERIVATIVE = Sizes(4096, 512, 0x43444B23)
@@ -121,11 +128,18 @@ def frame_seed(seed, frame):
     return state if state else 1
 
 
-def frame_bins(seed, frame, mask, table):
-    """Bin words of one frame, in FFT order, as the testbench generates them."""
+def frame_bins(seed, frame, mask, table, frame_word=False):
+    """Bin words of one frame, in FFT order, as the testbench generates them.
+
+    With frame_word the state advances once for the frame, and that one word
+    goes into every bin, so that lead and partner bins share it.
+    """
     if not mask:
         return table
     state = frame_seed(seed, frame)
+    if frame_word:
+        word = xorshift32(state) & mask
+        return [value ^ word for value in table]
     words = []
     for index in range(len(table)):
         state = xorshift32(state)
@@ -633,10 +647,11 @@ def table_words(kind, sizes):
     raise ValueError(kind)
 
 
-def run_model(config, schedule, seed, mask, table):
+def run_model(config, schedule, seed, mask, table, frame_word=False):
     """Kept frames, counts and the 24 result words of one accepted run."""
     capture = simulate_capture(config, schedule)
-    frames = [frame_bins(seed, frame, mask, config.sizes.tables()[table]) for frame in capture.kept_frames]
+    frames = [frame_bins(seed, frame, mask, config.sizes.tables()[table], frame_word)
+              for frame in capture.kept_frames]
     acc = accumulate(config, frames)
     capture.sums = fit(config, acc)
     capture.results = result_words(capture.sums)

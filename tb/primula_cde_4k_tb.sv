@@ -44,6 +44,7 @@ module primula_cde_4k_tb;
   localparam int FLAG_IDLE_SOF   = 1;
   localparam int FLAG_FIGURE     = 2;
   localparam int FLAG_JUNK       = 4;
+  localparam int FLAG_FRAME_WORD = 8;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID      = 12'h000;
@@ -69,7 +70,7 @@ module primula_cde_4k_tb;
   localparam int LEAD_WORDS    = 65;
   localparam int PARTNER_WORDS = 191;
   localparam int MAX_FRAMES    = 32768;
-  localparam int TABLES        = 5;
+  localparam int TABLES        = 6;
   localparam int FIGURE_LIMIT  = 2 * FRAME_BEATS;          // every second frame kept
   localparam int JUNK_EDGES    = 2 * FRAME_BEATS + 100;    // two frame starts while no run captures
 
@@ -598,6 +599,7 @@ module primula_cde_4k_tb;
           beat = 0;
           beats = (32'(frame) == truncate_frame) ? truncate_beats : FRAME_BEATS;
           state = frame_seed(seed, frame);
+          if ((flags & FLAG_FRAME_WORD) != 0) state = xorshift(state);
           if (session_frames < MAX_STARTS) session_starts[session_frames] = rel;
           session_frames++;
         end else begin
@@ -616,7 +618,7 @@ module primula_cde_4k_tb;
         tap_valid = 1'b1;
         tap_sof = (beat == 0);
         for (int b = 0; b < 8; b++) begin
-          state = xorshift(state);
+          if ((flags & FLAG_FRAME_WORD) == 0) state = xorshift(state);
           tap_data[32 * b +: 32] = signal_table[table_base + 8 * beat + b] ^ (state & mask);
         end
         beat++;
@@ -1672,6 +1674,7 @@ module primula_cde_4k_tb;
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
       "saturation":    test_saturation();
+      "unwrap":        test_sessions();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
