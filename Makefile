@@ -188,9 +188,8 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/13_final.odb flow/views.tcl
 # SIGN-OFF
 # Every released layout in turn, with its sign-off at each of its grades, then the project's own
 # checks on its routed design: once where the period does not matter, and at each grade where it
-# does. Every part runs, and the target fails if any of them failed. The 4k layout is signed off
-# alone (make signoff-layout LAYOUT=4k) until its own release.
-SIGNOFF_LAYOUTS = standard compact
+# does. Every part runs, and the target fails if any of them failed.
+SIGNOFF_LAYOUTS = standard compact 4k
 SIGNOFF_CONFIG ?= $(LAYOUT_CONFIG_$(LAYOUT)_$(GRADE))
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
