@@ -678,12 +678,12 @@ windows of up to 512 bins on the base's 1,024-point frame. The die at 54%,
 the single row of eight SRAMs, the channels, the SRAM views, the supply of
 tracks for the pin nets, the lead broadcast, the freeze reach, the
 addressing and the 48-bit sums at ``W`` = 512 were found sound, and five
-faults were found (FR-01 to FR-05). The runs that cover them are made for
-this release, and their results are kept in the run records. In the
-derivative's first full pass (``runs/derivative_first_pass.rst``) the
-runs named for FR-02 to FR-05 passed, and the base's three hashes held.
-FR-01's die goal is set from the outline declared at the RTL freeze
-(345.06 x 172.53 um) and is not yet in the locked limits.
+faults were found (FR-01 to FR-05). In the derivative's first full pass
+(``runs/derivative_first_pass.rst``) the runs named for FR-02 to FR-05
+passed, and the base's three hashes held. At release 5.0
+(``runs/release_5_0.rst``) the die goal of FR-01 stands in the locked
+limits, set from the outline declared at the RTL freeze, and the release
+run from a clean checkout passed every run named below.
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +705,10 @@ FR-01's die goal is set from the outline declared at the RTL freeze
      - The long-haul line card reserves a slot of its own. The derivative
        has its own outline (2:1 at 54%), pin positions and integration
        note, and its die goal joins its locked limits at its RTL freeze.
-     - the die goal in ``signoff/primula_cde_4k.limits.toml``, locked at
-       the derivative's RTL freeze; the derivative's section of
-       :doc:`integration`
+     - the goal ``die_area_um2`` (at most 59,600 um2) in
+       ``signoff/primula_cde_4k.limits.toml``, which the release run's
+       sign-off of ``primula_cde_4k`` passed at 59,533 um2 with the 2:1
+       aspect; the derivative's section of :doc:`integration`
    * - FR-02
      - On a 1,024-point frame a 480-bin window takes 505 cycles of fetch
        a frame, so kept frames come about 505 cycles apart against the
@@ -719,7 +720,9 @@ FR-01's die goal is set from the outline declared at the RTL freeze
        frames, so every second frame is averaged, and the locked goal is
        1,024 cycles a kept frame.
      - derivative bench run ``test=workload`` (``tb/primula_cde_4k_tb.sv``)
-       and the goal on ``bench_frame_interval_cycles``, at most 1,024
+       and the goal on ``bench_frame_interval_cycles``, at most 1,024,
+       which the release run passed at 1,024; the long run
+       ``workload_sustained`` (1,024 kept frames)
    * - FR-03
      - On a 1,024-point frame the lead and partner beats must be disjoint
        within 128 beats, so a 512-bin window passes the start check only
@@ -735,7 +738,8 @@ FR-01's die goal is set from the outline declared at the RTL freeze
      - derivative bench runs ``test=windows`` and ``test=registers``
        (``tb/primula_cde_4k_tb.sv``, cases
        ``tests/cases/4k/windows.hex`` and ``registers.hex``): windows at
-       and near 512 bins and at each refusal bound
+       and near 512 bins and at each refusal bound, passed in the release
+       run's bench check (15 of 15)
    * - FR-04
      - The derivative needs edits to files that every base stage hashes
        (the SRAM's derate and master in the settings, the floorplan
@@ -750,8 +754,9 @@ FR-01's die goal is set from the outline declared at the RTL freeze
        in the release table.
      - the base's netlist (``d439f877``), standard layout (``c609e77e``)
        and compact layout (``3c34ac97``), checked in the derivative's
-       first pass record (``runs/derivative_first_pass.rst``) and again at
-       release 5.0
+       first pass record (``runs/derivative_first_pass.rst``) and rebuilt
+       byte for byte by the release run from a clean checkout
+       (``runs/release_5_0.rst``)
    * - FR-05
      - With a derivative setting beside ``OUTLINE``, the Makefile, which
        keyed grades, folders and configurations by outline, would time the
@@ -768,4 +773,6 @@ FR-01's die goal is set from the outline declared at the RTL freeze
        derivative is the base's top with its parameters set, named
        ``primula_cde_4k`` at synthesis, with the base's instance paths.
      - the derivative's build logs, which name the layout and the period;
-       its flow to legal placement in CI
+       its flow to legal placement in CI; ``make signoff``, which signs off
+       all four configurations, each with its own layout, folders and
+       configuration, in the release run

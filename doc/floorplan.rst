@@ -641,8 +641,11 @@ core 340.74 x 168.21 um        57,315.9
 
 That is a die of 345.06 x 172.53 um (59,533 um2, 2.000:1) and a core of
 6,310 sites by 623 rows, which starts at 54.1%. The core is fixed in
-``flow/outline_4k.tcl`` from this count and stays so at the RTL freeze
-unless the frozen netlist moves the start out of 54% +- 1.
+``flow/outline_4k.tcl`` from this count. The frozen netlist is the trial
+netlist, so the outline stood at the RTL freeze, and the derivative's
+locked limits hold its die goal (at most 59,600 um2, with the 2:1
+aspect). The release layout starts at 54.1% and ends at 55.0% after the
+tree and the repairs.
 
 SRAM row
 ~~~~~~~~
@@ -774,3 +777,15 @@ Open items
   they are not.
 - The compact layout's register clock spread (58.4 ps at SS, against
   46.8 ps on 3.0) costs 522 more hold buffers than 3.0.
+- On the derivative the SRAM clocks lead the registers by 60.5 to
+  71.1 ps at SS, above the 50 ps aim. The SRAM read and write classes keep
+  more than 130 ps of setup slack, so the extra lead costs nothing that a
+  report shows, and the leaf sizes were left as they are.
+- Five spare groups in the derivative's pair channels are more than
+  60 um from any ungated leaf and have a clock buffer of their own. A
+  spare rule that keeps groups out of the channels, or a leaf of their
+  own there, would be plainer, but the clock report and the spare check
+  pass as it is.
+- The derivative's tap ports limit its setup (+28.5 ps at SS) through the
+  hold cells that the zero minimum input delay needs at FF, as on the
+  base's outlines.

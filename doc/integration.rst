@@ -789,11 +789,14 @@ clocks, port budgets and scan, and eight fakeram7_256x256 SRAMs. Its die
 is 47% larger than the standard outline's, and its tap pins stand 1.31 um
 apart instead of 1.08 um, so it cannot take the base's slot: the line card
 reserves a slot of its own for it. It offers the 1.0 GHz grade only. The
-outline below is that of the derivative's RTL freeze, from which its die
-goal is set, and the figures come from its first full pass
-(``runs/derivative_first_pass.rst``), the sign-off run ``primula_cde_4k``
-and ``make views LAYOUT=4k``, which writes the views into
-``build/flow_4k/views``.
+outline below is that of the derivative's RTL freeze, from which the die
+goal of its locked limits is set (at most 59,600 um2). The figures come
+from release 5.0 (``runs/release_5_0.rst``): the sign-off run
+``primula_cde_4k`` with ``--record`` at ``ade0bdc``, the release run of a
+clean checkout of that commit, and ``make views LAYOUT=4k`` and ``make
+check-views LAYOUT=4k`` in that run, which write and read the views in
+``build/flow_4k/views``. The layout is the one of the derivative's first
+full pass, byte for byte.
 
 =====  ==================================================
 item   4,096-point derivative
@@ -852,6 +855,59 @@ in section Speed grades.
 The views have the base's kinds and the derivative's names:
 ``primula_cde_4k.gds`` (SRAM cells left empty), ``.lef``, ``.v``,
 ``_SS.lib``, ``_FF.lib``, ``.spef`` and ``.sdc`` (1.0 GHz).
-``make check-views LAYOUT=4k`` passed on them. Firmware tells the
-derivative by its ``ID``, ``0x43444B23``, and programs the wider
-``WINDOW`` and ``OFFSETn`` fields (:doc:`interface`).
+``make check-views LAYOUT=4k`` passed on them in the release run and
+printed the figures below, at 20 ps on the clock and data pins and 5 fF,
+the worse of rise and fall.
+
+=============  ======  ========================
+clock          corner  view, pin to sinks (ps)
+=============  ======  ========================
+``core_clk``   SS      173.9 to 297.9
+``core_clk``   FF      109.5 to 188.2
+``apb_clk``    SS      178.0 to 200.4
+``apb_clk``    FF      112.0 to 124.2
+=============  ======  ========================
+
+===================  ================  ===============
+input                setup at SS (ps)  hold at FF (ps)
+===================  ================  ===============
+``tap_data[0]``      14.2              94.5
+``tap_valid``        -17.1             90.8
+``freeze``           -49.1             102.4
+``apb_psel``         372.1             -28.6
+``apb_pwdata[0]``    73.3              52.5
+===================  ================  ===============
+
+===================  =============================  ==============================
+output               clock-to-output, SS late (ps)  clock-to-output, FF early (ps)
+===================  =============================  ==============================
+``tap_req``          406.1                          226.1
+``apb_prdata[0]``    366.8                          189.4
+``apb_pready``       537.2                          188.3
+``irq``              466.1                          240.1
+===================  =============================  ==============================
+
+The SRAM is fakeram7_256x256, eight instances at the base's instance
+paths. The kit ships no layout for it, so the GDS holds an empty cell of
+that name at each place, which the top fills from the memory's layout
+before its own DRC and LVS. Its Liberty is a single typical view (0.7 V,
+25 C), which the block timing uses at SS and FF with a 10% derate early
+and late, so the paths through an SRAM, its clock arrival, its power and
+its share of the static drop are estimates, as for the base.
+
+The DSP top must provide, for the derivative:
+
+- a slot of 345.06 x 172.53 um with the pins above on the south and north
+  edges, and the 63 M9 straps as its supply connection;
+- ``core_clk`` at 1.0 GHz, leading the top's tap registers by the mean
+  register arrival above, and ``apb_clk`` at 250 MHz, asynchronous to it;
+- the tap bus and ``freeze`` within the 650 ps of the 1.0 GHz column of
+  section Speed grades, counted from that arrival, with a zero hold
+  requirement at the port, and ``tap_req`` taken within its budget;
+- the resets, the scan pins and the start-up sequence of the base
+  (sections Reset and start-up and Scan);
+- the SRAM layout in the eight empty cells, and its own DRC over the
+  windows over the SRAMs, which the block's draws cannot judge.
+
+Firmware tells the derivative by its ``ID``, ``0x43444B23``, and programs
+the wider ``WINDOW`` and ``OFFSETn`` fields (:doc:`interface`).

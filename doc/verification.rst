@@ -461,9 +461,14 @@ run                 what the derivative's cases hold                            
 ``core_reset``      core reset in a hold, during a start write, mid-run          29 us
 ``apb_reset``       APB reset just after a request                               15 us
 ``saturation``      the saturation flags of every lane                           209 us
+``unwrap``          the determinant's phase stepping by half a turn a bin        15 us
+                    across 512 bins, falling to ``u_511 = -2^24`` and rising
+                    to 16,775,774, with ``SUM_PHASE`` and ``SUM_SLOPE`` at
+                    their bounds
 ==================  ===========================================================  =========
 
-The ten runs take about 6 s together in the sign-off command's simulator.
+The eleven runs take about 14 s together in the sign-off command's
+simulator.
 The long runs ``workload_sustained`` (1,024 kept frames of random data
 with random freeze, figure 1,024) and ``workload_largest`` (32,768 frames
 at W = 512, the accumulators at 2^30 and -1,069,547,520) are made by
@@ -480,6 +485,16 @@ traffic), and ``+sram_idle_edges=0``.
 Results
 ~~~~~~~
 
+In the release run of release 5.0 (``runs/release_5_0.rst``), a clean
+checkout signed off with the release bars, the sign-off run
+``primula_cde_4k`` passed the bench (15 of 15, the ``unwrap`` run among
+them), gate simulation (22 of 22), coverage (100% of lines, 98.7% of
+branches) and mutants (100% and 95%), and ``make signoff`` ran both long
+runs, ``make check-x`` and ``make check-scan`` on the derivative, all
+passing. A copy of the RTL with a 24-bit unwrap failed the ``unwrap``
+run with 18 errors and passed the other ten; with 25 bits it passed all
+eleven.
+
 In the derivative's first full pass (``runs/derivative_first_pass.rst``)
 the sign-off run ``primula_cde_4k`` passed the bench (14 of 14), gate
 simulation (20 of 20, on the synthesized and routed netlists), coverage
@@ -494,14 +509,11 @@ routed netlist.
 Weaknesses
 ~~~~~~~~~~
 
-- No case drives the unwrapped phase near its 26-bit width (the largest
-  is about 2^20.6) or the phase sum near its bound, so an RTL that kept
-  the base's 24 bits would pass the bench. The tap data are a fixed table
-  with noise that is independent by bin, which cannot give a steady ramp
-  of the determinant's phase. The model's self-test covers the width with
-  a ramp to 16,580,132, and the RTL's own unit check of the fit at
-  W = 512 matched the model at the sums' bounds, but neither is a bench
-  run. The base's cases have the same gap at 24 bits.
+- The base's cases do not drive the base's 24-bit unwrap near its width,
+  as the derivative's did not before its ``unwrap`` run. The locked base
+  bench cannot draw one random word a frame, which that run needs.
+- In the ``unwrap`` run the three lanes see the same bins and give the same
+  sums, so it covers the shared unwrap and nothing that belongs to one lane.
 - The trace sum reaches 2^45 in the cases, not the 2^46 of the
   specification's bound.
 - The freeze sweep covers 41 of the 518 offsets around a taken frame.

@@ -28,6 +28,9 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``derivative_first_pass``, 2   50,384      sign-off         +25.8   0     +12.8   4         0      9,063
 ``derivative_first_pass``, 3   50,384      sign-off         +24.7   0     +12.4   3         0      9,091
 ``derivative_first_pass``, 4   50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_0.rst``, 4k         50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_0.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
+``release_5_0.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -52,4 +55,8 @@ sign-off run with ``--record``.
 From release 5.0 the 4,096-point derivative has its own netlist and
 outline; the rows of ``derivative_first_pass.rst`` are its four full
 passes, the fourth signed off with ``--record``, and its DRC column is the
-default draw of 126 of its 630 windows.
+default draw of 126 of its 630 windows. The rows of ``release_5_0.rst``
+are the derivative's closing run with ``--record`` and the release run of
+a clean checkout with ``--release``, whose standard row gives the worse
+setup of its two grades (1.1 GHz) and whose layouts are those of 3.0 and
+4.0 byte for byte.
