@@ -117,9 +117,9 @@ PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # SIMULATION (POPPY)
 # The bench of design.json on the RTL, one run for each of its plusargs entries, with the SRAM's
-# model and the project's model of the clock-gate cell (signoff brings its own, so design.json
-# lists neither). poppy exits 1 on $error or a failed assertion; the bench ends on BENCH PASS.
-SIM_MODELS ?= $(wildcard $(CDE_ROOT)/model/$(SRAM_MASTER).sv $(CDE_ROOT)/model/ICGx1_ASAP7_75t_R.sv)
+# model, its read monitor first, and the project's model of the clock-gate cell (signoff brings
+# its own, so design.json lists neither). poppy exits 1 on $error or a failed assertion; the bench ends on BENCH PASS.
+SIM_MODELS ?= $(wildcard $(CDE_ROOT)/model/cde_sram_reads.sv $(CDE_ROOT)/model/$(SRAM_MASTER).sv $(CDE_ROOT)/model/ICGx1_ASAP7_75t_R.sv)
 SIM_SEED   ?= 1
 SIM_DIR    ?= build/sim
 SIM = $(POPPY) sim --threads $(TOOL_THREADS) $(addprefix -D ,$(DEFINES))
