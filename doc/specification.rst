@@ -182,6 +182,22 @@ when an SRAM becomes empty:
   between the last accumulator write of one window and the first read of
   the next, so that a bank is never read and written in one cycle.
 
+The reads of the capture SRAMs are their power, and the last of them
+bounds when an SRAM can be released, so their number is fixed too. Each
+stream reads the words that hold its ``W`` bins once, in order, and no
+other word: the lead stream the ``lead_count`` words from address 0, and
+the partner stream of lane ``l`` the
+``(((s + off[l]) mod 8) + W + 7) div 8`` words from the one that holds
+its partner bin of window index 0. A window therefore takes
+
+``R = lead_count + sum over l of (((s + off[l]) mod 8) + W + 7) div 8``
+
+reads, from ``W / 2`` to ``W / 2 + 4`` for a ``W`` that is a multiple of
+8, and a stream stops at its last word. Every read of a fetch falls before
+the SRAM's full flag is cleared at ``t0 + W + 16``, and no capture SRAM is
+read outside a fetch. Each kept frame is fetched once, so a run reads
+``KEPT * R`` words of the capture SRAMs.
+
 The lead bin is registered once at the fetch unit and again in each lane,
 so all lanes see it in the same cycle.
 
@@ -284,6 +300,50 @@ from ``SUM_PHASE``, ``SUM_SLOPE`` and ``W``.
 A 2x2 determinant of zero gives ``x = y = 0``. The CORDIC then adds every
 ``A_i`` and gives a phase of 18,182 and a magnitude of 0. The model and the
 RTL agree on this value.
+
+Reachable values
+~~~~~~~~~~~~~~~~
+
+Because ``p_0`` and every ``delta`` lie in -32,768 to 32,767, ``u_k`` lies
+in ``-2^15 * (k + 1)`` to ``(2^15 - 1) * (k + 1)``. At ``k = 127`` that is
+``-2^22`` to ``2^22 - 128``, which needs 23 bits. ``u_k`` is held at 24,
+one bit above the need, so no unwrap can wrap. Every CORDIC phase is
+even, because ``z_0`` is even and an even number of the angles ``A_i``
+(ten) are odd, so the positive side ends at ``2^22 - 256`` in practice.
+
+The bounds in the table above take the largest term for every ``k``.
+Since ``|u_k|`` grows with ``k``, summing ``2^15 * (k + 1)`` and
+``k * 2^15 * (k + 1)`` over ``k = 0 .. 127`` gives the bounds that a
+128-bin window can reach. ``SUM_MAG`` and ``SUM_TRACE`` follow as in
+`Sums at 512 bins`_:
+
+=====================  =====================================  ===================
+sum                    reachable bound                        value
+=====================  =====================================  ===================
+``SUM_PHASE``, below   ``-2^15 * 128 * 129 / 2``              -270,532,608
+``SUM_PHASE``, above   ``(2^15 - 1) * 128 * 129 / 2``         270,524,352
+``SUM_SLOPE``, below   ``-2^15 * 127 * 128 * 129 / 3``        -22,905,094,144
+``SUM_SLOPE``, above   ``(2^15 - 1) * 127 * 128 * 129 / 3``   22,904,395,136
+``SUM_MAG``            ``128 * 0.206 * 2^36``                 about ``2^40.8``
+``SUM_TRACE``          ``128 * 2^37``                         ``2^44``
+=====================  =====================================  ===================
+
+The unwrap case of the base, in ``tests/cases/unwrap``, steps the
+determinant phase by nearly half a turn a bin across a 128-bin window, as
+the derivative's does across 512 bins:
+
+- Falling, ``p_0`` is -32,768 and every ``delta`` is -32,768, so
+  ``u_127`` is ``-2^22`` (-4,194,304), ``SUM_PHASE`` is -270,532,608 and
+  ``SUM_SLOPE`` is -22,905,094,144, each at its bound.
+- Rising, ``p_0`` is 32,686 and every ``delta`` lies in 32,764 to 32,766,
+  so ``u_127`` is 4,193,932, 116 below the even bound, with ``SUM_PHASE``
+  at 270,504,080 and ``SUM_SLOPE`` at 22,902,877,928, within 0.008% of
+  the positive bounds.
+- A third window clips all eight components of ``a`` and ``d`` at
+  -131,072 for every ``k``, so that ``SUM_TRACE`` is ``2^44``.
+
+An RTL copy whose ``u_k`` is held at 22 bits fails this case; one at 23
+bits passes it, as the bound says it must.
 
 Freeze
 ------
@@ -702,7 +762,11 @@ Every bound lies below ``2^47``, so all four sums are exact at
 
 ``SUM_TRACE`` reaches its bound. When every component saturates at
 -131,072, ``Re(T) = Im(T) = -262,144`` and each term is ``2^37``, so 512
-terms give ``2^46``, one bit below the limit.
+terms give ``2^46``, one bit below the limit. The unwrap case's third
+window reaches it: its lead bins hold ``(-128, -128)`` and its partner bins
+``(127 - 128j, 127 - 128j)``, so every entry of a frame's matrix is
+``-16,256 - 16,384j``, and nine kept frames at a shift of 0 clip all eight
+components of ``a`` and ``d``. The base's case does the same over 128 bins.
 
 Build
 ~~~~~

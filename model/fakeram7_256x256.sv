@@ -42,4 +42,12 @@ module fakeram7_256x256 (
     end
   end
 
+  // READ COUNTS
+  // The testbench's count of capture SRAM reads (model/cde_sram_reads.sv).
+  cde_sram_reads_monitor u_reads (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
+  );
+
 endmodule

@@ -961,22 +961,31 @@ def workload_largest_4k():
 
 
 # UNWRAP AT THE WIDTH OF u
-# Each session steps the determinant phase by nearly half a turn a bin across 512 bins, so that u_k,
-# SUM_PHASE and SUM_SLOPE end at the bounds that 16-bit phases allow. Under FLAG_FRAME_WORD every bin
-# of a frame carries the same Y of 64 sigma, where the mask turns 64 into -64 (sigma = -1) in some
-# frames. Lead bin k holds (x_k, 64 sigma) and every partner bin (127, 64 sigma), so N kept frames
-# with S = sum(sigma) give det = 127 * 4096 * (N^2 - S^2) * x_k, whose phase is that of x_k.
+# Each session steps the determinant phase by nearly half a turn a bin across a window of the
+# largest length, 512 bins in the derivative and 128 in the base, so that u_k, SUM_PHASE and
+# SUM_SLOPE end at the bounds that 16-bit phases allow. Under FLAG_FRAME_WORD every bin of a frame
+# carries the same Y of 64 sigma, where the mask turns 64 into -64 (sigma = -1) in some frames.
+# Lead bin k holds (x_k, 64 sigma) and every partner bin (127, 64 sigma), so N kept frames with
+# S = sum(sigma) give det = 127 * 4096 * (N^2 - S^2) * x_k, whose phase is that of x_k.
+# The derivative's sessions are in tests/cases/4k; the base's, written with --base-unwrap, in a
+# folder of their own, tests/cases/unwrap, since the base's own cases and tables are fixed.
 UNWRAP_MASK = 0x00800000
-UNWRAP_RUNS = [
+UNWRAP_RUNS = {
     # name, rising, start, offsets, seed
-    ("rising by nearly half a turn a bin", True, 0, [512, 600, 700], 321),
-    ("falling by half a turn a bin", False, 2048, [520, 1000, 1536], 322),
-]
+    512: [
+        ("rising by nearly half a turn a bin", True, 0, [512, 600, 700], 321),
+        ("falling by half a turn a bin", False, 2048, [520, 1000, 1536], 322),
+    ],
+    128: [
+        ("rising by nearly half a turn a bin", True, 0, [128, 150, 175], 331),
+        ("falling by half a turn a bin", False, 512, [130, 250, 370], 332),
+    ],
+}
 
 
 # Four frames at a shift of 0 keep every component within 4 * 127 * 127.
-def unwrap_session(name, start, offsets, seed, table=0):
-    return Session(name, config_4k(start, model.DERIVATIVE.window_max, 4, 0, offsets), seed=seed, mask=UNWRAP_MASK,
+def unwrap_session(sizes, name, start, offsets, seed, table=0):
+    return Session(name, RunConfig(start, sizes.window_max, 4, 0, offsets, sizes), seed=seed, mask=UNWRAP_MASK,
                    table=table, flags=FLAG_FRAME_WORD)
 
 
@@ -1016,13 +1025,12 @@ def lead_chain(phases, rising, length):
 
 
 @functools.lru_cache(maxsize=None)
-def unwrap_table_kind():
-    """Add the derivative's unwrap table once, with leads chosen for the kept frames of each session."""
-    sizes = model.DERIVATIVE
+def unwrap_table_kind(sizes):
+    """Add the unwrap table of a build once, with leads chosen for the kept frames of each session."""
     words = [0] * sizes.frame_bins
     cache = {}
-    for name, rising, start, offsets, seed in UNWRAP_RUNS:
-        session = unwrap_session(name, start, offsets, seed)
+    for name, rising, start, offsets, seed in UNWRAP_RUNS[sizes.window_max]:
+        session = unwrap_session(sizes, name, start, offsets, seed)
         config = session.config
         assert session.refusal is None, (name, session.refusal)
         kept = model.simulate_capture(config, session.schedule([])).kept_frames
@@ -1077,13 +1085,52 @@ def check_unwrap(session, rising):
     return session
 
 
-def unwrap_4k():
-    kind = unwrap_table_kind()
+# SQUARED TRACE AT ITS BOUND
+# SUM_TRACE is largest when every component of a and d clips at -131,072, so that Re(T) and Im(T)
+# are both -262,144 and each term is 2^37. Lead bins hold (-128, -128) and partner bins
+# (127 - 128j, 127 - 128j), so every entry of a frame's matrix is -16,256 - 16,384j, and nine kept
+# frames at a shift of 0 clip all eight components of every window index. W terms then give
+# W * 2^37: 2^46 in the derivative and 2^44 in the base. The window starts at bin 0 of a table of
+# its own, and every other bin is a partner bin.
+TRACE_LEAD = model.pack(-128, -128)
+TRACE_PARTNER = model.pack(complex(127, -128), complex(127, -128))
+TRACE_FRAMES = 9
+TRACE_OFFSETS = {512: [512, 520, 1024], 128: [128, 136, 160]}
+
+
+@functools.lru_cache(maxsize=None)
+def trace_table_kind(sizes):
+    words = [TRACE_LEAD if index < sizes.window_max else TRACE_PARTNER for index in range(sizes.frame_bins)]
+    return sizes.add_table(words)
+
+
+def trace_session(sizes, kind):
+    config = RunConfig(0, sizes.window_max, TRACE_FRAMES, 0, TRACE_OFFSETS[sizes.window_max], sizes)
+    session = Session("squared trace at its bound", config, seed=341, mask=0, table=kind).evaluate()
+    capture = session.capture
+    bound = sizes.window_max << 37
+    assert capture.saturated == 7, format(capture.saturated, "03b")
+    assert all(lane[3] == bound for lane in capture.sums), [lane[3] for lane in capture.sums]
+    session.note = "SUM_TRACE %d = 2^%d in every lane" % (bound, bound.bit_length() - 1)
+    return session
+
+
+def unwrap_runs(sizes):
+    """The unwrap sessions of a build, then the squared-trace session."""
+    kind = unwrap_table_kind(sizes)
     sessions = []
-    for name, rising, start, offsets, seed in UNWRAP_RUNS:
-        session = unwrap_session(name, start, offsets, seed, kind).evaluate()
+    for name, rising, start, offsets, seed in UNWRAP_RUNS[sizes.window_max]:
+        session = unwrap_session(sizes, name, start, offsets, seed, kind).evaluate()
         sessions.append(check_unwrap(session, rising))
-    return sessions
+    return sessions + [trace_session(sizes, trace_table_kind(sizes))]
+
+
+def unwrap_4k():
+    return unwrap_runs(model.DERIVATIVE)
+
+
+def unwrap_base():
+    return unwrap_runs(model.BASE)
 
 
 RUNS_4K = {
@@ -1106,11 +1153,21 @@ LONG_RUNS_4K = {
 }
 
 
+RUNS_BASE_UNWRAP = {
+    "unwrap": unwrap_base,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
-    parser.add_argument("--derivative", action="store_true",
-                        help="write the cases of the 4,096-point derivative (4,096 bins a frame, windows up to 512)")
-    parser.add_argument("--out", help="case folder, tests/cases or tests/cases/4k by default")
+    sizes_group = parser.add_mutually_exclusive_group()
+    sizes_group.add_argument("--derivative", action="store_true",
+                             help="write the cases of the 4,096-point derivative (4,096 bins a frame, windows up "
+                                  "to 512)")
+    sizes_group.add_argument("--base-unwrap", action="store_true",
+                             help="write the base's unwrap and squared-trace case, with the base's tables and two "
+                                  "of its own, into tests/cases/unwrap")
+    parser.add_argument("--out", help="case folder, tests/cases, tests/cases/4k or tests/cases/unwrap by default")
     parser.add_argument("--result-offset", type=int, default=0,
                         help="add this to the first result word of every session, so that the bench must fail")
     parser.add_argument("runs", nargs="*",
@@ -1122,7 +1179,13 @@ def main():
         runs, long_runs, sizes = RUNS_4K, LONG_RUNS_4K, model.DERIVATIVE
         header = HEADER.replace(".py ", ".py --derivative ")
         out = os.path.join(out, "4k")
-        unwrap_table_kind()
+    elif args.base_unwrap:
+        runs, long_runs = RUNS_BASE_UNWRAP, {}
+        header = HEADER.replace(".py ", ".py --base-unwrap ")
+        out = os.path.join(out, "unwrap")
+    if args.derivative or args.base_unwrap:
+        unwrap_table_kind(sizes)
+        trace_table_kind(sizes)
     out = args.out or out
     names = args.runs or sorted(runs)
     unknown = [name for name in names if name not in runs and name not in long_runs]

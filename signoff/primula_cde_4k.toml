@@ -12,7 +12,7 @@ gds = "build/flow_4k/final.gds"            # its GDS
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["model/fakeram7_256x256.sv"]
+model = ["model/cde_sram_reads.sv", "model/fakeram7_256x256.sv"]
 
 # ---------------------------------------------------------------- grade
 # The func constraints take the period and the tap budget (65%) in ps.

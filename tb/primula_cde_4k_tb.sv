@@ -1,3 +1,5 @@
+// The derivative's bench. Built without CDE_4K it drives the base's top at the base's sizes, for the
+// project's own base-size run of the unwrap case in tests/cases/unwrap.
 module primula_cde_4k_tb;
 
   timeunit 1ns;
@@ -58,19 +60,34 @@ module primula_cde_4k_tb;
   localparam logic [11:0] REG_KEPT    = 12'h030;
   localparam logic [11:0] REG_OFFERED = 12'h034;
   localparam logic [11:0] REG_RESULTS = 12'h100;
+`ifdef CDE_4K
   localparam logic [31:0] ID_VALUE    = 32'h4344_4B23;
   localparam logic [31:0] WINDOW_BITS = 32'h03FF_0FFF;   // LENGTH 25:16, START 11:0
   localparam logic [31:0] OFFSET_BITS = 32'h0000_0FFF;
+`else
+  localparam logic [31:0] ID_VALUE    = 32'h4344_4523;
+  localparam logic [31:0] WINDOW_BITS = 32'h00FF_03FF;   // LENGTH 23:16, START 9:0
+  localparam logic [31:0] OFFSET_BITS = 32'h0000_03FF;
+`endif
   localparam int          LANES       = 3;
 
   // FRAME AND WINDOW SIZES
+`ifdef CDE_4K
   localparam int FRAME_BEATS   = 512;
-  localparam int FRAME_BINS    = 8 * FRAME_BEATS;
   localparam int MAX_WINDOW    = 512;
   localparam int LEAD_WORDS    = 65;
   localparam int PARTNER_WORDS = 191;
+  localparam string CASES      = "tests/cases/4k";
+`else
+  localparam int FRAME_BEATS   = 128;
+  localparam int MAX_WINDOW    = 128;
+  localparam int LEAD_WORDS    = 17;
+  localparam int PARTNER_WORDS = 47;
+  localparam string CASES      = "tests/cases/unwrap";
+`endif
+  localparam int FRAME_BINS    = 8 * FRAME_BEATS;
   localparam int MAX_FRAMES    = 32768;
-  localparam int TABLES        = 6;
+  localparam int TABLES        = 7;
   localparam int FIGURE_LIMIT  = 2 * FRAME_BEATS;          // every second frame kept
   localparam int JUNK_EDGES    = 2 * FRAME_BEATS + 100;    // two frame starts while no run captures
 
@@ -131,7 +148,11 @@ module primula_cde_4k_tb;
   logic         irq;
   logic [15:0]  scan_out;
 
+`ifdef CDE_4K
   primula_cde_4k dut (
+`else
+  primula_cde dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .apb_clk     (apb_clk),
@@ -189,8 +210,8 @@ module primula_cde_4k_tb;
   function automatic regions_t regions(int session);
     regions_t region;
     int offset, lowest, highest;
-    region.start  = int'(field(session, F_WINDOW) & 32'hFFF);
-    region.length = int'((field(session, F_WINDOW) >> 16) & 32'h3FF);
+    region.start  = int'(field(session, F_WINDOW) & OFFSET_BITS);
+    region.length = int'((field(session, F_WINDOW) >> 16) & (WINDOW_BITS >> 16));
     region.frames = int'(field(session, F_FRAMES) & 32'hFFFF);
     lowest = FRAME_BINS;
     highest = -1;
@@ -505,6 +526,7 @@ module primula_cde_4k_tb;
       fail($sformatf("case %s has no session %0d", test_name, id));
       finish_bench();
     end
+    reads_at_start(id);
     program_run(id);
     tap_req_expect = TAP_ANY;
     apb_write(REG_CTRL, 32'h1);
@@ -703,6 +725,54 @@ module primula_cde_4k_tb;
     return "high";
   endfunction
 
+  // CAPTURE SRAM READS
+  // The fetch reads each kept frame's window once, with as many words as its four streams span, and
+  // no word of the capture SRAMs is read outside a fetch. The SRAM models count the reads at their
+  // pins (model/cde_sram_reads.sv); the words are worked out here from the session's registers.
+  bit reads_checked = 1'b0;   // the counts were checked and cleared at the end of the last run or after reset
+
+  function automatic int window_words(int session);
+    int start, length, words;
+    start  = int'(field(session, F_WINDOW) & OFFSET_BITS);
+    length = int'((field(session, F_WINDOW) >> 16) & (WINDOW_BITS >> 16));
+    words  = ((start & 7) + length + 7) >> 3;
+    for (int lane = 0; lane < LANES; lane++)
+      words += (((start + int'(field(session, F_OFFSET + lane) & OFFSET_BITS)) & 7) + length + 7) >> 3;
+    return words;
+  endfunction
+
+  task automatic reads_at_start(int id);
+    if (reads_checked && cde_sram_reads::total_reads != 0)
+      fail($sformatf("session %0d: %0d capture SRAM reads between the end of the last run and this start", id,
+                     cde_sram_reads::total_reads));
+    cde_sram_reads::clear();
+    reads_checked = 1'b0;
+  endtask
+
+  task automatic check_reads(int id);
+    int words, windows, wrong;
+    words = window_words(id);
+    cde_sram_reads::close();
+    windows = cde_sram_reads::window_reads.size();
+    wrong = 0;
+    for (int index = 0; index < windows; index++) begin
+      if (cde_sram_reads::window_reads[index] != words) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("session %0d: window %0d read %0d words of capture SRAM %0d, its streams span %0d", id,
+                         index, cde_sram_reads::window_reads[index], cde_sram_reads::window_sram[index], words));
+      end
+    end
+    if (wrong > 5) fail($sformatf("session %0d: %0d windows in all read other than %0d words", id, wrong, words));
+    if (windows != int'(field(id, F_KEPT)))
+      fail($sformatf("session %0d: %0d windows read from the capture SRAMs, %0d frames kept", id, windows,
+                     field(id, F_KEPT)));
+    $display("session %0d of %s: %0d windows read, %0d capture SRAM reads, %0d words a window", id, test_name,
+             windows, cde_sram_reads::total_reads, words);
+    cde_sram_reads::clear();
+    reads_checked = 1'b1;
+  endtask
+
   task automatic check_results(int id);
     logic [31:0] expected;
     apb_check(REG_STATUS, STATUS_DONE | saturated(id), 32'hFFFF_FFFF, $sformatf("STATUS after session %0d", id));
@@ -715,6 +785,7 @@ module primula_cde_4k_tb;
                   $sformatf("(lane %0d %s, %s word) of session %0d", lane, sum_name(word / 2), half_name(word), id));
       end
     end
+    check_reads(id);
   endtask
 
   // Everything after the start: tap, probes, irq, results and the single irq rise.
@@ -1628,7 +1699,7 @@ module primula_cde_4k_tb;
     string case_folder;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases/4k";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = CASES;
     $readmemh({case_folder, "/signal_tables.hex"}, signal_table);
     $readmemh({case_folder, "/", test_name, ".hex"}, case_words);
     check_case_starts();
@@ -1657,6 +1728,8 @@ module primula_cde_4k_tb;
     wait_core_edges(3);
     tap_req_expect = TAP_LOW;
     wait_core_ready(attempts);
+    cde_sram_reads::clear();
+    reads_checked = 1'b1;
 
     case (test_name)
       "workload":      test_workload();
