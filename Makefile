@@ -193,7 +193,8 @@ SIGNOFF_LAYOUTS = standard compact 4k
 SIGNOFF_CONFIG ?= $(LAYOUT_CONFIG_$(LAYOUT)_$(GRADE))
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture
+PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture \
+                 $(if $(filter base,$(NETLIST)),check-unwrap)
 GRADE_CHECKS = check-freeze check-views workload-sustained workload-largest
 .PHONY: signoff-layout
 signoff:
@@ -260,9 +261,10 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
-# floorplan check, equivalence of the placed netlist and the early sign-off of the placed DEF at
-# each grade, the compact outline's flow to legal placement, its floorplan check and its early
-# sign-off, and the same for the 4k layout with its own function checks and synthesis.
+# floorplan check, equivalence of the placed netlist, the early sign-off of the placed DEF at
+# each grade, the base's unwrap-width run on the RTL and the placed netlist, the compact
+# outline's flow to legal placement, its floorplan check and its early sign-off, and the same for
+# the 4k layout with its own function checks and synthesis.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -276,6 +278,7 @@ ci:
 	run equiv $(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/6_detail_place.v EQUIV_DIR=$(CI_DIR)/equiv; \
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
 	run early_1g1 signoff run signoff/primula_cde_1g1.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early_1g1; \
+	run unwrap_base $(MAKE) check-unwrap; \
 	run layout_compact $(MAKE) ci-layout LAYOUT=compact; \
 	run early_compact signoff run signoff/primula_cde_compact.toml --early $(LAYOUT_FLOW_DIR_compact)/6_detail_place.def \
 	  --out build/signoff/ci_early_compact; \
@@ -293,7 +296,8 @@ CHECKS_DIR ?= $(LAYOUT_CHECKS_$(LAYOUT))/$(GRADE)
 CHECK_NETLIST ?= $(lastword $(wildcard $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/7_placed.v $(FLOW_DIR)/final.v))
 CHECK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/7_placed.odb $(FLOW_DIR)/13_final.odb))
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
-GATE_MODELS = $(CELL_MODELS) model/$(SRAM_MASTER).sv
+# The SRAM models' read monitor (model/cde_sram_reads.sv) goes first: the derivative's model holds one.
+GATE_MODELS = $(CELL_MODELS) model/cde_sram_reads.sv model/$(SRAM_MASTER).sv
 
 .PHONY: check-scan check-x check-vt check-clocks check-spares decap-regions
 check-scan check-x check-vt check-clocks check-spares decap-regions: PNR_THREADS = $(CHECK_THREADS)
@@ -316,7 +320,7 @@ check-scan: $(CELL_MODELS)
 check-x: $(CELL_MODELS)
 	@test -f "$(CHECK_NETLIST)" || { echo "check-x FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
 	@status=0; \
-	$(PYTHON) scripts/reset_x_check --rtl --design $(DESIGN_JSON) --rtl-models model/$(SRAM_MASTER).sv model/ICGx1_ASAP7_75t_R.sv \
+	$(PYTHON) scripts/reset_x_check --rtl --design $(DESIGN_JSON) --rtl-models model/cde_sram_reads.sv model/$(SRAM_MASTER).sv model/ICGx1_ASAP7_75t_R.sv \
 	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/rtl || status=1; \
 	$(PYTHON) scripts/reset_x_check --netlist $(CHECK_NETLIST) --models $(GATE_MODELS) \
 	  --simulator "$(call SIM_LIST,reset_x_tb)" --out $(CHECKS_DIR)/x/netlist || status=1; \
@@ -369,6 +373,40 @@ check-views: views
 	  --config $(SIGNOFF_CONFIG) --sdc $(VIEW_DIR)/$(TOP)$(GRADE_VIEW_SUFFIX_$(GRADE)).sdc \
 	  --platform $(PLATFORM_DIR) --sram $(SRAM_MASTER) --corners $(VIEW_CORNERS) --scratch $(CHECKS_DIR) \
 	  > $(CHECKS_DIR)/views.log 2>&1; status=$$?; grep -h '^check_views' $(CHECKS_DIR)/views.log; exit $$status
+
+# THE BASE AT ITS UNWRAP WIDTH
+# The derivative's bench, built without CDE_4K, drives the base's top at the base's sizes with the
+# case of tests/cases/unwrap (model/generate_cases.py --base-unwrap): the unwrapped phase and the
+# sums of phase and slope at their bounds in both signs, and the squared trace at its bound, each
+# matched with the model, and the capture SRAM reads of every window, counted at the SRAM models'
+# pins by model/cde_sram_reads.sv, which tests/sram_reads_bind.sv binds to the base's SRAM model.
+# check-unwrap-rtl runs it on the RTL; check-unwrap on the RTL and on the layout's netlist, the
+# routed one in sign-off and the placed one in CI. A run passes when its last line is BENCH PASS.
+UNWRAP_CASES = tests/cases/unwrap
+UNWRAP_BENCH = tb/primula_cde_4k_tb.sv
+UNWRAP_BENCH_TOP = primula_cde_4k_tb
+UNWRAP_MODELS = model/cde_sram_reads.sv model/$(SRAM_MASTER).sv tests/sram_reads_bind.sv
+UNWRAP_DIR = $(CHECKS_DIR)/unwrap
+UNWRAP_PLUSARGS = +test=unwrap +cases=$(UNWRAP_CASES) +period_ns=$(BENCH_PERIOD_NS)
+
+# $(call unwrap_verdict,NAME,LOG,STATUS): the run's lines, then PASS or FAIL
+unwrap_verdict = grep -h '^unwrap: \|^session .* of unwrap\|errors in run' $(2); \
+  if [ $(3) -eq 0 ] && tail -1 $(2) | grep -q '^BENCH PASS'; then echo "check-unwrap $(1) PASS"; \
+  else grep -h '^ERROR' $(2) | head -5; echo "check-unwrap $(1) FAIL ($(2))"; exit 1; fi
+
+.PHONY: check-unwrap-rtl check-unwrap
+check-unwrap-rtl:
+	@test "$(NETLIST)" = base || { echo "check-unwrap FAIL: the $(LAYOUT) layout is not the base's"; exit 1; }
+	@mkdir -p $(UNWRAP_DIR)
+	@$(SIM) $(RTL_FILES) $(UNWRAP_MODELS) model/ICGx1_ASAP7_75t_R.sv $(UNWRAP_BENCH) --top $(UNWRAP_BENCH_TOP) \
+	  --seed $(SIM_SEED) $(UNWRAP_PLUSARGS) > $(UNWRAP_DIR)/rtl.log 2>&1; status=$$?; \
+	  $(call unwrap_verdict,rtl,$(UNWRAP_DIR)/rtl.log,$$status)
+
+check-unwrap: check-unwrap-rtl $(CELL_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "check-unwrap FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
+	@printf '%s\n' $(abspath $(CHECK_NETLIST) $(CELL_MODELS) $(UNWRAP_MODELS) $(UNWRAP_BENCH)) > $(UNWRAP_DIR)/netlist.f
+	@$(call SIM_LIST,$(UNWRAP_BENCH_TOP)) $(UNWRAP_DIR)/netlist.f $(UNWRAP_PLUSARGS) > $(UNWRAP_DIR)/netlist.log 2>&1; \
+	  status=$$?; echo "netlist $(CHECK_NETLIST)"; $(call unwrap_verdict,netlist,$(UNWRAP_DIR)/netlist.log,$$status)
 
 # FREEZE, BROADCAST AND CAPTURE TIMING
 # Both time the routed database on the sign-off command's extracted parasitics, one corner a
