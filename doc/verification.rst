@@ -330,17 +330,24 @@ new tests: an inverted bit in the capture's close vector by session 19 of
 ``registers``, and the first stage of the core reset synchronizer held at
 1 by the accesses at the end of a core reset in ``core_reset``.
 
-One mutant survives, and it is listed here as a miss of the bench. It
-inverts bit 2 of the next value of ``words_left_q`` in the lead stream of
-the fetch, at every edge. The stream then never stops for more than one
-cycle and may read up to two words past its window from the same capture
-SRAM. Those words are never emitted, because emission counts the window's
-W bins, and the last of them arrives by t0+W+15, before the SRAM is
-released at t0+W+16. We found no port sequence that shows it. A copy of
-the RTL with this mutation gave the lanes the same bins, cycle by cycle,
-as the original in all nine runs of the 1.1 bench (about 37,000 bins). The
-check's own proof of equivalence fails because its model counts the SRAM
-pins as outputs.
+One mutant survives the locked bench, and it is listed here as a miss of
+that bench. It inverts bit 2 of the next value of ``words_left_q`` in the
+lead stream of the fetch, at every edge. The stream then never stops for
+more than one cycle and may read up to two words past its window from the
+same capture SRAM. Those words are never emitted, because emission counts
+the window's W bins, and the last of them arrives by t0+W+15, before the
+SRAM is released at t0+W+16. No port sequence was found that shows it. A
+copy of the RTL with this mutation gave the lanes the same bins, cycle by
+cycle, as the original in all nine runs of the 1.1 bench (about 37,000
+bins). The check's own proof of equivalence fails because its model counts
+the SRAM pins as outputs. What it breaks is the fetch's read count, which
+the specification states from release 5.1 (section Fetch) and no port
+shows. The base's mutation figure stays that of the locked bench, with
+this survivor; the project's base-size run (``make check-unwrap``,
+section Release 5.1) counts the capture SRAM reads at their pins and fails
+on an RTL copy with the mutation (14 errors, every window reading two
+words over its streams' span), and the derivative's bench now kills
+it in the sign-off mutant check.
 
 Checks of the layout
 --------------------
@@ -419,6 +426,91 @@ holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
 
+Release 5.1: the base at its unwrap width and the capture SRAM reads
+--------------------------------------------------------------------
+
+Release 5.1 changes no RTL, constraint or flow script; the netlists and
+layouts are 5.0's. It closes three weaknesses of the 5.0 verification
+(``runs/release_5_1.rst`` holds the runs).
+
+*Capture SRAM reads.* ``model/cde_sram_reads.sv`` holds a monitor that
+counts the reads at an SRAM model's pins (``ce_in`` high, ``we_in`` low at
+a clock edge), window by window: the reads between two fills of a capture
+SRAM are one window's fetch. The derivative's SRAM model instantiates it;
+``tests/sram_reads_bind.sv`` binds it to the base's SRAM model, which
+stays as it is. The monitor knows the two capture SRAMs by their instance
+path, ``u_capture.g_sram[i]``, which the RTL and every netlist share, and
+hands its counts to the bench through a package. At the end of every
+completed session the derivative's bench requires every window to read
+exactly ``R`` words, the span of its four streams (:doc:`specification`,
+section Fetch), and as many windows as ``KEPT``; at every start it
+requires that no capture SRAM was read since the last check. Sessions cut
+by a core reset are not checked. The check was seen to fail on RTL copies
+with the surviving mutant (``window 0 read 68 words of capture SRAM 0,
+its streams span 66``) and with the fetch reading while idle
+(``481 capture SRAM reads between the end of the last run and this
+start``).
+
+*The base at its unwrap width.* ``python3 model/generate_cases.py
+--base-unwrap`` writes ``tests/cases/unwrap``: the base's five tables, the
+base's unwrap table and the squared-trace table, and the ``unwrap`` case
+at the base's sizes. Built without ``CDE_4K``, the derivative's bench
+drives the base's top at its sizes (``FRAME_BINS`` = 1,024,
+``WINDOW_MAX`` = 128) with that case. ``make check-unwrap`` runs it on the
+RTL and on the layout's netlist, the routed one in ``make signoff`` (on
+the standard and the compact layout) and the placed one in ``make ci``,
+and passes on ``BENCH PASS``:
+
+==========================  =============================================================
+session                     reached in the base, matched bit for bit with the model
+==========================  =============================================================
+rising by nearly half a     ``p_0`` 32,686, every ``delta`` 32,764 to 32,766, ``u_127``
+turn a bin                  4,193,932, ``SUM_PHASE`` 270,504,080, ``SUM_SLOPE``
+                            22,902,877,928
+falling by half a turn a    ``p_0`` and every ``delta`` -32,768, ``u_127 = -2^22``,
+bin                         ``SUM_PHASE`` -270,532,608, ``SUM_SLOPE`` -22,905,094,144,
+                            each at its bound
+squared trace at its bound  every component of ``a`` and ``d`` clipped at -131,072,
+                            ``SUM_TRACE = 2^44`` in every lane, ``SATURATED`` 111
+==========================  =============================================================
+
+=======================================  ======================================================
+design                                   ``make check-unwrap``
+=======================================  ======================================================
+RTL and the standard layout's routed     pass, 0 errors; 4, 4 and 9 windows of 66, 67 and 64
+netlist                                  reads
+RTL copy, ``u_k`` at 22 bits             ``18 errors in run unwrap``: ``SUM_PHASE`` and
+                                         ``SUM_SLOPE`` of every lane in both unwrap sessions
+that copy's synthesized netlist          ``18 errors in run unwrap``, ``check-unwrap netlist
+                                         FAIL``
+RTL copy, ``u_k`` at 23 bits             pass, as the bound says it must
+RTL copy with the surviving mutant       ``14 errors in run unwrap``, every window two reads
+                                         over its span (68 for 66)
+=======================================  ======================================================
+
+*The squared trace.* Both unwrap cases hold a third session whose lead
+bins are ``(-128, -128)`` and partner bins ``(127 - 128j, 127 - 128j)``,
+so that nine kept frames clip all eight components of ``a`` and ``d``:
+``SUM_TRACE`` reaches ``2^46`` in the derivative and ``2^44`` in the
+base, the bounds of the specification.
+
+In the sign-off command's mutant check, the derivative's bench now catches
+30 of 30 mutants over all modules and 20 of 20 in control logic; mutant
+100, the inverted bit 2 of ``words_left_q``, is caught by the ``apb_reset``
+run (``window 0 read 258 words of capture SRAM 0, its streams span 256``).
+The eleven runs took 9.7 s together in the sign-off command's simulator
+in the derivative's ``--record`` run of release 5.1.
+
+Weaknesses of 5.1:
+
+- The read check skips sessions cut by a core reset. It counts each
+  window's reads, not their edges: a read after the SRAM's release shows
+  only as a wrong count in the next fill or as a read between runs.
+- The base's read count is checked on the base-size run's three sessions
+  alone (17 windows); the base's other cases run only in the locked bench,
+  which counts no reads.
+- In both unwrap cases the three lanes see the same bins.
+
 Release 5.0: the 4,096-point derivative
 ---------------------------------------
 
@@ -461,10 +553,10 @@ run                 what the derivative's cases hold                            
 ``core_reset``      core reset in a hold, during a start write, mid-run          29 us
 ``apb_reset``       APB reset just after a request                               15 us
 ``saturation``      the saturation flags of every lane                           209 us
-``unwrap``          the determinant's phase stepping by half a turn a bin        15 us
+``unwrap``          the determinant's phase stepping by half a turn a bin        27 us
                     across 512 bins, falling to ``u_511 = -2^24`` and rising
                     to 16,775,774, with ``SUM_PHASE`` and ``SUM_SLOPE`` at
-                    their bounds
+                    their bounds; from 5.1 also ``SUM_TRACE`` at ``2^46``
 ==================  ===========================================================  =========
 
 The eleven runs take about 14 s together in the sign-off command's
@@ -511,11 +603,13 @@ Weaknesses
 
 - The base's cases do not drive the base's 24-bit unwrap near its width,
   as the derivative's did not before its ``unwrap`` run. The locked base
-  bench cannot draw one random word a frame, which that run needs.
+  bench cannot draw one random word a frame, which that run needs. Closed
+  in 5.1 by the project's base-size run.
 - In the ``unwrap`` run the three lanes see the same bins and give the same
   sums, so it covers the shared unwrap and nothing that belongs to one lane.
 - The trace sum reaches 2^45 in the cases, not the 2^46 of the
-  specification's bound.
+  specification's bound. Closed in 5.1: the ``unwrap`` case's third
+  session reaches it.
 - The freeze sweep covers 41 of the 518 offsets around a taken frame.
 - The bench is for the most part a copy of the locked base bench, so a
   fix to one must be made in the other by hand.
