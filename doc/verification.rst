@@ -501,6 +501,14 @@ run (``window 0 read 258 words of capture SRAM 0, its streams span 256``).
 The eleven runs took 9.7 s together in the sign-off command's simulator
 in the derivative's ``--record`` run of release 5.1.
 
+In 5.1's release run (``runs/release_5_1.rst``), a clean checkout signed
+off with the release bars, ``primula_cde_4k`` passed the bench (15 of
+15), gate simulation (22 of 22, on the synthesized and routed netlists,
+with the read check), coverage (100%, 98.7%) and mutants (100% and
+100%); the base's runs kept 100% and 95% with the locked bench, and
+``make check-unwrap`` passed on the RTL and on the routed netlists of the
+standard and compact layouts.
+
 Weaknesses of 5.1:
 
 - The read check skips sessions cut by a core reset. It counts each

@@ -6,9 +6,8 @@ figure of the README, without touching the design: no RTL, constraint or
 flow script changed, and the netlists and layouts are 5.0's. The new
 checks live in the project's own files beside the locked bench, its cases
 and the base's SRAM model, which stay byte for byte. The figures commit is
-the first that holds this record; the derivative's ``--record`` run used
-a working tree of the same design inputs, and the release run is a clean
-clone of it.
+``e8354e5``; the derivative's ``--record`` run used a working tree of the
+same design inputs, and the release run is a clean clone of it.
 
 The base at its unwrap width
 ----------------------------
@@ -155,6 +154,9 @@ gate simulation and ``make check-unwrap``, in the netlists.
 Sign-off runs
 -------------
 
+The derivative's record
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The derivative's bench changed, so ``signoff run
 signoff/primula_cde_4k.toml --record -j 12`` ran again, on a working tree
 of the figures commit's design inputs with the derivative's 5.0 layout
@@ -186,7 +188,74 @@ u_fetch.g_stream[0].u_stream.words_left_q``) is caught by
 ``test=apb_reset``. The eleven bench runs took 9.7 s together in the
 sign-off command's simulator.
 
-The release run comes with the release commit.
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``e8354e5``, with ``build/`` a fresh folder, ran
+``make signoff SIGNOFF_FLAGS="--release -j 10"``. It synthesized both
+netlists, built the three layouts with their GDS and views, signed off
+each configuration with the sign-off command's release bars, and ran the
+project's checks on each layout, ``make check-unwrap`` among them on both
+base layouts. It took 81 min (15:33:50 to 16:54:46) and exited with 0.
+
+=======================  ==========================  =============================================================
+configuration            verdict (``--release``)     layout
+=======================  ==========================  =============================================================
+``primula_cde``          SIGNOFF PASS, 29 passed     standard outline, 1.0 GHz
+``primula_cde_1g1``      SIGNOFF PASS, 29 passed     standard outline, 1.1 GHz (the same layout)
+``primula_cde_compact``  SIGNOFF PASS, 29 passed     compact outline, 1.0 GHz
+``primula_cde_4k``       SIGNOFF PASS, 29 passed     the derivative's outline, 1.0 GHz
+=======================  ==========================  =============================================================
+
+Each verdict counts the lock, the goals and the record among the checks
+passed, and names frozen, antenna, rebuilt, levels and faults as not
+applicable.
+
+========================================  ============  ==================================
+database (sha256, first 8)                release run   against 5.0
+========================================  ============  ==================================
+base netlist, ``build/synth``             ``d439f877``  the same
+derivative netlist, ``build/synth_4k``    ``d35e6cff``  the same
+standard ``13_final.odb``                 ``c609e77e``  the same
+compact ``13_final.odb``                  ``3c34ac97``  the same
+derivative ``13_final.odb``               ``a58789db``  the same
+standard ``final.gds``                    ``fdf6f538``  the working tree's, the same
+compact ``final.gds``                     ``8a80b3ba``  the working tree's, the same
+derivative ``final.gds``                  ``9f97747d``  5.0's, the same
+========================================  ============  ==================================
+
+No database moved. The figures that the four runs printed are those of
+``runs/signoff.csv``:
+
+=======================  ===========  =========  ===========  ==========
+configuration            setup, SS    hold, FF   power, TT    cells
+=======================  ===========  =========  ===========  ==========
+``primula_cde``          +54.6 ps     +11.7 ps   41.285 mW    50,093
+``primula_cde_1g1``      +22.6 ps     +11.7 ps   43.205 mW    50,093
+``primula_cde_compact``  +49.3 ps     +9.3 ps    41.391 mW    50,093
+``primula_cde_4k``       +28.5 ps     +12.6 ps   42.021 mW    50,384
+=======================  ===========  =========  ===========  ==========
+
+Every project check passed on each layout: the floorplan rules on the
+finished layout, scan shift through 16 chains, unknown outputs after
+reset on the RTL and the routed netlist, the SLVT share (4.5%, 3.4%,
+4.4%), the clock report, the spare groups, scan capture at SS and FF, the
+base-size unwrap run on the RTL and on the standard and compact routed
+netlists (``check-unwrap rtl PASS``, ``check-unwrap netlist PASS``), and
+at each grade freeze and broadcast timing (+66.8 and +34.8 ps standard,
++97.7 ps compact, +101.0 ps derivative), the hand-off views and both long
+workload runs, which in the derivative now check the read count of all
+1,024 and 32,768 windows.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran ``make ci`` from a clean clone of ``e8354e5`` with an empty
+``HOME`` and passed 13 of 13 parts in 911 s (5.0: 12 of 12 in 815 s). The
+new part, ``unwrap_base`` (``make check-unwrap`` on the RTL and the placed
+netlist), took 3 s; the derivative's function checks took 122 s to their
+last check. The commits after ``e8354e5`` change only records and the
+README.
 
 Open items
 ----------

@@ -31,6 +31,10 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``release_5_0.rst``, 4k         50,384      sign-off         +28.5   0     +12.6   0         0      9,035
 ``release_5_0.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
 ``release_5_0.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
+``release_5_1.rst``, 4k         50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_1.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
+``release_5_1.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
+``release_5_1.rst``, 4k rel.    50,384      release run      +28.5   0     +12.6   0         0      9,035
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -59,4 +63,6 @@ default draw of 126 of its 630 windows. The rows of ``release_5_0.rst``
 are the derivative's closing run with ``--record`` and the release run of
 a clean checkout with ``--release``, whose standard row gives the worse
 setup of its two grades (1.1 GHz) and whose layouts are those of 3.0 and
-4.0 byte for byte.
+4.0 byte for byte. The rows of ``release_5_1.rst`` are the derivative's
+``--record`` run with its new bench and the release run of 5.1, on 5.0's
+netlists and layouts byte for byte.
