@@ -7,7 +7,8 @@ flow script changed, and the netlists and layouts are 5.0's. The new
 checks live in the project's own files beside the locked bench, its cases
 and the base's SRAM model, which stay byte for byte. The figures commit is
 ``e8354e5``; the derivative's ``--record`` run used a working tree of the
-same design inputs, and the release run is a clean clone of it.
+same design inputs, and the release run is a clean clone of it. The
+release commit is ``833ccea``.
 
 The base at its unwrap width
 ----------------------------
