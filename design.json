@@ -2,6 +2,7 @@
   "top": "primula_cde",
   "files": [
     "rtl/cde_sync.sv",
+    "rtl/cde_toggle_sync.sv",
     "rtl/cde_reset_sync.sv",
     "rtl/cde_clock_gate.sv",
     "rtl/cde_clock_mux.sv",

@@ -23,10 +23,11 @@ set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_apb.req
 # The synchroniser resamples the level, so there is no hold relation across the two clocks.
 set_false_path -hold -from [cde_cells {u_apb.req_q$*}] -to [cde_cells {u_ctrl.u_request_sync.stage1_q$*}]
 
-# Address, write flag, write data and strobes, held by the bridge while the request is high, into
-# the access registers that cde_ctrl loads on the synchronised request edge.
+# Address, write flag, write data and strobes, held by the bridge from the start of a request until
+# the next, into the access registers that cde_ctrl loads on the synchronised request edge.
 set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_apb.req_address*} {u_apb.req_write*} {u_apb.req_strobe*}] -to [cde_cells {u_ctrl.access_*}]
-# Held words change only while the core does not load them: no hold relation across the clocks.
+# Held words change only while the core does not load them, an APB reset included, since they have
+# no reset: no hold relation across the clocks.
 set_false_path -hold -from [cde_cells {u_apb.req_address*} {u_apb.req_write*} {u_apb.req_strobe*}] -to [cde_cells {u_ctrl.access_*}]
 
 # CORE_CLK TO APB_CLK
@@ -36,17 +37,19 @@ set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_ctrl.ac
 # The synchroniser resamples the level, so there is no hold relation across the two clocks.
 set_false_path -hold -from [cde_cells {u_ctrl.ack_q$*}] -to [cde_cells {u_apb.u_ack_sync.stage1_q$*}]
 
-# Read data and error, held by the core while the acknowledge is high, into the registers that
-# cde_apb loads when the synchronised acknowledge finishes the request.
+# Read data and error, held by the core from the rise of the acknowledge until the next request is
+# performed, into the registers that cde_apb loads when the synchronised acknowledge finishes the
+# request.
 set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_ctrl.ack_read_data*} {u_ctrl.error_q$*}] -to [cde_cells {u_apb.prdata_q*} {u_apb.pslverr_q$*}]
-# Held words change only while the bridge does not load them: no hold relation across the clocks.
+# Held words change only while the bridge does not load them, a core reset included, since they have
+# no reset: no hold relation across the clocks.
 set_false_path -hold -from [cde_cells {u_ctrl.ack_read_data*} {u_ctrl.error_q$*}] -to [cde_cells {u_apb.prdata_q*} {u_apb.pslverr_q$*}]
 
-# Done flag (STATUS.DONE, a level) into the first stage of cde_apb's synchroniser, whose rising
-# edge sets irq.
-set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_ctrl.done_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
+# Run-end toggle (cde_ctrl's done_toggle_q, which changes once a run) into the first stage of
+# cde_apb's toggle synchroniser, whose change sets irq.
+set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_ctrl.done_toggle_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
 # The synchroniser resamples the level, so there is no hold relation across the two clocks.
-set_false_path -hold -from [cde_cells {u_ctrl.done_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
+set_false_path -hold -from [cde_cells {u_ctrl.done_toggle_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
 
 # The core's reset status (u_core_reset's rst_q, released 16 core_clk cycles late) into the first
 # stage of cde_apb's synchroniser.

@@ -134,12 +134,15 @@ set. They reset to zero.
 Interrupt
 ---------
 
-``irq`` is a register in the ``apb_clk`` domain. It is set on the rising
-edge of the synchronized ``DONE`` flag, so one run gives exactly one rising
-edge. It is cleared by writing 1 to ``IRQ.PENDING``, which works during a
-core reset, by an APB reset, and when the bridge sees the core enter reset.
-A ``DONE`` flag that is already high when the APB reset ends does not set
-``irq`` again.
+``irq`` is a register in the ``apb_clk`` domain. The core toggles a
+run-end flag once at the end of every run, and the bridge sets ``irq`` at
+each change that it sees through a two-flop synchronizer. Every run that
+ends therefore sets ``irq`` once, even when a start accepted one
+``core_clk`` cycle later clears ``DONE`` again. ``irq`` is cleared by
+writing 1 to ``IRQ.PENDING``, which works during a core reset, by an APB
+reset, and when the bridge sees the core enter reset. A run end that
+passes the bridge's synchronizer before the APB reset ends does not set
+``irq``.
 
 Where requests meet
 -------------------
@@ -160,7 +163,8 @@ freeze through the fit phase            no flag is set at a hold edge, and the f
 core reset during the fit               the run is aborted and ``SATURATED`` reads zero
 done seen with a core reset             ``irq`` is not set, and stays clear while the core is in reset
 two tap frames and one empty SRAM       the frame rule in the specification decides
-core reset during an access             the access ends with ``apb_pslverr``
+core reset during an access             ``apb_pslverr``, or, for a request that the core had answered, the reply from before the reset
+start accepted right after a run ends   ``irq`` is set for the run that ended, and again when the new run ends
 core reset during a run                 the run is aborted, ``tap_req`` falls, registers reset
 APB reset during an access              the access is lost, and may or may not have been performed
 APB reset during a run                  the run goes on, ``irq`` is cleared
@@ -169,7 +173,12 @@ first access after an APB reset         is performed once the previous handshake
 ======================================  ==========================================================
 
 A request that reached the core before a reset of either domain may have
-been performed. The core acts only on a rising edge of the synchronized
+been performed. A read that was performed returns the register as it was
+before the reset, and a configuration write while busy still ends with
+``apb_pslverr``. The words that one domain holds for the other, the request
+in the bridge and the reply in the core, have no reset, so a reset of the
+domain that holds them leaves them as they are while the other domain may
+still load them. The core acts only on a rising edge of the synchronized
 request, and its edge register resets to one, so a request that is still
 high when the core leaves reset is never performed. The bridge starts an
 access only while its synchronized acknowledge is low and the core is out of

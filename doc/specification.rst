@@ -412,8 +412,13 @@ Clocks and resets
 
 ``core_clk`` and ``apb_clk`` are asynchronous. The only crossings are the
 APB request and acknowledge with their held address, data and response,
-the done flag into ``irq``, and the core's reset status into the
-``apb_clk`` domain. Each crosses through a two-flop synchronizer.
+the run-end toggle into ``irq``, and the core's reset status into the
+``apb_clk`` domain. Each level crosses through a two-flop synchronizer. The
+held words are loaded only after the level that qualifies them has been
+synchronized, and they have no reset, so they stay stable until the other
+domain has taken them, also across a reset of the domain that holds them.
+The core toggles the run-end flag once a run, because ``DONE`` can be
+cleared by a start one ``core_clk`` cycle after it is set.
 
 Each reset is asserted asynchronously at its port, synchronized in its own
 domain by two flops, and acts synchronously inside. Only those two flops

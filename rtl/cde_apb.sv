@@ -26,7 +26,7 @@ module cde_apb (
   input  logic        ack,
   input  logic [31:0] ack_read_data,
   input  logic        ack_error,
-  input  logic        done_flag,
+  input  logic        done_toggle,
   input  logic        core_reset
 );
 
@@ -35,7 +35,7 @@ module cde_apb (
   // SYNCHRONIZERS
 
   logic ack_synced;
-  logic done_synced;
+  logic done_event;
   logic core_in_reset;
 
   // Resets to one. After an APB reset no access starts until the acknowledge of an earlier request has fallen.
@@ -48,13 +48,12 @@ module cde_apb (
     .data_out (ack_synced)
   );
 
-  cde_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_done_sync (
-    .clk      (clk),
-    .rst      (rst),
-    .data_in  (done_flag),
-    .data_out (done_synced)
+  // The core toggles done_toggle at the end of every run. A start can clear STATUS.DONE one core_clk
+  // cycle later, too soon for a level to be sampled here.
+  cde_toggle_sync u_done_sync (
+    .clk       (clk),
+    .toggle_in (done_toggle),
+    .change    (done_event)
   );
 
   // Resets to zero to avoid refusing an access in the first cycles after an APB reset.
@@ -115,26 +114,18 @@ module cde_apb (
 
   logic request_clk;
 
+  // No reset: the core may still be loading the held words when an APB reset begins.
   cde_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (rst | request_start),
+    .enable      (request_start),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (rst) begin
-      req_address <= '0;
-      req_write   <= 1'b0;
-      req_strobe  <= '0;
-    end else begin
-      req_address <= paddr;
-      req_write   <= pwrite;
-      req_strobe  <= pstrb;
-    end
-  end
-
-  always_ff @(posedge request_clk) begin
+    req_address    <= paddr;
+    req_write      <= pwrite;
+    req_strobe     <= pstrb;
     req_write_data <= pwdata;
   end
 
@@ -167,21 +158,19 @@ module cde_apb (
 
   // INTERRUPT
 
-  logic done_prev_q;
   logic irq_set;
   logic irq_clear;
 
-  // A done rise seen together with a core reset is dropped, because the reset has cleared the run.
-  assign irq_set   = done_synced & ~done_prev_q & ~core_in_reset;
+  // A run end seen together with a core reset is dropped, because the reset has cleared the run. The
+  // reset also clears the toggle, one core_clk edge after the reset status that crosses beside it.
+  assign irq_set   = done_event & ~core_in_reset;
   assign irq_clear = (local_reply & irq_access & pwrite & pstrb[0] & pwdata[0]) | core_in_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_prev_q <= 1'b1;
-      irq_q       <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
-      done_prev_q <= done_synced;
-      irq_q       <= irq_set | (irq_q & ~irq_clear);
+      irq_q <= irq_set | (irq_q & ~irq_clear);
     end
   end
 

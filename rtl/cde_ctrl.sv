@@ -32,7 +32,7 @@ module cde_ctrl #(
   output logic                          ack,
   output logic [31:0]                   ack_read_data,
   output logic                          ack_error,
-  output logic                          done_flag,
+  output logic                          done_toggle,
 
   // RUN CONFIGURATION
   output logic [BIN_BITS-1:0]           cfg_window_start,
@@ -475,6 +475,7 @@ module cde_ctrl #(
   logic   run_finish;
   logic   counts_stale_q;
   logic   done_q;
+  logic   done_toggle_q;
   logic   refused_q;
 
   logic [NUM_LANES-1:0] saturated_q;
@@ -522,10 +523,12 @@ module cde_ctrl #(
     if (rst) begin
       start_pending_q <= 1'b0;
       done_q          <= 1'b0;
+      done_toggle_q   <= 1'b0;
       refused_q       <= 1'b0;
     end else begin
       start_pending_q <= start_accept | (start_pending_q & ~run_start);
       done_q          <= ~start_accept & (run_finish | done_q);
+      done_toggle_q   <= done_toggle_q ^ run_finish;
       refused_q       <= ~start_accept & (start_refuse | refused_q);
     end
   end
@@ -555,7 +558,7 @@ module cde_ctrl #(
   end
 
   assign capture_phase = state_q == PHASE_CAPTURE;
-  assign done_flag     = done_q;
+  assign done_toggle   = done_toggle_q;
 
   // READ STAGE
 
@@ -590,29 +593,22 @@ module cde_ctrl #(
     end
   end
 
+  // The read stage and the reply words have no reset. The bridge can load the reply words for up to
+  // two apb_clk edges after a core reset begins, so they keep the last reply through it.
   cde_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (rst | stage_perform_q),
+    .enable      (stage_perform_q),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (rst) begin
-      read_register_q    <= '0;
-      read_result_q      <= '0;
-      read_from_result_q <= 1'b0;
-      read_high_q        <= 1'b0;
-      read_valid_q       <= 1'b0;
-      error_q            <= 1'b0;
-    end else begin
-      read_register_q    <= register_word;
-      read_result_q      <= result_word;
-      read_from_result_q <= is_result;
-      read_high_q        <= access_word_q[0];
-      read_valid_q       <= ~access_write_q & is_mapped;
-      error_q            <= access_error;
-    end
+    read_register_q    <= register_word;
+    read_result_q      <= result_word;
+    read_from_result_q <= is_result;
+    read_high_q        <= access_word_q[0];
+    read_valid_q       <= ~access_write_q & is_mapped;
+    error_q            <= access_error;
   end
 
   // REPLY
@@ -621,15 +617,13 @@ module cde_ctrl #(
 
   cde_clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (rst | stage_reply_q),
+    .enable      (stage_reply_q),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
   );
 
   always_ff @(posedge reply_clk) begin
-    if (rst) begin
-      ack_read_data <= '0;
-    end else if (!read_valid_q) begin
+    if (!read_valid_q) begin
       ack_read_data <= '0;
     end else if (!read_from_result_q) begin
       ack_read_data <= read_register_q;

@@ -92,7 +92,7 @@ module primula_cde #(
   logic        ack;
   logic [31:0] ack_read_data;
   logic        ack_error;
-  logic        done_flag;
+  logic        done_toggle;
 
   cde_apb u_apb (
     .clk            (apb_domain_clk),
@@ -117,7 +117,7 @@ module primula_cde #(
     .ack            (ack),
     .ack_read_data  (ack_read_data),
     .ack_error      (ack_error),
-    .done_flag      (done_flag),
+    .done_toggle    (done_toggle),
     .core_reset     (core_rst)
   );
 
@@ -165,7 +165,7 @@ module primula_cde #(
     .ack               (ack),
     .ack_read_data     (ack_read_data),
     .ack_error         (ack_error),
-    .done_flag         (done_flag),
+    .done_toggle       (done_toggle),
     .cfg_window_start  (cfg_window_start),
     .cfg_window_length (cfg_window_length),
     .cfg_offsets       (cfg_offsets),

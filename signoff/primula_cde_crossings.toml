@@ -22,12 +22,11 @@ from = ["u_ctrl.ack_q"]
 reason = "acknowledge of the handshake, a level held until the request falls, into cde_apb's synchroniser"
 gated_by = ["u_apb_reset.rst_q"]         # the synchroniser's synchronous reset, the APB domain's own
 
-# The done flag, from which the bridge sets irq on a rising edge.
+# The run-end toggle, from which the bridge sets irq on each change.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.done_q"]
-reason = "STATUS.DONE level into cde_apb's synchroniser, which sets irq"
-gated_by = ["u_apb_reset.rst_q"]         # the synchroniser's synchronous reset, the APB domain's own
+from = ["u_ctrl.done_toggle_q"]
+reason = "toggle that changes once at the end of each run, into cde_apb's two-flop toggle synchroniser, which sets irq"
 
 # The core's stretched reset, so that the bridge ends a pending access with an error.
 [[crossing]]
@@ -36,16 +35,17 @@ from = ["u_core_reset.rst_q"]
 reason = "the core's reset status (released 16 core_clk cycles late) into cde_apb's synchroniser"
 gated_by = ["u_apb_reset.rst_q"]         # the synchroniser's synchronous reset, the APB domain's own
 
-# Held words: stable from before the qualifying level rises until the other side has answered.
+# Held words: stable from before the qualifying level rises until the other side has answered, and
+# through a reset of the domain that holds them.
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.req_address", "u_apb.req_write", "u_apb.req_write_data", "u_apb.req_strobe"]
-reason = "held by the bridge while the request is high; cde_ctrl loads them through a clock gate that the synchronised request edge opens"
+reason = "held by the bridge, with no reset, from the start of a request until the next; cde_ctrl loads them through a clock gate that the synchronised request edge opens"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.ack_read_data", "u_ctrl.error_q"]
-reason = "held by the core while the acknowledge is high; cde_apb loads them when the synchronised acknowledge finishes the request"
+reason = "held by the core, with no reset, from the rise of the acknowledge until the next request is performed; cde_apb loads them when the synchronised acknowledge finishes the request"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
