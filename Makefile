@@ -194,7 +194,7 @@ SIGNOFF_CONFIG ?= $(LAYOUT_CONFIG_$(LAYOUT)_$(GRADE))
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS = check-floorplan-final check-scan check-x check-vt check-clocks check-spares check-capture \
-                 $(if $(filter base,$(NETLIST)),check-unwrap)
+                 check-crossings $(if $(filter base,$(NETLIST)),check-unwrap)
 GRADE_CHECKS = check-freeze check-views workload-sustained workload-largest
 .PHONY: signoff-layout
 signoff:
@@ -262,9 +262,10 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command, synthesis, the flow to legal placement with its
 # floorplan check, equivalence of the placed netlist, the early sign-off of the placed DEF at
-# each grade, the base's unwrap-width run on the RTL and the placed netlist, the compact
-# outline's flow to legal placement, its floorplan check and its early sign-off, and the same for
-# the 4k layout with its own function checks and synthesis.
+# each grade, the base's unwrap-width run and the crossing bench on the RTL and the placed
+# netlist, the compact outline's flow to legal placement, its floorplan check and its early
+# sign-off, and the same for the 4k layout with its own function checks, synthesis and crossing
+# bench.
 CI_DIR ?= build/ci
 .PHONY: ci
 ci:
@@ -279,6 +280,7 @@ ci:
 	run early signoff run signoff/primula_cde.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early; \
 	run early_1g1 signoff run signoff/primula_cde_1g1.toml --early $(FLOW_DIR)/6_detail_place.def --out build/signoff/ci_early_1g1; \
 	run unwrap_base $(MAKE) check-unwrap; \
+	run crossings $(MAKE) check-crossings; \
 	run layout_compact $(MAKE) ci-layout LAYOUT=compact; \
 	run early_compact signoff run signoff/primula_cde_compact.toml --early $(LAYOUT_FLOW_DIR_compact)/6_detail_place.def \
 	  --out build/signoff/ci_early_compact; \
@@ -287,6 +289,7 @@ ci:
 	run layout_4k $(MAKE) ci-layout LAYOUT=4k; \
 	run early_4k signoff run signoff/primula_cde_4k.toml --early $(LAYOUT_FLOW_DIR_4k)/6_detail_place.def \
 	  --out build/signoff/ci_early_4k; \
+	run crossings_4k $(MAKE) check-crossings LAYOUT=4k; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PROJECT CHECKS
@@ -407,6 +410,34 @@ check-unwrap: check-unwrap-rtl $(CELL_MODELS)
 	@printf '%s\n' $(abspath $(CHECK_NETLIST) $(CELL_MODELS) $(UNWRAP_MODELS) $(UNWRAP_BENCH)) > $(UNWRAP_DIR)/netlist.f
 	@$(call SIM_LIST,$(UNWRAP_BENCH_TOP)) $(UNWRAP_DIR)/netlist.f $(UNWRAP_PLUSARGS) > $(UNWRAP_DIR)/netlist.log 2>&1; \
 	  status=$$?; echo "netlist $(CHECK_NETLIST)"; $(call unwrap_verdict,netlist,$(UNWRAP_DIR)/netlist.log,$$status)
+
+# THE APB CROSSINGS
+# tests/crossing_tb.sv, at the ports of the layout's top: the interrupt of every run when starts
+# are written back to back after each run's end, and reads and a configuration write cut by a
+# core reset pulse swept over 16 ns, each ending with an error or with the register as it was.
+# check-crossings runs it on the RTL and on the layout's netlist, the routed one in sign-off and
+# the placed one in CI. A run passes when its last line is BENCH PASS.
+CROSSING_BENCH = tests/crossing_tb.sv
+CROSSING_MODELS = model/cde_sram_reads.sv model/$(SRAM_MASTER).sv
+CROSSING_DIR = $(CHECKS_DIR)/crossings
+
+# $(call crossing_verdict,NAME,LOG,STATUS): the run's lines, then PASS or FAIL
+crossing_verdict = grep -h '^IRQ \|^CORE RESET ' $(2); \
+  if [ $(3) -eq 0 ] && tail -1 $(2) | grep -q '^BENCH PASS'; then echo "check-crossings $(1) PASS"; \
+  else grep -h 'ERROR' $(2) | head -5; echo "check-crossings $(1) FAIL ($(2))"; exit 1; fi
+
+.PHONY: check-crossings-rtl check-crossings
+check-crossings-rtl:
+	@mkdir -p $(CROSSING_DIR)
+	@$(SIM) $(RTL_FILES) $(CROSSING_MODELS) model/ICGx1_ASAP7_75t_R.sv $(CROSSING_BENCH) --top crossing_tb \
+	  --timescale 1ns/1ps --seed $(SIM_SEED) > $(CROSSING_DIR)/rtl.log 2>&1; status=$$?; \
+	  $(call crossing_verdict,rtl,$(CROSSING_DIR)/rtl.log,$$status)
+
+check-crossings: check-crossings-rtl $(CELL_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "check-crossings FAIL: no placed or routed netlist in $(FLOW_DIR)"; exit 1; }
+	@printf '%s\n' $(abspath $(CHECK_NETLIST) $(CELL_MODELS) $(CROSSING_MODELS) $(CROSSING_BENCH)) > $(CROSSING_DIR)/netlist.f
+	@$(call SIM_LIST,crossing_tb) $(CROSSING_DIR)/netlist.f > $(CROSSING_DIR)/netlist.log 2>&1; \
+	  status=$$?; echo "netlist $(CHECK_NETLIST)"; $(call crossing_verdict,netlist,$(CROSSING_DIR)/netlist.log,$$status)
 
 # FREEZE, BROADCAST AND CAPTURE TIMING
 # Both time the routed database on the sign-off command's extracted parasitics, one corner a

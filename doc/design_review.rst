@@ -41,9 +41,11 @@ Review findings
      - ``irq`` set from the synchronized done level could be cleared and
        set again for one run.
      - medium
-     - ``irq`` is set on the rising edge of the synchronized done flag.
+     - ``irq`` is set on each change of a run-end toggle, which the core
+       flips once a run and the bridge synchronizes.
      - bench run ``test=irq``, one rise per run with the clear at 15
-       ``apb_clk`` cycles around the set
+       ``apb_clk`` cycles around the set, and the crossing bench's
+       starts written back to back after each run
    * - DR-04
      - Sum and carry vectors of a 17-bit carry-save product, each
        sign-extended, add -131,072 to the accumulator.
