@@ -228,9 +228,11 @@ ci-layout: detail_place
 # CHECKS AND PICTURE
 CHECK_STAGE ?= 7_placed
 FLOORPLAN_DB ?= $(FLOW_DIR)/$(CHECK_STAGE).odb
+# The die's goals come from the limits of every grade of the layout.
+CHECK_LIMITS ?= $(patsubst %.toml,%.limits.toml,$(foreach grade,$(GRADES),$(LAYOUT_CONFIG_$(LAYOUT)_$(grade))))
 check-floorplan: $(FLOORPLAN_DB)
 	@mkdir -p $(CHECKS_DIR)
-	FLOW_BUILD=$(FLOW_DIR) CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/check_floorplan.log 2>&1; \
+	FLOW_BUILD=$(FLOW_DIR) CHECK_DB=$< CHECK_LIMITS="$(CHECK_LIMITS)" $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -h '^check_floorplan' $(CHECKS_DIR)/check_floorplan.log; exit $$status
 
 # The same rules on the finished layout, after the tree and every repair

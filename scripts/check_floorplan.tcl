@@ -36,17 +36,55 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # SETTINGS
-# Each outline's specification (doc/floorplan.rst): the die's aspect and largest area, the
-# starting utilization, held within one point, and the largest utilization once placed.
+# Each outline's plan (doc/floorplan.rst): the starting utilization, held within one point, and the
+# largest utilization once placed. The die's largest area and its aspect are the goals of the
+# layout's limits files, read from each of them.
 set outline_specs {
-  standard {aspect 2.0 die_max 40600 start 0.54 placed_max 0.70}
-  compact  {aspect 2.0 die_max 32400 start 0.683 placed_max 0.72}
-  4k       {aspect 2.0 die_max 59700 start 0.54 placed_max 0.70}
+  standard {aspect 2.0 start 0.54 placed_max 0.70}
+  compact  {aspect 2.0 start 0.683 placed_max 0.72}
+  4k       {aspect 2.0 start 0.54 placed_max 0.70}
 }
 if {![dict exists $outline_specs $outline]} {
   error "check_floorplan: no specification for the outline $outline"
 }
 set spec [dict get $outline_specs $outline]
+
+# The bound of one goal: the key (min or max) of the [[goal]] table whose figure is given
+proc goal_bound {path figure key} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach table [lrange [split [regsub -all -line {^\s*\[\[} $text "\x01"] "\x01"] 1 end] {
+    if {![regexp {^goal\]\]} $table]} {
+      continue
+    }
+    if {![regexp -line "^\\s*figure\\s*=\\s*\"$figure\"\\s*(#.*)?\$" $table]} {
+      continue
+    }
+    if {![regexp -line "^\\s*$key\\s*=\\s*(\[0-9.\]+)\\s*(#.*)?\$" $table -> value]} {
+      error "check_floorplan: the goal $figure in $path has no $key"
+    }
+    return $value
+  }
+  error "check_floorplan: $path has no goal $figure"
+}
+
+set die_max {}
+set ratio_min {}
+set ratio_max {}
+foreach limits_file $::env(CHECK_LIMITS) {
+  set area [goal_bound $limits_file die_area_um2 max]
+  set low [goal_bound $limits_file die_aspect_ratio min]
+  set high [goal_bound $limits_file die_aspect_ratio max]
+  puts "check_floorplan limits $limits_file: die_area_um2 at most $area, die_aspect_ratio $low to $high"
+  if {$die_max eq {} || $area < $die_max} { set die_max $area }
+  if {$ratio_min eq {} || $low > $ratio_min} { set ratio_min $low }
+  if {$ratio_max eq {} || $high < $ratio_max} { set ratio_max $high }
+}
+if {$die_max eq {}} {
+  error "check_floorplan: CHECK_LIMITS names no limits file"
+}
+
 puts "check_floorplan outline $outline: [join [lmap {key value} $spec {string cat $key " " $value}] {, }]"
 result [expr {$signal_layer_max eq "M7"}] settings "signals end on $signal_layer_max (M7)"
 result [expr {$scan_chain_count == 16}] settings "$scan_chain_count scan chains (16)"
@@ -59,9 +97,9 @@ result [expr {$placed_utilization_max == [dict get $spec placed_max]}] settings 
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set die_ratio [expr {$die_width / $die_height}]
-set die_max [dict get $spec die_max]
-result [expr {$die_ratio >= 1.99 && $die_ratio <= 2.01 && $die_width * $die_height <= $die_max}] outline \
-  [format "die %.3f x %.3f um, %.4f:1, %.0f um2 (1.99 to 2.01, at most %d)" $die_width $die_height $die_ratio [expr {$die_width * $die_height}] $die_max]
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_ratio >= $ratio_min && $die_ratio <= $ratio_max && $die_area <= $die_max}] outline \
+  [format "die %.3f x %.3f um, %.4f:1, %.0f um2 (%s to %s, at most %s)" $die_width $die_height $die_ratio $die_area $ratio_min $ratio_max $die_max]
 set frozen [expr {$core_width_fixed eq {} || (abs($core_width - $core_width_fixed) < 0.001 && abs($core_height - $core_height_fixed) < 0.001)}]
 result $frozen frozen [format "core %.3f x %.3f um (settings %s x %s)" $core_width $core_height $core_width_fixed $core_height_fixed]
 set start [property flow_start_utilization]
