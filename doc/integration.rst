@@ -533,10 +533,10 @@ acts. The sequence at power-up is:
 3. Release both resets, in either order and at any time relative to the
    clocks.
 4. The core leaves reset at the 19th ``core_clk`` edge after
-   ``core_rst_n`` rises. The bridge accepts an access from the first
-   ``apb_clk`` edge after ``apb_rst_n`` rises, but an access that arrives
-   before the bridge sees the core out of reset ends with
-   ``apb_pslverr``.
+   ``core_rst_n`` rises, and the bridge at the 19th ``apb_clk`` edge after
+   ``apb_rst_n`` rises. An access presented earlier waits for the bridge,
+   and one that the bridge takes before it sees the core out of reset ends
+   with ``apb_pslverr``.
 
 ``tap_req`` is low throughout a core reset, and the tap is ignored. The
 edge counts, and what a reset of one domain alone does, are given in

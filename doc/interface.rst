@@ -40,11 +40,11 @@ port                   dir   clock      function
 Equalizer tap
 ~~~~~~~~~~~~~
 
-``tap_req`` rises when a run enters its capture phase and falls after the
-edge at which the ``N``-th frame is kept. It is low at every other time,
-including throughout a core reset. The equalizer starts driving at a frame
-boundary while ``tap_req`` is high, and completes every frame it has begun.
-Tap inputs are ignored outside the capture phase.
+``tap_req`` rises at the edge after the sequencer enters the capture phase
+and falls after the edge at which the ``N``-th frame is kept. It is low at
+every other time, including throughout a core reset. The equalizer starts
+driving at a frame boundary while ``tap_req`` is high, and completes every
+frame it has begun. Tap inputs are ignored outside the capture phase.
 
 ``freeze`` may change at any edge. A hold begins at the third edge after
 ``freeze`` is first sampled high and ends at the third edge after it is
@@ -53,10 +53,12 @@ first sampled low (see the specification, section Freeze).
 APB
 ---
 
-The slave is APB4 with 32-bit data. Every access inserts wait states while
-the request crosses into the ``core_clk`` domain and back, typically 3 to 5
-``apb_clk`` cycles. ``IRQ`` is served in the ``apb_clk`` domain and ends
-with one wait state. Accesses are performed one at a time in bus order.
+The slave is APB4 with 32-bit data. Every access other than ``IRQ`` inserts
+3 or 4 wait states at the rated clocks while the request crosses into the
+``core_clk`` domain and back. ``IRQ`` is served in the ``apb_clk`` domain
+and ends with one wait state. Accesses close to a reset of either domain
+can wait longer (see Resets and first accesses). Accesses are performed one
+at a time in bus order.
 
 ``apb_pslverr`` is asserted, and a write has no effect, when:
 
@@ -85,7 +87,7 @@ offset   register      type  fields
 =======  ============  ====  ================================================
 0x000    ``ID``        RO    31:8 ``0x434445``, 7:4 version (2), 3:0 ``NUM_LANES``
 0x004    ``CTRL``      WO    0 ``START``: write 1 to start a run
-0x008    ``STATUS``    RO    0 ``BUSY``, 1 ``DONE``, 2 ``REFUSED``, 5:4 phase, 10:8 ``SATURATED``
+0x008    ``STATUS``    RO    0 ``BUSY``, 1 ``DONE``, 2 ``REFUSED``, 5:4 phase, 8 + l ``SATURATED`` (10:8 with three lanes, 11:8 with four)
 0x00C    ``IRQ``       W1C   0 ``PENDING``: the value of ``irq``, write 1 to clear
 0x010    ``WINDOW``    RW    9:0 ``START`` (s), 23:16 ``LENGTH`` (W)
 0x014    ``FRAMES``    RW    15:0 ``COUNT`` (N), where 0x8000 is 32,768
@@ -141,8 +143,8 @@ ends therefore sets ``irq`` once, even when a start accepted one
 ``core_clk`` cycle later clears ``DONE`` again. ``irq`` is cleared by
 writing 1 to ``IRQ.PENDING``, which works during a core reset, by an APB
 reset, and when the bridge sees the core enter reset. A run end that
-passes the bridge's synchronizer before the APB reset ends does not set
-``irq``.
+passes the bridge's synchronizer before the bridge leaves reset does not
+set ``irq``.
 
 Where requests meet
 -------------------
@@ -206,11 +208,13 @@ Resets and first accesses
   later is performed. These counts hold when ``core_rst_n`` rises at least
   100 ps away from a ``core_clk`` edge and A1 comes at least 100 ps after
   the 19th edge. Closer, the release may be seen one edge later.
-- The APB reset acts through a two-flop synchronizer. From the third
-  ``apb_clk`` edge after ``apb_rst_n`` falls until it rises again,
-  ``apb_pready`` and ``irq`` are low and no transfer is accepted. From the first ``apb_clk`` edge after it rises, an access is
-  accepted and completes once the handshake of any earlier request has
-  ended.
+- The APB reset is released like the core reset, so the bridge leaves
+  reset at the 19th ``apb_clk`` edge after ``apb_rst_n`` rises. From the
+  third ``apb_clk`` edge after ``apb_rst_n`` falls until then,
+  ``apb_pready`` and ``irq`` are low and no transfer is accepted. An access
+  presented earlier waits, and is then handled as one whose
+  ``apb_penable`` is first sampled at the next edge. It completes once the
+  handshake of any earlier request has ended.
 
 The 4,096-point derivative
 --------------------------

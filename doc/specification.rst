@@ -112,11 +112,14 @@ Beats after the 128th and before the next ``tap_sof`` belong to no frame. A
 ``tap_sof`` that arrives before the 128th beat ends the current frame early
 (an *early start of frame*) and begins a new one.
 
-For the tap, the capture phase begins at the edge after which ``tap_req``
-is high, and ends at the edge at which ``KEPT`` reaches ``N``. ``KEPT``,
-``OFFERED`` and ``next_sram`` are cleared at the first of these edges. A
-``tap_sof`` sampled at either edge is neither counted nor taken, because
-the rules look at the state after the edge that sampled it.
+For the tap, the capture phase begins at the edge at which ``tap_req``
+rises, one edge after the sequencer enters its capture phase, and ends at
+the edge at which ``KEPT`` reaches ``N``. ``KEPT``, ``OFFERED`` and
+``next_sram`` are cleared at the first of these edges. The rules look at
+the state after the edge that sampled ``tap_sof``, so a ``tap_sof`` sampled
+at the edge at which ``tap_req`` rises is counted and can be taken, and one
+sampled at the edge at which ``KEPT`` reaches ``N`` is neither counted nor
+taken.
 
 While the run is in the capture phase, every frame that begins counts in
 ``OFFERED``. A frame is *taken* when all of these hold after the edge at
@@ -375,7 +378,9 @@ The sequencer has the states idle, capture, drain and fit. A start that
 passes the checks sets ``STATUS.BUSY``, clears ``STATUS.DONE``, ``KEPT`` and
 ``OFFERED``, and the sequencer enters the capture phase at the first active
 edge after that. A start written during a hold is accepted at once, and
-the run begins when the hold ends.
+the run begins when the hold ends. The sequencer enters the drain at the
+first active edge after the edge at which ``KEPT`` reaches ``N``, so
+``STATUS`` reads phase 1 through a hold that follows that edge.
 
 The drain ends when no capture SRAM is full, the fetch is idle and the
 lanes have written their last word. The fit then starts, clears the sums,
@@ -422,9 +427,9 @@ cleared by a start one ``core_clk`` cycle after it is set.
 
 Each reset is asserted asynchronously at its port, synchronized in its own
 domain by two flops, and acts synchronously inside. Only those two flops
-have an asynchronous reset. The core reset is released 16 ``core_clk``
-cycles after its synchronizer, so that even a short pulse on
-``core_rst_n`` is seen by the ``apb_clk`` domain.
+have an asynchronous reset. Each reset is released 16 cycles of its own
+clock after its synchronizer. For the core reset this makes even a short
+pulse on ``core_rst_n`` long enough for the ``apb_clk`` domain to see.
 
 A reset of one domain alone leaves the other running:
 
