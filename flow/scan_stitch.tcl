@@ -142,8 +142,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set order [lindex $best 1]
 
-  # The flop nearest to scan_out closes the chain, wherever the turn left it.
-  set nearest [lindex [lsort -real -index 3 [distances [lmap point $order {lrange $point 0 2}] "scan_out\[$chain\]"]] 0]
+  # The flop nearest to scan_out closes the chain, wherever the turn left it. It is never one of
+  # the segment: scan_out is timed on core_clk in func, where the segment's flops run on apb_clk.
+  set closing [lsearch -all -inline -not -exact -index 2 $order SEGMENT]
+  set nearest [lindex [lsort -real -index 3 [distances [lmap point $closing {lrange $point 0 2}] "scan_out\[$chain\]"]] 0]
   set order [concat [lsearch -all -inline -not -exact $order [lindex $order [lsearch -exact -index 2 $order [lindex $nearest 2]]]] [list $nearest]]
   set flops {}
   foreach point $order {
