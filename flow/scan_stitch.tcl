@@ -142,11 +142,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set order [lindex $best 1]
 
-  # The flop nearest to scan_out closes the chain, wherever the turn left it. It is never one of
-  # the segment: scan_out is timed on core_clk in func, where the segment's flops run on apb_clk.
+  # The flop nearest to scan_out closes the chain, wherever the turn left it. The segment neither
+  # closes nor opens a chain: scan_in and scan_out are timed on core_clk in func, where the
+  # segment's flops run on apb_clk.
   set closing [lsearch -all -inline -not -exact -index 2 $order SEGMENT]
   set nearest [lindex [lsort -real -index 3 [distances [lmap point $closing {lrange $point 0 2}] "scan_out\[$chain\]"]] 0]
   set order [concat [lsearch -all -inline -not -exact $order [lindex $order [lsearch -exact -index 2 $order [lindex $nearest 2]]]] [list $nearest]]
+  if {[lindex $order 0 2] eq "SEGMENT"} {
+    set order [concat [lrange $order 1 1] [lrange $order 0 0] [lrange $order 2 end]]
+  }
   set flops {}
   foreach point $order {
     if {[lindex $point 2] eq "SEGMENT"} {

@@ -441,9 +441,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
       if {$next ne "scan_out\[$chain\]"} {
         lappend broken "chain $chain ends at $next"
       }
-      # scan_out is timed on core_clk in func, so no chain may end on a flop of the APB domain.
+      # scan_in and scan_out are timed on core_clk in func, so no chain may start or end on a flop
+      # of the APB domain.
       if {$previous ne {} && [regexp {^u_apb(_reset)?\.} [$previous getName]]} {
         lappend apb_ends "chain $chain ends at [$previous getName]"
+      }
+      if {[llength $members] && [regexp {^u_apb(_reset)?\.} [[lindex $members 0] getName]]} {
+        lappend apb_ends "chain $chain starts at [[lindex $members 0] getName]"
       }
       # The last flop must lie within a strip width and 10 um of the distance of its chain's
       # nearest flop to scan_out. Timing repair after stitching moves a few flops that far.
@@ -493,7 +497,7 @@ result [expr {[llength $broken] == 0}] chains "16 chains traced, [llength $broke
 result [expr {[llength $lengths] == 16 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] chain_balance "lengths [lsort -unique -integer $lengths]"
 result [expr {[llength $outside] == 0}] chain_members "$scan_flops scan flops, [llength $outside] in no chain [lrange $outside 0 3]"
 result [expr {[llength $far] == 0}] chain_ends "[llength $far] chains end far from scan_out [lrange $far 0 3]"
-result [expr {[llength $apb_ends] == 0}] chain_ends "[llength $apb_ends] chains end on an apb_clk flop [lrange $apb_ends 0 3]"
+result [expr {[llength $apb_ends] == 0}] chain_ends "[llength $apb_ends] chain ends on an apb_clk flop [lrange $apb_ends 0 3]"
 
 # Every scan enable is reached from scan_en through buffers and inverter pairs alone.
 proc enable_loads {net depth inverted} {

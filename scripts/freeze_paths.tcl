@@ -367,6 +367,10 @@ dict for {lane count} $lanes {
 set group_end_cells [dict create]
 set group_clocks [dict create]
 foreach name [dict keys $group_ends] {
+  # A port, such as the scan_out behind the last flop of a chain, ends no register
+  if {[llength [get_ports -quiet $name]]} {
+    continue
+  }
   dict set group_end_cells [get_full_name [register_of [get_pins $name]]] 1
 }
 foreach name [concat [dict keys $group_starts] [dict keys $group_end_cells]] {
