@@ -548,11 +548,12 @@ strap (x 191.16 um) without a message. The capture stack now stands
 is missing (``M9 straps of VDD: 11 of 11`` in its log). The standard
 outline's stacks were already clear, and its layout did not change.
 
-The compact's pin bands are held at 40% instead of 50% in global
+The compact's pin bands are held at 35% instead of 50% in global
 placement (``pin_band_density``). With the centre channel 0.6 um narrower
 after that move, the global route ended 26 tracks over, all but a few on
 M6 at lane 1's pin edge, where the escapes turn onto M6; at 40% it ended
-19 over.
+19 over. The 5.2 netlist at 40% ended 27 over, 20 on M6 in columns along
+lane 1's and the capture stack's pin edges, and at 35% 17 over, 14 on M6.
 
 Each region was planned at the target density; the fill is the placed
 cells' area over the region's box, pin bands and halos included, after

@@ -9,7 +9,7 @@ set core_height_fixed 122.85             ;# 455 rows
 set core_utilization 0.683               ;# the compact's starting utilization, for the floorplan check
 set edge_width_min lane                  ;# derived from the largest lane's area (CR-01)
 
-set pin_band_density 40                  ;# in percent: room for the escapes at the narrower pin edges
+set pin_band_density 35                  ;# in percent: room for the escapes at the narrower pin edges
 
 # PLACEMENT
 set place_density 0.72                   ;# the routed cells fill about 53% of the free rows
