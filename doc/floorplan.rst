@@ -557,7 +557,8 @@ lane 1's and the capture stack's pin edges, and at 35% 17 over, 14 on M6.
 
 Each region was planned at the target density; the fill is the placed
 cells' area over the region's box, pin bands and halos included, after
-global placement of the closing layout.
+global placement of release 4.0's closing layout, with its pin bands at
+40%.
 
 ===================  =========  =================================  ===========  ============  ============
 region               box (um2)  planned for                        cells (um2)  planned fill  placed fill

@@ -158,12 +158,12 @@ start refused by the checks             no error on the bus, ``STATUS.REFUSED`` 
 start during a hold                     accepted, the capture phase begins when the hold ends
 freeze during an APB access             the access completes, registers are not held
 freeze in any run phase                 the phase holds, results are unchanged
-``IRQ`` clear and done at one edge      set wins, ``irq`` stays high
+``IRQ`` clear and run end at one edge    set wins, ``irq`` stays high
 start while ``SATURATED`` is set        an accepted start clears every flag at its edge
 refused start                           ``SATURATED`` keeps its value
 freeze through the fit phase            no flag is set at a hold edge, and the final flags are those of the same run without freeze
 core reset during the fit               the run is aborted and ``SATURATED`` reads zero
-done seen with a core reset             ``irq`` is not set, and stays clear while the core is in reset
+run end seen with a core reset          ``irq`` is not set, and stays clear while the core is in reset
 two tap frames and one empty SRAM       the frame rule in the specification decides
 core reset during an access             ``apb_pslverr``, or, for a request that the core had answered, the reply from before the reset
 start accepted right after a run ends   ``irq`` is set for the run that ended, and again when the new run ends

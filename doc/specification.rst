@@ -434,11 +434,14 @@ pulse on ``core_rst_n`` long enough for the ``apb_clk`` domain to see.
 A reset of one domain alone leaves the other running:
 
 - A core reset aborts any run, clears every core register to its reset
-  value, drops ``tap_req``, clears the regional and local freeze copies
+  value (the read stage and the reply words have none and keep the last
+  reply), drops ``tap_req``, clears the regional and local freeze copies
   (the port register samples ``freeze`` at every edge) and forces every
   clock-gate enable on while it lasts, so that the synchronous reset
   reaches every gated register. SRAM contents are not cleared.
-- An APB reset clears the bridge and ``irq``. A run in progress goes on.
+- An APB reset clears the bridge's control and ``irq``. The request
+  words keep their value, since they have no reset. A run in progress
+  goes on.
 
 Clock gating is used throughout. Each gate is a ``cde_clock_gate``, whose
 enable is sampled while the clock is low. Besides the register groups,

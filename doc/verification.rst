@@ -11,7 +11,8 @@ master would, and compares every result with the model bit for bit.
 From release 2.0 a small second bench checks that the SRAM clocks stop
 while the block idles (section Release 2.0), and from release 3.0 one run
 of the main bench counts the SRAM clock edges without an access as well
-(section Release 3.0).
+(section Release 3.0). From release 5.2 a third bench drives back-to-back
+starts and accesses cut by a core reset (section Release 5.2).
 
 Reference model
 ---------------
@@ -425,6 +426,84 @@ SS over 10,498 sinks, registers and SRAMs together, so its 91.3 ps spread
 holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
+
+Release 5.2: the APB crossings
+------------------------------
+
+Release 5.2 mends two crossings between the clock domains
+(``runs/release_5_2.rst``). A start accepted right after a run's end could clear ``DONE`` before
+``apb_clk`` sampled it, so that run set no ``irq``. A core reset cleared
+the core's reply words while the bridge could still finish the request on
+the old acknowledge, so a read ended without an error and with zero data.
+The rules are in :doc:`interface`, sections Interrupt and Where requests
+meet. The locked bench and its cases stay as they are, so the test of both
+is a bench of its own beside them, ``tests/crossing_tb.sv``, written from
+the interface by another author than the RTL's. It drives the top's ports
+alone at 1.0 GHz and 250 MHz and moves the phase of ``apb_clk`` by
+stretching one of its low phases:
+
+- *Interrupt of every run.* 200 runs with ``W = 15`` and ``N = 1``, 20 at
+  each of ten ``apb_clk`` phases 300 ps apart. Firmware writes ``START``
+  again and again, 0 to 4 idle cycles apart, until one ends without
+  ``apb_pslverr``, and clears ``irq`` whenever it sees it high. The
+  equalizer sends frames back to back while ``tap_req`` is high, the first
+  of each request 0 to 3 cycles late, so that run ends spread over the
+  phases. At each phase the interrupts served and the rising edges of
+  ``irq`` must both equal the runs ended.
+- *Core reset during an access.* A core reset pulse of 3.1 ns, and one of
+  0.4 ns that is shorter than a ``core_clk`` cycle, falls 0 to 16 ns after
+  the edge that samples the setup phase, in steps of 0.25 ns, at eight
+  ``apb_clk`` phases: 1,040 accesses each for reads of ``ID``, ``SHIFT``
+  (0x13), ``STATUS`` and ``KEPT`` after a run, and a ``WINDOW`` write while
+  busy. A read must end with ``apb_pslverr`` or with the value read before
+  the pulse, and the write with ``apb_pslverr``.
+
+``make check-crossings`` runs it on the RTL and on the layout's netlist,
+the routed one in ``make signoff`` (every layout) and the placed one in
+``make ci`` (base and derivative), and passes on ``BENCH PASS``:
+
+=====================================  ======================================================
+design                                 ``make check-crossings``
+=====================================  ======================================================
+RTL of 5.2, base and derivative        pass: 200 interrupts for 200 runs; of 5,200 accesses
+                                       2,992 end with ``apb_pslverr``, 2,208 with the value
+                                       from before the pulse
+routed netlists of the standard,       pass, with the same counts as the RTL
+compact and derivative layouts
+RTL of 5.1, base                       fail: 174 interrupts for 200 runs, lost at all ten
+                                       phases; 2,240 accesses wrong, each read ending without
+                                       an error and with zero data, each write without
+                                       ``apb_pslverr``
+RTL of 5.1, derivative                 fail: 182 interrupts for 200 runs; 2,240 accesses
+                                       wrong
+=====================================  ======================================================
+
+On the 5.1 RTL the wrong outcomes fall between 7.25 and 14.75 ns after
+the setup edge, depending on the phase; before that window the access
+ends with ``apb_pslverr``, after it the access had finished. In a copy of
+the bench that also read the internal ``DONE`` level, the 5.1 RTL held
+``DONE`` for 1 to 23 cycles before the next start, so the runs reach the
+short-``DONE`` cases that lose the interrupt.
+
+In 5.2's sign-off runs with ``--record`` the locked bench passed its ten
+runs on the RTL and on the synthesized and routed netlists of both base
+layouts, with coverage at 100% of lines and 97.8% of branches and the
+mutant check at 30 of 30 and 19 of 20 in control, 5.1's survivor again.
+The derivative's bench passed its runs on the RTL and netlists, with
+100% and 98.7% and 30 of 30 and 20 of 20. The reset-X check, the scan
+shift and both long workload runs passed on every layout.
+
+Weaknesses of 5.2:
+
+- The interrupt test compares counts per phase (20 runs), so a lost and a
+  doubled interrupt in one group would cancel. About half the starts come
+  40 or more cycles after ``DONE``, because firmware clears ``irq`` before
+  it writes ``START`` again.
+- Only one run setting is covered (one window and offset set, ``N = 1``,
+  zero tap data), with no freeze and no APB reset.
+- The reset pulses have two widths, and their edges stay 50 ps or more
+  from a ``core_clk`` edge. A read of ``ID`` cannot tell a read performed
+  after the reset from one performed before it.
 
 Release 5.1: the base at its unwrap width and the capture SRAM reads
 --------------------------------------------------------------------

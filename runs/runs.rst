@@ -35,6 +35,12 @@ run                            netlist     stage reached    WNS     TNS   hold  
 ``release_5_1.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
 ``release_5_1.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
 ``release_5_1.rst``, 4k rel.    50,384      release run      +28.5   0     +12.6   0         0      9,035
+``release_5_2.rst``, standard   50,222      sign-off         +16.9   0     +12.2   8         0      8,997
+``release_5_2.rst``, compact 1   50,222      sign-off         +31.7   0     +11.9   27        0      9,046
+``release_5_2.rst``, compact 2   50,222      sign-off         +40.2   0     +9.0    17        0      9,000
+``release_5_2.rst``, 4k 1        50,612      crossings fail   +27.2   0     +10.4   3         0      9,083
+``release_5_2.rst``, 4k 2        50,612      views fail       +25.3   0     +12.3   n/a       0      9,051
+``release_5_2.rst``, 4k 3        50,612      sign-off         +16.7   0     +11.9   1         0      9,051
 =============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -65,4 +71,11 @@ a clean checkout with ``--release``, whose standard row gives the worse
 setup of its two grades (1.1 GHz) and whose layouts are those of 3.0 and
 4.0 byte for byte. The rows of ``release_5_1.rst`` are the derivative's
 ``--record`` run with its new bench and the release run of 5.1, on 5.0's
-netlists and layouts byte for byte.
+netlists and layouts byte for byte. The rows of ``release_5_2.rst`` are the
+sign-off runs with ``--record`` on the new netlists and layouts: the
+standard row gives the worse setup of its two grades (1.1 GHz), the
+compact's first layout, with pin bands at 40%, passed but went over the
+global-route budget and was laid out again at 35%, and the derivative's
+first two layouts failed on the scan stitch (the crossings check, then the
+timing views and the freeze check). The derivative's second overflow was
+not kept.
