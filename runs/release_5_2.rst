@@ -6,7 +6,9 @@ share, and one check of the flow that was looser than its locked limit.
 The RTL change reaches every configuration, so both netlists were
 synthesized again and the standard, compact and derivative layouts were
 laid out again from the committed scripts, on 5.1's outlines, pins, stacks,
-grid and spare rule. No ECO was needed.
+grid and spare rule. No ECO was needed. The figures commit is ``4c1ad66``;
+the release run is a clean clone of it, and the release commit is the one
+that records that run.
 
 The interrupt of every run
 --------------------------
@@ -189,3 +191,83 @@ crossing bench on the RTL and the routed netlist, the base-size unwrap run
 on both base layouts, and at each grade freeze and broadcast timing, the
 hand-off views and both long workload runs.
 
+Release run
+~~~~~~~~~~~
+
+A clean clone of ``4c1ad66``, with ``build/`` a fresh folder, ran ``make
+signoff SIGNOFF_FLAGS="--release -j 12"``. It synthesized both netlists,
+built the three layouts with their GDS and views, signed off each
+configuration with the sign-off command's release bars, and ran the
+project's checks on each layout. It took 58 min (06:15:02 to 07:13:56) and
+exited with 0::
+
+    SIGNOFF PASS primula_cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It rebuilt every database of the ``--record`` runs byte for byte: netlists
+``284ee26d`` (base) and ``c9682f7e`` (derivative), ``13_final.odb``
+``a64bd930`` (standard), ``9ef1e20c`` (compact) and ``7580b67c``
+(derivative), GDS ``87d2031d``, ``4502bc76`` and ``cccd6c43``.
+
+Two earlier release runs were stopped or failed. The first, on a clean
+clone of ``ee2711a``, was stopped when the derivative's timing views
+failed (section The layouts). The second, on ``82657dd``, ended the two
+standard configurations with ``SIGNOFF PASS`` but failed the compact's
+record check, because the figures of the ``--record`` runs were not yet
+committed::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 5.4236e+05, recorded as 5.6044e+05 (within 1.12e+04)
+
+It was stopped, the figures were committed in ``4c1ad66``, and the run
+above started again from a clean clone. A process of the stopped run
+wrote four lines about a missing folder at the head of the last run's
+log before it ended; the last run's own lines and its exit status are the
+ones given here.
+
+CI
+~~
+
+``.ci/run`` ran on a clean clone of ``82657dd`` with an empty ``HOME``,
+beside the second release run, and passed 15 of 15 parts in 1,175 s, the
+crossing bench on the base's and the derivative's placed netlists among
+them. The commits after it change documents, records, pictures,
+``runs/signoff.csv`` and the ECO stage's map paths, which CI does not read.
+
+DRC windows and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new layouts need new window maps. Seeded draws (``signoff run CONFIG
+--only drc --seed N -j 2``) ran beside the sign-off runs on each layout's
+GDS, and ``scripts/drc_windows.py`` placed every clip:
+
+==========  ======  =====  ==========================  ====================================
+layout      die     draws  windows judged, no marker   map
+==========  ======  =====  ==========================  ====================================
+standard    435     8      231                         ``runs/drc_windows_5_2_standard.csv``
+compact     338     5      176                         ``runs/drc_windows_5_2_compact.csv``
+derivative  630     4      251                         ``runs/drc_windows_5_2_4k.csv``
+==========  ======  =====  ==========================  ====================================
+
+Every draw passed with no marker. The standard's eight draws count both
+grades' default draws; the compact's draws began only on its second
+layout and the derivative's on its third, since draws of a replaced
+layout judge nothing of the new one. The ECO stage reads these maps, and
+``make eco-dry`` passed on all three layouts with them (0 nets rerouted,
+the spliced DEF equal to the routed one, 43, 34 and 50 spare groups
+whole). The scripts of release 1.2's metal-only change stay at its own
+commit ``0fccfb8``; ``eco/`` keeps the ECO stage, which no layout of 5.2
+needed.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A DRC run over the whole die, or draws aimed at the 204, 162 and 379
+  windows that no draw judged.
+- The crossing bench with an APB reset or freeze, or with other run
+  settings.
+- A trace of the paths that took the standard layout's extra SLVT cells.
+- The figures of the integration note's view and clock tables were not
+  taken again from the 5.2 views, which passed ``make check-views``.

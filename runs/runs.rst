@@ -5,43 +5,45 @@ Each row is one run of the flow or of sign-off that decided something. A
 record of each is in this folder. Slacks are at SS for setup and FF for
 hold, in ps. Area is the standard-cell area without the SRAMs.
 
-=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
-run                            netlist     stage reached    WNS     TNS   hold    overflow  DRC    area (um2)
-=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
-``synth_lanes.rst``            49,620      synthesis        -119    n/a   n/a     n/a       n/a    7,467
-``synth_fit_timing.rst``       50,655      synthesis        -110    n/a   n/a     n/a       n/a    6,906
-``place_first.rst``            50,655      placement        +43.8   0     n/a     0         n/a    about 7,700
-``full_first.rst``             49,620      sign-off         +52.3   0     +7.9    0         1,192  9,081
-``full_second.rst``            49,620      sign-off         +47.5   0     +8.7    0         73     9,182
-``full_third.rst``             49,620      sign-off         +53.4   0     +6.8    85        0      9,133
-``full_fourth.rst``            49,620      sign-off         +38.7   0     +9.9    23        0      8,844
-``release_1_1.rst``            49,620      sign-off         +44.1   0     +11.4   16        0      8,925
-``release_1_2.rst``            49,794      sign-off         +30.8   0     +11.4   n/a       0      8,925
-``release_2_0.rst``, first     49,660      sign-off         +40.3   0     +10.1   11        0      8,887
-``release_2_0.rst``            49,660      sign-off         +39.5   0     +7.5    15        0      8,912
-``timing_budget_1g1.rst``      49,660      2.0 at 909 ps    -47.5   n/a   +7.5    15        0      8,912
-``release_3_0.rst``, third     50,093      1.1 GHz timing   +22.6   0     +11.7   3         n/a    8,969
-``release_3_0.rst``, 1.0 GHz   50,093      sign-off         +54.6   0     +11.7   3         0      8,969
-``release_3_0.rst``, 1.1 GHz   50,093      sign-off         +22.6   0     +11.7   3         0      8,969
-``release_4_0.rst``, compact   50,093      sign-off         +49.8   0     +11.1   11        0      8,989
-``derivative_first_pass``, 1   50,384      sign-off         +24.2   0     +12.7   0         0      9,048
-``derivative_first_pass``, 2   50,384      sign-off         +25.8   0     +12.8   4         0      9,063
-``derivative_first_pass``, 3   50,384      sign-off         +24.7   0     +12.4   3         0      9,091
-``derivative_first_pass``, 4   50,384      sign-off         +28.5   0     +12.6   0         0      9,035
-``release_5_0.rst``, 4k         50,384      sign-off         +28.5   0     +12.6   0         0      9,035
-``release_5_0.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
-``release_5_0.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
-``release_5_1.rst``, 4k         50,384      sign-off         +28.5   0     +12.6   0         0      9,035
-``release_5_1.rst``, standard   50,093      release run      +22.6   0     +11.7   3         0      8,969
-``release_5_1.rst``, compact    50,093      release run      +49.3   0     +9.3    19        0      8,989
-``release_5_1.rst``, 4k rel.    50,384      release run      +28.5   0     +12.6   0         0      9,035
-``release_5_2.rst``, standard   50,222      sign-off         +16.9   0     +12.2   8         0      8,997
+===============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+run                              netlist     stage reached    WNS     TNS   hold    overflow  DRC    area (um2)
+===============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+``synth_lanes.rst``              49,620      synthesis        -119    n/a   n/a     n/a       n/a    7,467
+``synth_fit_timing.rst``         50,655      synthesis        -110    n/a   n/a     n/a       n/a    6,906
+``place_first.rst``              50,655      placement        +43.8   0     n/a     0         n/a    about 7,700
+``full_first.rst``               49,620      sign-off         +52.3   0     +7.9    0         1,192  9,081
+``full_second.rst``              49,620      sign-off         +47.5   0     +8.7    0         73     9,182
+``full_third.rst``               49,620      sign-off         +53.4   0     +6.8    85        0      9,133
+``full_fourth.rst``              49,620      sign-off         +38.7   0     +9.9    23        0      8,844
+``release_1_1.rst``              49,620      sign-off         +44.1   0     +11.4   16        0      8,925
+``release_1_2.rst``              49,794      sign-off         +30.8   0     +11.4   n/a       0      8,925
+``release_2_0.rst``, first       49,660      sign-off         +40.3   0     +10.1   11        0      8,887
+``release_2_0.rst``              49,660      sign-off         +39.5   0     +7.5    15        0      8,912
+``timing_budget_1g1.rst``        49,660      2.0 at 909 ps    -47.5   n/a   +7.5    15        0      8,912
+``release_3_0.rst``, third       50,093      1.1 GHz timing   +22.6   0     +11.7   3         n/a    8,969
+``release_3_0.rst``, 1.0 GHz     50,093      sign-off         +54.6   0     +11.7   3         0      8,969
+``release_3_0.rst``, 1.1 GHz     50,093      sign-off         +22.6   0     +11.7   3         0      8,969
+``release_4_0.rst``, compact     50,093      sign-off         +49.8   0     +11.1   11        0      8,989
+``derivative_first_pass``, 1     50,384      sign-off         +24.2   0     +12.7   0         0      9,048
+``derivative_first_pass``, 2     50,384      sign-off         +25.8   0     +12.8   4         0      9,063
+``derivative_first_pass``, 3     50,384      sign-off         +24.7   0     +12.4   3         0      9,091
+``derivative_first_pass``, 4     50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_0.rst``, 4k          50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_0.rst``, standard    50,093      release run      +22.6   0     +11.7   3         0      8,969
+``release_5_0.rst``, compact     50,093      release run      +49.3   0     +9.3    19        0      8,989
+``release_5_1.rst``, 4k          50,384      sign-off         +28.5   0     +12.6   0         0      9,035
+``release_5_1.rst``, standard    50,093      release run      +22.6   0     +11.7   3         0      8,969
+``release_5_1.rst``, compact     50,093      release run      +49.3   0     +9.3    19        0      8,989
+``release_5_1.rst``, 4k rel.     50,384      release run      +28.5   0     +12.6   0         0      9,035
+``release_5_2.rst``, standard    50,222      sign-off         +16.9   0     +12.2   8         0      8,997
 ``release_5_2.rst``, compact 1   50,222      sign-off         +31.7   0     +11.9   27        0      9,046
 ``release_5_2.rst``, compact 2   50,222      sign-off         +40.2   0     +9.0    17        0      9,000
 ``release_5_2.rst``, 4k 1        50,612      crossings fail   +27.2   0     +10.4   3         0      9,083
 ``release_5_2.rst``, 4k 2        50,612      views fail       +25.3   0     +12.3   n/a       0      9,051
 ``release_5_2.rst``, 4k 3        50,612      sign-off         +16.7   0     +11.9   1         0      9,051
-=============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
+``release_5_2.rst``, release     50,222      release run      +16.9   0     +9.0    17        0      9,000
+``release_5_2.rst``, 4k rel.     50,612      release run      +16.7   0     +11.9   1         0      9,051
+===============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
 cells are not counted. 1.2 is the metal-only change on the 1.1 layout:
@@ -78,4 +80,6 @@ compact's first layout, with pin bands at 40%, passed but went over the
 global-route budget and was laid out again at 35%, and the derivative's
 first two layouts failed on the scan stitch (the crossings check, then the
 timing views and the freeze check). The derivative's second overflow was
-not kept.
+not kept. The two release rows are the release run of a clean checkout:
+the base's row gives the worse setup of its three configurations (1.1
+GHz), the worse hold (compact) and the compact's overflow and area.
