@@ -7,8 +7,8 @@ The RTL change reaches every configuration, so both netlists were
 synthesized again and the standard, compact and derivative layouts were
 laid out again from the committed scripts, on 5.1's outlines, pins, stacks,
 grid and spare rule. No ECO was needed. The figures commit is ``4c1ad66``;
-the release run is a clean clone of it, and the release commit is the one
-that records that run.
+the release run is a clean clone of it, and the release commit
+``ed1d703`` records that run.
 
 The interrupt of every run
 --------------------------
