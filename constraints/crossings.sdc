@@ -52,7 +52,7 @@ set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_ctrl.do
 set_false_path -hold -from [cde_cells {u_ctrl.done_toggle_q$*}] -to [cde_cells {u_apb.u_done_sync.stage1_q$*}]
 
 # The core's reset status (u_core_reset's rst_q, released 16 core_clk cycles late) into the first
-# stage of cde_apb's synchroniser.
+# stage of cde_apb's synchroniser, which has no reset.
 set_max_delay $cde_core_period -ignore_clock_latency -from [cde_cells {u_core_reset.rst_q$*}] -to [cde_cells {u_apb.u_core_reset_sync.stage1_q$*}]
 # The synchroniser resamples the level, so there is no hold relation across the two clocks.
 set_false_path -hold -from [cde_cells {u_core_reset.rst_q$*}] -to [cde_cells {u_apb.u_core_reset_sync.stage1_q$*}]

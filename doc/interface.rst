@@ -142,9 +142,12 @@ each change that it sees through a two-flop synchronizer. Every run that
 ends therefore sets ``irq`` once, even when a start accepted one
 ``core_clk`` cycle later clears ``DONE`` again. ``irq`` is cleared by
 writing 1 to ``IRQ.PENDING``, which works during a core reset, by an APB
-reset, and when the bridge sees the core enter reset. A run end that
-passes the bridge's synchronizer before the bridge leaves reset does not
-set ``irq``.
+reset, and when the bridge sees the core enter reset. A core reset also
+clears the run-end flag, one ``core_clk`` edge after the core's reset
+status that the bridge samples beside it, so that change never sets
+``irq``, also when the bridge leaves an APB reset just then. A run end
+that passes the bridge's synchronizer before the bridge leaves reset does
+not set ``irq``.
 
 Where requests meet
 -------------------
@@ -185,7 +188,9 @@ request, and its edge register resets to one, so a request that is still
 high when the core leaves reset is never performed. The bridge starts an
 access only while its synchronized acknowledge is low and the core is out of
 reset, and its acknowledge synchronizer resets to one, so that after an APB
-reset it waits for the acknowledge of an earlier request to fall.
+reset it waits for the acknowledge of an earlier request to fall. Its
+synchronizer of the core's reset status has no reset, so the bridge knows
+whether the core is in reset from the edge at which it leaves an APB reset.
 
 Core reset is released 16 ``core_clk`` cycles after ``core_rst_n`` rises
 and its synchronizer settles, so every core reset lasts long enough for the
@@ -201,8 +206,8 @@ Resets and first accesses
   rises (two synchronizer edges, 16 stretch edges and the reset register).
   Every core register still takes its reset value at that edge and runs
   from the 20th.
-- The bridge samples the core's reset status at every ``apb_clk`` edge and
-  acts on it two edges later. If A1 is the first ``apb_clk`` edge after the
+- The bridge samples the core's reset status at every ``apb_clk`` edge,
+  through an APB reset too, and acts on it two edges later. If A1 is the first ``apb_clk`` edge after the
   19th ``core_clk`` edge, an access whose ``apb_penable`` is first sampled
   high at A2 or earlier ends with ``apb_pslverr``, and one sampled at A3 or
   later is performed. These counts hold when ``core_rst_n`` rises at least

@@ -441,7 +441,9 @@ A reset of one domain alone leaves the other running:
   reaches every gated register. SRAM contents are not cleared.
 - An APB reset clears the bridge's control and ``irq``. The request
   words keep their value, since they have no reset. A run in progress
-  goes on.
+  goes on. The bridge's synchronizer of the core's reset status has no
+  reset either and samples through an APB reset, so the bridge acts on
+  the core's state from the edge at which it leaves reset.
 
 Clock gating is used throughout. Each gate is a ``cde_clock_gate``, whose
 enable is sampled while the clock is low. Besides the register groups,

@@ -56,9 +56,10 @@ module cde_apb (
     .change    (done_event)
   );
 
-  // Resets to zero to avoid refusing an access in the first cycles after an APB reset.
+  // No reset: it samples the core's status through an APB reset too, whose 19 edges fill both stages,
+  // so the bridge acts on the core's real state from the edge at which it leaves reset.
   cde_sync #(
-    .RESET_VALUE (1'b0)
+    .HAS_RESET (1'b0)
   ) u_core_reset_sync (
     .clk      (clk),
     .rst      (rst),

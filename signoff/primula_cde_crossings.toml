@@ -32,8 +32,7 @@ reason = "toggle that changes once at the end of each run, into cde_apb's two-fl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.rst_q"]
-reason = "the core's reset status (released 16 core_clk cycles late) into cde_apb's synchroniser"
-gated_by = ["u_apb_reset.rst_q"]         # the synchroniser's synchronous reset, the APB domain's own
+reason = "the core's reset status (released 16 core_clk cycles late) into cde_apb's two-flop synchroniser, which has no reset and samples through an APB reset"
 
 # Held words: stable from before the qualifying level rises until the other side has answered, and
 # through a reset of the domain that holds them.
