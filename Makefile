@@ -416,15 +416,16 @@ check-unwrap: check-unwrap-rtl $(CELL_MODELS)
 # THE APB CROSSINGS
 # tests/crossing_tb.sv, at the ports of the layout's top: the interrupt of every run when starts
 # are written back to back after each run's end, and reads and a configuration write cut by a
-# core reset pulse swept over 16 ns, each ending with an error or with the register as it was.
-# check-crossings runs it on the RTL and on the layout's netlist, the routed one in sign-off and
-# the placed one in CI. A run passes when its last line is BENCH PASS.
+# core reset pulse swept over 16 ns, each ending with an error or with the register as it was,
+# and an APB reset released against a core reset, with no interrupt and the first access's
+# outcome by the counts of the interface. check-crossings runs it on the RTL and on the layout's
+# netlist, the routed one in sign-off and the placed one in CI. A run passes when its last line is BENCH PASS.
 CROSSING_BENCH = tests/crossing_tb.sv
 CROSSING_MODELS = model/cde_sram_reads.sv model/$(SRAM_MASTER).sv
 CROSSING_DIR = $(CHECKS_DIR)/crossings
 
 # $(call crossing_verdict,NAME,LOG,STATUS): the run's lines, then PASS or FAIL
-crossing_verdict = grep -h '^IRQ \|^CORE RESET ' $(2); \
+crossing_verdict = grep -h '^IRQ \|^CORE RESET \|^APB RESET ' $(2); \
   if [ $(3) -eq 0 ] && tail -1 $(2) | grep -q '^BENCH PASS'; then echo "check-crossings $(1) PASS"; \
   else grep -h 'ERROR' $(2) | head -5; echo "check-crossings $(1) FAIL ($(2))"; exit 1; fi
 

@@ -448,6 +448,266 @@ module crossing_tb;
              reset_accesses, reset_refused, reset_performed, reset_wrong);
   endtask
 
+  // TEST 3, APB RESET AGAINST A CORE RESET
+  localparam real APB_PERIOD = 2.0 * APB_HALF_PERIOD;
+  localparam int  RELEASE_EDGES = 19;     // edges of a domain's clock from its reset rising to its release
+  localparam int  LEAD_STEPS = 65;        // core_rst_n falling 12 ns before B to 4 ns after
+  localparam real LEAD_FIRST = 12.0;      // ns before B
+  localparam real LEAD_STEP = 0.25;       // ns
+  localparam int  EVEN_STRIDE = 4;        // even trials at every fourth lead
+  localparam real CORE_PULSE = 40.0;      // ns
+  localparam int  CROSS_PHASES [4] = '{125, 375, 625, 875};   // ps after core_clk
+  localparam logic [31:0] SHIFT_NEW = 32'h0b;
+
+  int  apb_trials = 0;
+  int  apb_odd_trials = 0;
+  int  apb_irq_set = 0;
+  int  apb_accesses = 0;
+  int  apb_refused = 0;
+  int  apb_performed = 0;
+  int  apb_wrong = 0;
+
+  // IRQ MONITOR FROM B
+  // B is the apb_clk edge at which the bridge leaves reset, the 19th after apb_rst_n rises.
+  real bridge_release = 0.0;              // time of B
+  bit  irq_watch = 1'b0;
+  int  irq_first_edge = 0;                // irq first seen high after B + this many apb_clk edges
+  int  irq_high_edges = 0;
+
+  always @(negedge apb_clk) begin
+    if (irq_watch && irq !== 1'b0) begin
+      if (irq_high_edges == 0) begin
+        irq_first_edge = int'(($realtime - bridge_release - APB_HALF_PERIOD) / APB_PERIOD);
+      end
+      irq_high_edges++;
+    end
+  end
+
+  // Pulses apb_rst_n low for one apb_clk cycle, rising 2 ns after an edge, and sets the time of B.
+  task automatic pulse_apb_reset();
+    @(posedge apb_clk);
+    #(APB_HALF_PERIOD);
+    apb_rst_n = 1'b0;
+    @(posedge apb_clk);
+    #(APB_HALF_PERIOD);
+    apb_rst_n = 1'b1;
+    bridge_release = $realtime - APB_HALF_PERIOD + RELEASE_EDGES * APB_PERIOD;
+  endtask
+
+  // Runs, an IRQ clear, then an APB reset and a core reset falling lead ns before B
+  task automatic irq_trial(int runs, real lead, output string outcome);
+    logic [31:0] pending;
+
+    program_run();
+    for (int run = 0; run < runs; run++) begin
+      start_run(0);
+      await_done();
+    end
+    repeat (8) @(posedge apb_clk);
+    access(1'b1, IRQ_ADDRESS, 32'h1);
+    if (read_error !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("IRQ clear before the APB reset ends with apb_pslverr %b and irq %b", read_error, irq));
+    end
+
+    // Both resets
+    pulse_apb_reset();
+    irq_high_edges = 0;
+    fork
+      begin
+        #(bridge_release - lead - $realtime);
+        core_rst_n = 1'b0;
+        #(CORE_PULSE);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (RELEASE_EDGES) @(posedge apb_clk);
+        irq_watch = 1'b1;
+      end
+    join
+
+    // Core release seen by the bridge
+    repeat (RECOVERY_EDGES) @(posedge core_clk);
+    repeat (8) @(posedge apb_clk);
+    access(1'b0, IRQ_ADDRESS, '0);
+    pending = read_error === 1'b0 ? read_data : 'x;
+    irq_watch = 1'b0;
+
+    apb_trials++;
+    if (runs % 2 == 1) begin
+      apb_odd_trials++;
+    end
+    if (irq_high_edges > 0) begin
+      apb_irq_set++;
+    end
+    outcome = "";
+    if (irq_high_edges > 0) begin
+      outcome = $sformatf("irq high after B+%0d for %0d apb_clk cycle%s, IRQ reads %h", irq_first_edge, irq_high_edges,
+                          irq_high_edges == 1 ? "" : "s", pending);
+    end else if (pending !== 32'h0) begin
+      outcome = $sformatf("irq low, IRQ reads %h", pending);
+    end
+  endtask
+
+  // Sweeps the lead at each phase, with one run and with two.
+  task automatic irq_sweep();
+    int    count [string];
+    real   lead_high [string];
+    real   lead_low [string];
+    string outcome;
+
+    foreach (CROSS_PHASES[phase]) begin
+      set_apb_phase(CROSS_PHASES[phase]);
+      for (int runs = 1; runs <= 2; runs++) begin
+        for (int step = 0; step < LEAD_STEPS; step++) begin
+          real   lead = LEAD_FIRST - step * LEAD_STEP;
+          string key;
+
+          if (runs == 2 && step % EVEN_STRIDE != 0) begin
+            continue;
+          end
+          irq_trial(runs, lead, outcome);
+          if (outcome == "") begin
+            continue;
+          end
+          key = $sformatf("%s run ends, %s", runs % 2 == 1 ? "odd" : "even", outcome);
+          if (!count.exists(key)) begin
+            count[key] = 0;
+            lead_high[key] = lead;
+            lead_low[key] = lead;
+          end
+          count[key]++;
+          if (lead > lead_high[key]) begin
+            lead_high[key] = lead;
+          end
+          if (lead < lead_low[key]) begin
+            lead_low[key] = lead;
+          end
+        end
+      end
+    end
+
+    foreach (count[key]) begin
+      fail($sformatf("APB reset with a core reset after %s: %0d trials, core_rst_n falling %.2f to %.2f ns before B",
+                     key, count[key], lead_high[key], lead_low[key]));
+    end
+  endtask
+
+  task automatic count_outcome(bit refused);
+    if (refused) begin
+      apb_refused++;
+    end else begin
+      apb_performed++;
+    end
+  endtask
+
+  // An access presented during an APB reset while the core is in reset. A1 comes delay edges
+  // after B, and the 19th core_clk edge comes core_edge cycles before the last core_clk edge
+  // ahead of A1. core_rst_n rises midway between two core_clk edges, clear of both margins.
+  task automatic first_access_trial(bit write, int delay, int core_edge, output string outcome);
+    longint release_ps;
+    int     phase_ps;
+    real    core_last;
+    real    core_rise;
+    bit     refused;
+    logic   access_error;
+    logic [31:0] access_data;
+
+    write_setup(SHIFT_ADDRESS, SHIFT_VALUE);
+
+    // Core reset, then an APB reset within it
+    @(posedge apb_clk);
+    #1.0;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    pulse_apb_reset();
+    release_ps = longint'(bridge_release * 1000.0);
+    phase_ps = int'((release_ps - 500) % 1000);
+    core_last = bridge_release + delay * APB_PERIOD - phase_ps / 1000.0 - core_edge;
+    core_rise = core_last - (RELEASE_EDGES - 1) - CORE_HALF_PERIOD;
+
+    // Access from the first apb_clk edge after apb_rst_n rises
+    fork
+      begin
+        #(core_rise - $realtime);
+        core_rst_n = 1'b1;
+      end
+      access(write, write ? SHIFT_ADDRESS : STATUS_ADDRESS, write ? SHIFT_NEW : '0);
+    join
+    access_error = read_error;
+    access_data = read_data;
+    repeat (RECOVERY_EDGES) @(posedge core_clk);
+    repeat (3) @(posedge apb_clk);
+
+    // Handled at B+1, refused while B+1 is A2 or earlier
+    refused = delay >= 0;
+    apb_accesses++;
+    outcome = "";
+    if (write) begin
+      access(1'b0, SHIFT_ADDRESS, '0);
+      if (access_error === refused && read_error === 1'b0 && read_data === (refused ? '0 : SHIFT_NEW)) begin
+        count_outcome(refused);
+      end else begin
+        outcome = $sformatf("ends with apb_pslverr %b, and SHIFT then reads %h with apb_pslverr %b", access_error, read_data, read_error);
+      end
+    end else begin
+      if (access_error === refused && (refused || access_data === '0)) begin
+        count_outcome(refused);
+      end else begin
+        outcome = $sformatf("ends with apb_pslverr %b and data %h", access_error, access_data);
+      end
+    end
+    if (outcome != "") begin
+      apb_wrong++;
+    end
+  endtask
+
+  task automatic first_access_sweep();
+    int    count [string];
+    int    trials [string];
+    string first [string];
+    string outcome;
+
+    foreach (CROSS_PHASES[phase]) begin
+      set_apb_phase(CROSS_PHASES[phase]);
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int delay = -2; delay <= 3; delay++) begin
+          for (int core_edge = 0; core_edge < 4; core_edge++) begin
+            string a1_edge = delay == 0 ? "B" : $sformatf("B%s%0d", delay < 0 ? "-" : "+", delay < 0 ? -delay : delay);
+            string key = $sformatf("%s during an APB reset with A1 at %s, expected %s",
+                                   kind == 0 ? "write of SHIFT" : "read of STATUS", a1_edge, delay >= 0 ? "apb_pslverr" : "performed");
+
+            first_access_trial(kind == 0, delay, core_edge, outcome);
+            if (!trials.exists(key)) begin
+              trials[key] = 0;
+              count[key] = 0;
+            end
+            trials[key]++;
+            if (outcome != "") begin
+              if (count[key] == 0) begin
+                first[key] = outcome;
+              end
+              count[key]++;
+            end
+          end
+        end
+      end
+    end
+
+    foreach (count[key]) begin
+      if (count[key] > 0) begin
+        fail($sformatf("%s: %0d of %0d wrong, first %s", key, count[key], trials[key], first[key]));
+      end
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    irq_sweep();
+    first_access_sweep();
+    $display("APB RESET %0d core resets after an APB reset (%0d after odd run ends), %0d with irq set, %0d accesses %s",
+             apb_trials, apb_odd_trials, apb_irq_set, apb_accesses,
+             $sformatf("during an APB reset, %0d ended with apb_pslverr, %0d performed, %0d wrong", apb_refused, apb_performed, apb_wrong));
+  endtask
+
   // SEQUENCE
   initial begin
     repeat (8) @(posedge core_clk);
@@ -461,6 +721,7 @@ module crossing_tb;
 
     test_irq();
     test_core_reset();
+    test_apb_reset();
 
     if (errors == 0) begin
       $display("BENCH PASS");
