@@ -1,7 +1,8 @@
 # LOADS OF A CHAIN NET
 # The scan flops and scan_out ports that a chain net reaches, each with the parity of the
-# inverters on the way: buffers and inverters that repair put on chain nets are followed, and
-# so are the spare gates in front of a flop added by a metal-only change.
+# inverters on the way: buffers and inverters that repair put on chain nets are followed, the
+# clock inverters (CKINVDC) that it also takes for data among them, and so are the spare gates
+# in front of a flop added by a metal-only change.
 proc chain_loads {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -13,10 +14,10 @@ proc chain_loads {net {inverted 0}} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDFH* $master]} {
       lappend found [list $inst $inverted]
-    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend found {*}[chain_loads $output [expr {$inverted ^ [string match INV* $master]}]]
+        lappend found {*}[chain_loads $output [expr {$inverted ^ [regexp {^(INV|CKINVDC)} $master]}]]
       }
     } else {
       set flop [scan_mux_flop $iterm $inverted]
@@ -53,9 +54,9 @@ proc scan_enable_polarity {net} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} $master]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINVDC)} $master]} {
         set next [[[$iterm getInst] findITerm A] getNet]
-        set inverted [expr {$inverted ^ [string match INV* $master]}]
+        set inverted [expr {$inverted ^ [regexp {^(INV|CKINVDC)} $master]}]
       }
     }
     set net $next
