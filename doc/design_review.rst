@@ -42,10 +42,13 @@ Review findings
        set again for one run.
      - medium
      - ``irq`` is set on each change of a run-end toggle, which the core
-       flips once a run and the bridge synchronizes.
+       flips once a run and the bridge synchronizes. The bridge's copy of
+       the core's reset status has no reset, so the change that a core
+       reset makes is dropped also just after an APB reset.
      - bench run ``test=irq``, one rise per run with the clear at 15
        ``apb_clk`` cycles around the set, and the crossing bench's
-       starts written back to back after each run
+       starts written back to back after each run and its APB reset
+       released against a core reset
    * - DR-04
      - Sum and carry vectors of a 17-bit carry-save product, each
        sign-extended, add -131,072 to the accumulator.
@@ -70,7 +73,9 @@ Review findings
        the acknowledge low and the core out of reset.
      - bench runs ``test=core_reset`` (a core reset during a start
        write) and ``test=apb_reset`` (an APB reset after a request),
-       each followed by an access in the first cycle after the reset
+       each followed by an access in the first cycle after the reset,
+       and the crossing bench's accesses presented during an APB reset
+       while the core leaves reset
    * - DR-07
      - A core reset inside a hold did not reach registers behind held
        clock gates, and ``tap_req`` stayed high.

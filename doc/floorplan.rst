@@ -554,6 +554,7 @@ after that move, the global route ended 26 tracks over, all but a few on
 M6 at lane 1's pin edge, where the escapes turn onto M6; at 40% it ended
 19 over. The 5.2 netlist at 40% ended 27 over, 20 on M6 in columns along
 lane 1's and the capture stack's pin edges, and at 35% 17 over, 14 on M6.
+The 5.3 netlist at 35% ended 25 over, all on M6 along the pin edges.
 
 Each region was planned at the target density; the fill is the placed
 cells' area over the region's box, pin bands and halos included, after

@@ -15,19 +15,20 @@ The 4,096-point derivative ``primula_cde_4k``, for the long-haul line
 card, is a macro of its own with its own slot (section The 4,096-point
 derivative).
 
-On the standard outline ``make`` builds the layout of release 5.2. It is
+On the standard outline ``make`` builds the layout of release 5.3. It is
 one layout on the outline, pins, pin order, SRAM stacks, power grid,
 decap fill and spare rule of release 2.0, built and repaired at 909 ps and
 signed off at two speed grades, 1.0 GHz and 1.1 GHz (sections Speed grades
-and Release 3.0). Its function is that of 2.0 with the two mends of 5.2 at
-the APB (:doc:`interface`, sections Interrupt and Where requests meet).
+and Release 3.0). Its function is that of 2.0 with the mends of 5.2 and
+5.3 at the APB (:doc:`interface`, sections Interrupt, Where requests meet
+and Resets and first accesses).
 Unless a table names another source, the figures of the standard outline
 below come from the 3.0 layout, its sign-off runs at both grades
 (configurations ``signoff/primula_cde.toml`` and
 ``signoff/primula_cde_1g1.toml``) and the project's checks that
-``make signoff`` ran with them. Release 5.2's layouts have new cell
+``make signoff`` ran with them. Release 5.3's layouts have new cell
 places, trees and wires on the same outlines, pins and grids; their
-sign-off figures are in the README and in ``runs/release_5_2.rst``, and
+sign-off figures are in the README and in ``runs/release_5_3.rst``, and
 their views passed ``make check-views``, whose figures are not copied
 here. Releases 5.1, 2.0 and 1.2 rebuild from their commits ``833ccea``,
 ``ff8199c`` and ``0fccfb8``.
@@ -670,8 +671,8 @@ and repairs timed ``core_clk`` at 1,000 ps with the 650 ps tap budget,
 and the sign-off run ``primula_cde_compact`` of release 4.0 passed with
 +49.3 ps of setup slack at SS and +9.3 ps of hold slack at FF, the worst
 over the functional and shift modes (+10.1 ps in the functional mode).
-Release 5.2's compact layout, with its pin bands at 35%, passed with
-+40.2 ps and +9.0 ps. Its one
+Release 5.3's compact layout, with its pin bands at 35%, passed with
++28.0 ps and +9.9 ps. Its one
 constraints view is the 1.0 GHz file, so a top that runs ``core_clk`` at
 909 ps must place the standard outline. The port budgets are those of
 the 1.0 GHz column in section Speed grades.
@@ -803,9 +804,9 @@ from release 5.0 (``runs/release_5_0.rst``): the sign-off run
 clean checkout of that commit, and ``make views LAYOUT=4k`` and ``make
 check-views LAYOUT=4k`` in that run, which write and read the views in
 ``build/flow_4k/views``. That layout was the one of the derivative's
-first full pass, byte for byte. Release 5.2 lays the derivative out anew
+first full pass, byte for byte. Release 5.3 lays the derivative out anew
 on the same outline, pins and grid; its sign-off figures are in the README
-and in ``runs/release_5_2.rst``.
+and in ``runs/release_5_3.rst``.
 
 =====  ==================================================
 item   4,096-point derivative

@@ -427,6 +427,70 @@ holds the SRAM lead; over the registers alone the spread is 48.4 ps, the
 92 spare flops among them (``make clock-groups``). The report holds no limit of its own, because the
 sign-off command judges the port register skew and the clock slew.
 
+Release 5.3: an APB reset against a core reset
+----------------------------------------------
+
+Release 5.3 gives the bridge's synchronizer of the core's reset status no
+reset (``runs/release_5_3.rst``). Cleared by the APB reset, it reported
+the core out of reset for two ``apb_clk`` edges after the bridge left
+reset. A core reset that began just before then cleared the run-end
+toggle, and the bridge took that change for a run end, so ``irq`` rose
+with no run. An access presented during the APB reset was performed where
+:doc:`interface`, section Resets and first accesses, gives
+``apb_pslverr``. The crossing bench gained a third test, written from the
+interface by another author than the RTL's:
+
+- *No interrupt without a run end.* After one run end (and, as a
+  contrast, after two), ``IRQ`` is cleared, ``apb_rst_n`` is pulsed low
+  for 4 ns, and ``core_rst_n`` falls 12 ns before to 4 ns after ``B``, the
+  edge at which the bridge leaves reset, in steps of 0.25 ns and held low
+  40 ns. This runs at four ``apb_clk`` phases, 328 trials in all. ``irq``
+  must stay low from ``B`` to the end of the trial, and ``IRQ.PENDING``
+  must then read 0.
+- *An access during an APB reset.* With the core in reset, ``apb_rst_n``
+  falls and rises, and a ``SHIFT`` write or a ``STATUS`` read is set up at
+  the first ``apb_clk`` edge after the rise. ``core_rst_n`` rises so that
+  ``A1`` falls at ``B - 2`` to ``B + 3``, midway between ``core_clk``
+  edges, at four ``core_clk`` positions and four phases (192 accesses).
+  The access is handled at ``B + 1``. It must end with ``apb_pslverr``
+  (and ``SHIFT`` then reads its reset value) when ``B + 1`` is ``A2`` or
+  earlier, and otherwise be performed.
+
+=====================================  ======================================================
+design                                 third test of ``make check-crossings``
+=====================================  ======================================================
+RTL of 5.3, base and derivative        pass: no ``irq`` in 328 trials; of 192 accesses, 128
+                                       end with ``apb_pslverr``, 64 are performed
+RTL of 5.2, base and derivative        fail: ``irq`` high in 128 of the 260 trials after one
+                                       run end, for two cycles after ``B + 1`` (``core_rst_n``
+                                       falling 9.75 to 5.25 ns before ``B``) or one after
+                                       ``B + 2`` (5.75 to 1.25 ns); the 32 writes and 32 reads
+                                       with ``A1`` at ``B`` or ``B + 1`` end without
+                                       ``apb_pslverr`` and the writes are performed
+=====================================  ======================================================
+
+Tests 1 and 2 give 5.2's counts on both, and every routed netlist of 5.3
+gives the RTL's counts. In 5.3's sign-off runs with ``--record`` the locked
+bench passed its ten runs on the RTL and on the synthesized and routed
+netlists of both base layouts, with coverage at 100% of lines and 97.8% of
+branches and the mutant check at 30 of 30 and 19 of 20 in control, with
+the known survivor. The derivative's bench passed with 100% and 98.7% and
+30 of 30 and 20 of 20. The reset-X check, the scan shift and both long
+workload runs passed on every layout.
+
+Weaknesses of the third test:
+
+- ``B`` is computed from the nominal ``apb_clk`` period, not measured.
+  The boundary between ``A1`` at ``B - 1`` (performed) and ``B``
+  (``apb_pslverr``) on the 5.3 RTL agrees with it.
+- The edges of ``core_rst_n`` lie on a 125 ps grid against ``core_clk``,
+  the same at every phase, and none falls inside the 100 ps margins of
+  the interface's counts.
+- It does not check that each run set ``irq`` before the clear, only
+  that ``irq`` is low after it.
+- The access is always presented at the first edge after ``apb_rst_n``
+  rises, never before or while it is low.
+
 Release 5.2: the APB crossings
 ------------------------------
 

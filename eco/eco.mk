@@ -8,9 +8,9 @@ ECO_START_DB ?= $(FLOW_DIR)/13_final.odb
 ECO_BASE_DEF ?= $(FLOW_DIR)/final.def
 ECO_CHANGE ?=
 # The windows that the sign-off DRC draws of each layout judged (scripts/drc_windows.py)
-ECO_DRC_MAP_standard = runs/drc_windows_5_2_standard.csv
-ECO_DRC_MAP_compact = runs/drc_windows_5_2_compact.csv
-ECO_DRC_MAP_4k = runs/drc_windows_5_2_4k.csv
+ECO_DRC_MAP_standard = runs/drc_windows_5_3_standard.csv
+ECO_DRC_MAP_compact = runs/drc_windows_5_3_compact.csv
+ECO_DRC_MAP_4k = runs/drc_windows_5_3_4k.csv
 ECO_DRC_MAP ?= $(ECO_DRC_MAP_$(LAYOUT))
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB) \
           CDE_CORE_PERIOD=$(FLOW_PERIOD) CDE_TAP_DELAY=$(FLOW_TAP_DELAY) \
