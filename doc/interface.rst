@@ -188,9 +188,7 @@ request, and its edge register resets to one, so a request that is still
 high when the core leaves reset is never performed. The bridge starts an
 access only while its synchronized acknowledge is low and the core is out of
 reset, and its acknowledge synchronizer resets to one, so that after an APB
-reset it waits for the acknowledge of an earlier request to fall. Its
-synchronizer of the core's reset status has no reset, so the bridge knows
-whether the core is in reset from the edge at which it leaves an APB reset.
+reset it waits for the acknowledge of an earlier request to fall.
 
 Core reset is released 16 ``core_clk`` cycles after ``core_rst_n`` rises
 and its synchronizer settles, so every core reset lasts long enough for the

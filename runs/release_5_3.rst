@@ -4,7 +4,9 @@ Release 5.3: the bridge's view of the core reset after an APB reset
 Release 5.3 mends one fault of the RTL that the base and the derivative
 share. Both netlists were synthesized again and the standard, compact and
 derivative layouts were laid out again from the committed scripts, on
-5.2's outlines, pins, stacks, grid and spare rule. No ECO was needed.
+5.2's outlines, pins, stacks, grid and spare rule. No ECO was needed. The
+figures commit is ``1cd4efd``; the release run is a clean clone of it, and
+the release commit records that run.
 
 The fault
 ---------
@@ -152,23 +154,64 @@ workload runs. The standard's floorplan check passed in a run of its own
 after the trace was mended; the compact's and the derivative's passed
 inside their ``make signoff-layout``.
 
-DRC windows
+Release run
 ~~~~~~~~~~~
+
+A clean clone of ``1cd4efd``, with ``build/`` a fresh folder, ran ``make
+signoff SIGNOFF_FLAGS="--release -j 12"``. It synthesized both netlists,
+built the three layouts with their GDS and views, signed off each
+configuration with the sign-off command's release bars, and ran the
+project's checks on each layout. It took 73 min (10:45:12 to 11:58:40)
+and exited with 0::
+
+    SIGNOFF PASS primula_cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS primula_cde_4k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It rebuilt every database of the ``--record`` runs byte for byte: netlists
+``780aae2e`` (base) and ``c7479a36`` (derivative), ``13_final.odb``
+``5af8cd67`` (standard), ``e9322aaa`` (compact) and ``bc747138``
+(derivative), GDS ``053039d7``, ``0af3566c`` and ``e1a710be``.
+
+An earlier start of the same run, from a clone in a folder without the
+lock copy beside it, passed the standard's 1.0 GHz configuration with the
+lock check not applicable (``there is no ../shared/lock``, 28 passed). It
+was stopped, and the run above was started from a clone beside the lock.
+
+CI
+~~
+
+``.ci/run`` ran on a clean clone of ``1cd4efd`` with an empty ``HOME``
+and passed 15 of 15 parts in 1,213 s, the crossing bench on the base's and
+the derivative's placed netlists among them. The commits after it change
+documents, records and the ECO stage's window maps,
+which CI does not read.
+
+DRC windows and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Seeded draws (``signoff run CONFIG --only drc --seed N -j 2``) ran beside
 the sign-off runs on each layout's GDS, and ``scripts/drc_windows.py``
-placed every clip. With the default draws of the runs above:
+placed every clip, with the default draws of the runs with ``--record``
+and of the release run:
 
 ==========  ======  =====  ==========================  ====================================
 layout      die     draws  windows judged, no marker   map
 ==========  ======  =====  ==========================  ====================================
-standard    435     4      177                         ``runs/drc_windows_5_3_standard.csv``
-compact     338     3      141                         ``runs/drc_windows_5_3_compact.csv``
-derivative  630     3      213                         ``runs/drc_windows_5_3_4k.csv``
+standard    435     8      218                         ``runs/drc_windows_5_3_standard.csv``
+compact     338     5      157                         ``runs/drc_windows_5_3_compact.csv``
+derivative  630     7      271                         ``runs/drc_windows_5_3_4k.csv``
 ==========  ======  =====  ==========================  ====================================
 
 Every draw passed with no marker. Draws of the 5.2 layouts judge nothing
-of the new ones, so the maps start afresh.
+of the new ones, so the maps start afresh. The standard's eight draws
+count both grades' default draws in the ``--record`` and the release run.
+The ECO stage reads these maps, and ``make eco-dry`` passed on all three
+layouts with them (0 nets rerouted, the spliced DEF equal to the routed
+one, 44, 34 and 52 spare groups whole). The scripts of release 1.2's
+metal-only change stay at its own commit ``0fccfb8``; ``eco/`` keeps the
+ECO stage, which no layout of 5.3 needed.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -46,6 +46,8 @@ run                              netlist     stage reached    WNS     TNS   hold
 ``release_5_3.rst``, standard    50,362      sign-off         +41.0   0     +11.0   8         0      8,999
 ``release_5_3.rst``, compact     50,362      sign-off         +28.0   0     +9.9    25        0      9,002
 ``release_5_3.rst``, 4k          50,351      sign-off         +25.0   0     +12.2   0         0      9,051
+``release_5_3.rst``, release     50,362      release run      +28.0   0     +9.9    25        0      9,002
+``release_5_3.rst``, 4k rel.     50,351      release run      +25.0   0     +12.2   0         0      9,051
 ===============================  ==========  ===============  ======  ====  ======  ========  =====  ==========
 
 The 1.1 area includes the 644 spare cells (80.5 um2); decap and FILLER
@@ -89,4 +91,7 @@ GHz), the worse hold (compact) and the compact's overflow and area.
 
 The rows of ``release_5_3.rst`` are the sign-off runs with ``--record`` on
 the new netlists and layouts of 5.3; the standard row gives the worse
-setup of its two grades (1.1 GHz).
+setup of its two grades (1.1 GHz). Its two release rows are the release
+run of a clean checkout, on the same databases byte for byte; the base's
+row gives the worst setup and hold of its three configurations (both on
+the compact layout) and the compact's overflow and area.
