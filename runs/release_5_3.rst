@@ -6,7 +6,7 @@ share. Both netlists were synthesized again and the standard, compact and
 derivative layouts were laid out again from the committed scripts, on
 5.2's outlines, pins, stacks, grid and spare rule. No ECO was needed. The
 figures commit is ``1cd4efd``; the release run is a clean clone of it, and
-the release commit records that run.
+the release commit ``b29eca7`` records that run.
 
 The fault
 ---------
