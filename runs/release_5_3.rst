@@ -174,10 +174,10 @@ It rebuilt every database of the ``--record`` runs byte for byte: netlists
 ``5af8cd67`` (standard), ``e9322aaa`` (compact) and ``bc747138``
 (derivative), GDS ``053039d7``, ``0af3566c`` and ``e1a710be``.
 
-An earlier start of the same run, from a clone in a folder without the
-lock copy beside it, passed the standard's 1.0 GHz configuration with the
-lock check not applicable (``there is no ../shared/lock``, 28 passed). It
-was stopped, and the run above was started from a clone beside the lock.
+An earlier start of the same run, from a clone in a folder with no copy
+of the locked limits beside it, passed the standard's 1.0 GHz
+configuration with the lock check not applicable (28 passed). It was
+stopped, and the run above was started from a clone beside that copy.
 
 CI
 ~~
